@@ -1,0 +1,379 @@
+Interface
+=========
+
+The block takes 4x4 complex channel estimates for each tone, decomposes them as
+H P = Q R with sorted modified Gram-Schmidt, and returns Q, R and the column
+order P. Estimates arrive in the estimator's clock (``est_clk``), are crossed
+into ``core_clk`` and spread over eight partitions, and the results leave in
+tone order on the detector stream.
+
+Both streams use valid/ready handshakes. A beat is transferred on a rising
+clock edge where valid and ready are both high. Once valid is high, it stays
+high and the data stays unchanged until the beat is transferred. Valid never
+waits for ready. Both sides of the block keep these rules, and the block
+expects the estimator to keep them too.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 1.1 GHz (0.909 ns)
+   * - ``est_clk``
+     - in
+     -
+     - estimator clock, 900 MHz (1.111 ns), asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - none
+     - core reset, active low, asynchronous
+   * - ``est_rst_n``
+     - in
+     - none
+     - estimator reset, active low, asynchronous
+   * - ``est_valid``
+     - in
+     - ``est_clk``
+     - estimate stream valid
+   * - ``est_ready``
+     - out
+     - ``est_clk``
+     - estimate stream ready
+   * - ``est_data[255:0]``
+     - in
+     - ``est_clk``
+     - estimate or configuration beat
+   * - ``det_valid``
+     - out
+     - ``core_clk``
+     - detector stream valid
+   * - ``det_ready``
+     - in
+     - ``core_clk``
+     - detector stream ready
+   * - ``det_data[255:0]``
+     - out
+     - ``core_clk``
+     - result beat
+   * - ``sts_orphan_beat``
+     - out
+     - ``core_clk``
+     - pulse: an estimate beat was dropped because its tone was incomplete
+   * - ``sts_bad_packet``
+     - out
+     - ``core_clk``
+     - pulse: a beat of unknown type, or a configuration packet with an
+       illegal value, was dropped
+   * - ``sts_block_error``
+     - out
+     - ``core_clk``
+     - pulse: a block started early or ran past its length
+   * - ``sts_resync``
+     - out
+     - ``core_clk``
+     - level: the parser discards estimates until the next block start
+   * - ``sts_norm_clamp``
+     - out
+     - ``core_clk``
+     - pulse: a partition clamped an updated norm to zero
+   * - ``sts_rsqrt_sat``
+     - out
+     - ``core_clk``
+     - pulse: a partition took the reciprocal square root of zero
+   * - ``sts_norm_tie``
+     - out
+     - ``core_clk``
+     - pulse: a partition chose between equal norms
+   * - ``sts_busy``
+     - out
+     - ``core_clk``
+     - level: a tone is held anywhere between the parser and the output
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in[5:0]``
+     - in
+     -
+     - scan chain inputs
+   * - ``scan_out[5:0]``
+     - out
+     -
+     - scan chain outputs
+
+The status pulses are one ``core_clk`` cycle long for each event. Two
+partitions that flag in the same cycle give one pulse.
+
+Scan chains 0 to 3 run through the four chains of every partition, from
+``u_engine0`` to ``u_engine7``. Chain 4 holds the top's ``est_clk`` flops and
+chain 5 its ``core_clk`` flops.
+
+Estimate beat
+-------------
+
+Every beat on ``est_data`` carries a type in its top four bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 255:252
+     - type: 1 estimate, 2 configuration; any other value is dropped and
+       pulses ``sts_bad_packet``
+
+A tone is two estimate beats, beat 0 and then beat 1. Beat 0 holds columns 0
+and 1 of H, beat 1 holds columns 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 251
+     - ``first``: 1 on beat 0, 0 on beat 1
+   * - 250
+     - ``block_start``: on beat 0, 1 when this tone is the first of a block;
+       ignored on beat 1
+   * - 249:192
+     - reserved, ignored
+   * - 191:96
+     - column 2b+1 of H (b is the beat number)
+   * - 95:0
+     - column 2b of H
+
+A column holds rows 0 to 3, row r in bits 24r+23 to 24r. In each 24-bit entry,
+bits 11:0 are the real part (I) and bits 23:12 the imaginary part (Q), both
+signed 12-bit two's complement.
+
+A configuration beat sets the output scaling and the block length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 251:19
+     - reserved, ignored
+   * - 18:16
+     - ``scale``: R is divided by 2^scale at the output; 0 to 3 are legal
+   * - 15:10
+     - reserved, ignored
+   * - 9:0
+     - ``tones``: tones per block, 1 to 512 are legal
+
+A configuration beat with an illegal field is dropped whole and pulses
+``sts_bad_packet``. A legal one is held as pending, and takes effect at the
+first block that starts after it. After a core reset the configuration is
+``scale`` 2 and ``tones`` 512.
+
+Blocks and framing
+------------------
+
+The parser counts the tones of each block. A tone whose ``block_start`` is 1
+starts a block. A tone whose ``block_start`` is 0 continues the block, unless
+the block already has ``tones`` tones, in which case it starts a new block and
+``sts_block_error`` pulses. A tone with ``block_start`` 1 that arrives before
+the block is full starts the new block all the same and pulses
+``sts_block_error``. The last tone of a block is the one that fills it, so an
+early block start leaves the previous block without an end mark.
+
+Any count from 1 to 512 is legal. A block does not have to be a multiple of
+eight tones, because the scatter and gather pointers run on across block
+boundaries.
+
+A beat 1 that does not follow a beat 0 is dropped and pulses
+``sts_orphan_beat``. A beat 0 that follows a held beat 0 replaces it, and the
+held one is dropped with a pulse of ``sts_orphan_beat``. A configuration beat
+between the two beats of a tone is taken, and the held beat 0 is kept.
+
+After either reset the parser is in resync. It discards estimate beats, with
+``sts_resync`` high, until a beat 0 with ``block_start`` 1 arrives, and that
+tone starts a block. Configuration beats are taken during resync. Beats
+discarded in resync give no ``sts_orphan_beat`` pulse.
+
+Detector beat
+-------------
+
+Each tone gives three beats on ``det_data``, always in the order 0, 1, 2 and
+in tone order. Beats of different tones never interleave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 255:254
+     - beat number: 0, 1 or 2
+   * - 253
+     - ``block_start``: the tone is the first of its block
+   * - 252
+     - ``block_end``: the tone is the last of its block
+   * - 251
+     - ``norm_clamp``: an updated norm of this tone was clamped to zero
+   * - 250
+     - ``rsqrt_sat``: this tone took the reciprocal square root of zero
+   * - 249
+     - ``norm_tie``: a selection of this tone chose between equal norms
+   * - 248:200
+     - zero
+   * - 199:0
+     - payload
+
+The header bits 253:249 are the same on all three beats of a tone.
+
+Beats 0 and 1 carry the columns of Q in the layout of an estimate beat: beat 0
+holds q0 in bits 95:0 and q1 in bits 191:96, beat 1 holds q2 and q3. Q entries
+are signed 12-bit with ten fraction bits (1.0 is 1024). Bits 199:192 are zero.
+
+Beat 2 carries R and the order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0, 23:12, 35:24, 47:36
+     - r00, r11, r22, r33 (real, not negative)
+   * - 71:48, 95:72, 119:96
+     - r01, r02, r03 (complex, I in the low 12 bits)
+   * - 143:120, 167:144, 191:168
+     - r12, r13, r23
+   * - 193:192, 195:194, 197:196, 199:198
+     - p0, p1, p2, p3: the column of H chosen at step 0, 1, 2 and 3
+
+Column i of Q and row i of R belong to step i, so H[:, p_j] equals the sum over
+i of q_i r_ij. R entries are signed 12-bit in units of the input LSB divided
+by 2^scale, rounded and saturated to -2048 and 2047. The arithmetic is defined
+bit for bit by the reference model (model/sqrd_model.py), whose formats are
+given in the plan.
+
+Resets
+------
+
+Each reset is asserted by driving its pin low for at least 8 cycles of its own
+clock. It may start and end at any time relative to either clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core reset alone
+     - Estimator reset alone
+   * - beats in the crossing FIFO
+     - dropped
+     - dropped
+   * - beat 0 held by the parser
+     - dropped
+     - dropped
+   * - parser block count
+     - cleared, resync
+     - cleared, resync
+   * - configuration
+     - set to scale 2, tones 512
+     - kept
+   * - tones in the partitions
+     - dropped
+     - finish and are sent
+   * - scatter and gather pointers
+     - cleared to partition 0
+     - kept
+   * - a detector tone partly sent
+     - the rest is dropped
+     - finishes
+
+``est_ready`` is low while either reset is asserted inside the block and
+while the FIFO flush is crossing between the clocks. It rises at most 16
+``est_clk`` cycles after the later of the two resets ends. ``det_valid`` is
+low while the core reset is asserted inside the block. No port takes a beat
+while the logic behind it is in reset.
+
+Ordering where requests meet
+----------------------------
+
+* A configuration beat while tones are in flight: tones already parsed keep
+  the configuration of their block. The new one applies from the next block
+  start.
+* ``est_valid`` during a reset or a flush: ``est_ready`` is low, so the beat
+  waits and is taken after the flush, then parsed under resync.
+* ``det_ready`` low with every partition full: the partitions stop taking
+  tones, the scatter and the FIFO fill, and ``est_ready`` falls. Nothing is
+  dropped.
+* A beat 1 without a beat 0: dropped with ``sts_orphan_beat``.
+* Two status events of one kind in one cycle: one pulse.
+
+Partition ports
+---------------
+
+Each ``sqrd_engine`` has the ports below. All are timed by ``core_clk``. Its
+input and output beats follow the same handshake rules as the top's streams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``core_clk``
+     - in
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - reset, active low, synchronous to ``core_clk`` (from the top's reset
+       pipeline)
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - handshake of the tone input from the scatter
+   * - ``in_data[196:0]``
+     - in
+     - one estimate beat of a tone (below)
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - handshake of the result output to the gather
+   * - ``out_data[206:0]``
+     - out
+     - one result beat: bits 199:0 are the payload of a detector beat, bits
+       206:200 its bits 255:249
+   * - ``sts_norm_clamp``, ``sts_rsqrt_sat``, ``sts_norm_tie``
+     - out
+     - one-cycle pulses at the event
+   * - ``sts_busy``
+     - out
+     - level: the partition holds a tone
+   * - ``scan_en``
+     - in
+     - scan shift enable
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - four scan chains
+
+The input beat of a partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 191:0
+     - two columns of H, as in bits 191:0 of the estimate beat
+   * - 192
+     - ``first``: 1 on beat 0 of the tone, 0 on beat 1
+   * - 193
+     - ``block_start`` of the tone (on both beats)
+   * - 194
+     - ``block_end`` of the tone (on both beats)
+   * - 196:195
+     - ``scale`` of the tone's block (on both beats)
+
+The scatter sends both beats of a tone to the same partition, beat 0 first,
+and sends tone t of the stream (counted since the last core reset) to
+partition t mod 8. A partition returns its tones in the order it took them,
+three beats each.
