@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second round of cases
+came later, also from reading, with nothing run. Each row below gives the
+failing case as found, its severity, what we changed, and the test or run that
+now covers it. Cases 1 to 6 are from the first round, 7 to 10 from the second,
+and the rest from writing the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The recursion count left out the issue cycles and the column update. At
+       two lanes with three columns left, the next selection came at cycle 18
+       and the updated columns, read back through the store, at cycle 21 or
+       22, against a loop budget of 16.
+     - serious
+     - The two tones' working columns sit in a register file loaded once from
+       the store, and the update output is forwarded into the lanes, so no
+       store access is on the loop. The schedule is a cycle table checked by
+       the cycle-level model before the scheduler was written.
+     - ``model/sqrd_schedule.py``; the recursion assertion in the scheduler;
+       the workload run's ``tone_cycles``
+   * - 2
+     - Swapping store banks a whole block at a time broke the two-tone
+       interleave. At 8 tones per block a partition gets one tone a block and
+       the third tone waits until cycle 70, giving 36 cycles a tone. At 512
+       the last tone of each block runs alone.
+     - serious
+     - The store has 128 tone slots and a slot's bank is its parity, so the
+       two tones in flight always use different banks. Blocks no longer
+       decide where a tone is stored.
+     - bench runs ``workload`` (512 tones a block) and ``block8``, each held
+       to 32 cycles a tone
+   * - 3
+     - Three lanes cannot reach one tone every 64/3 cycles. Two tones in flight
+       would each have to finish within 42.7 cycles, the chain alone is about
+       44, and three output beats a tone cap the block at 366.7 M tones per
+       second against the 412.5 M that three lanes need.
+     - serious
+     - ``LANES`` is fixed at 2, inside the range that the requirements allow.
+       The first synthesis counts the partition against its 27,000-cell
+       estimate.
+     - ``FIGURE lanes``; runs/synth_first.rst
+   * - 4
+     - A reset of one domain in mid-tone misframed every later tone. The parser
+       kept "beat 0 received" across an estimator reset and paired the next
+       tone's beat 0 with it.
+     - serious
+     - Every estimate beat carries a ``first`` bit and the parser holds a tone
+       until both beats are in, so no half tone reaches a partition. A beat 1
+       without a beat 0 is dropped and flagged. Either reset clears the
+       parser's beat state and block count and puts it in resync. The
+       interface document lists which beats each reset drops.
+     - bench reset runs, with each reset alone and both together at the
+       minimum length, swept over the cycles of a beat's crossing
+   * - 5
+     - A rank-deficient channel drove a running norm negative. Two equal
+       full-scale columns left -4096 after one upward rounding, and the
+       reciprocal square root of a negative number or a wrapped compare
+       followed.
+     - minor
+     - An updated norm is clamped at zero, the reciprocal square root of zero
+       saturates, equal norms go to the lowest column index, and each case
+       is flagged in the result header and on ``sts_*``.
+     - directed cases in tests/cases (equal columns, zero column, full scale,
+       equal norms), bench run ``numeric``
+   * - 6
+     - The locked cell counts are twice the estimates, and the size check
+       allows 1.5 times that.
+     - minor
+     - No change. The locked count is a ceiling against a runaway netlist.
+       Our own count reports each level against 27,000 and 14,000 cells, and
+       the plan corrects an estimate where the design, built as planned, is
+       off it.
+     - runs/synth_first.rst; the README's target table
+   * - 7
+     - An estimator reset in mid-block cleared the block count, so the next
+       tone went to partition 0 while the gather still waited on partition 3.
+       The output order stayed rotated from then on, and a pause left the
+       gather waiting forever.
+     - serious
+     - The scatter and gather partition pointers are separate from the block
+       count and only a core reset clears them. Block start and end marks
+       travel with the tone.
+     - bench reset runs (estimator reset in mid-block, order checked after it)
+   * - 8
+     - The recursion budget left out the reciprocal square root. At about 7
+       cycles after selection, plus 3 to square it, a tone took about 68
+       cycles, so two tones in flight gave 34 cycles a tone against 32.
+     - serious
+     - The reciprocal's latency is in the cycle table. A new tone starts every
+       32 cycles on a modulo schedule, and its load, first selection and
+       first reciprocal overlap the last normalization of the tone it
+       replaces.
+     - ``model/sqrd_schedule.py``; bench runs ``workload`` and ``block8``
+   * - 9
+     - No legal block length fitted a 3,276-tone carrier, since lengths had
+       to be multiples of 8, so a carrier's last block ran into the next
+       carrier and a new scaling came late.
+     - serious
+     - Any length from 1 to 512 is legal. The partition pointers run on
+       across blocks, and the block end mark travels with the last tone.
+     - bench run ``framing`` (468 and 1 tones a block)
+   * - 10
+     - After a core reset alone neither stream could find its framing again.
+       The parser took the estimator's next tone as tone 0 of a block, and a
+       result cut after one beat was completed with beats of the next tone.
+     - serious
+     - The estimate header has a ``block_start`` bit and the parser discards
+       tones after either reset until one is seen. The detector header has a
+       beat number and block start and end bits on every beat.
+     - bench reset runs and run ``framing``

@@ -1,0 +1,1 @@
+run,date,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
