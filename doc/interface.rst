@@ -95,7 +95,8 @@ Top ports
    * - ``sts_busy``
      - out
      - ``core_clk``
-     - level: a tone is held anywhere between the parser and the output
+     - level: a tone, or a beat 0 waiting for its beat 1, is held anywhere
+       between the parser and the output
    * - ``scan_en``
      - in
      -
@@ -110,7 +111,9 @@ Top ports
      - scan chain outputs
 
 The status pulses are one ``core_clk`` cycle long for each event. Two
-partitions that flag in the same cycle give one pulse.
+partitions that flag in the same cycle give one pulse, and events in
+consecutive cycles give one longer pulse. The parser's pulses come one cycle
+after the beat is taken, and a partition's five cycles after its event.
 
 Scan chains 0 to 3 run through the four chains of every partition, from
 ``u_engine0`` to ``u_engine7``. Chain 4 holds the top's ``est_clk`` flops and
@@ -193,7 +196,9 @@ boundaries.
 A beat 1 that does not follow a beat 0 is dropped and pulses
 ``sts_orphan_beat``. A beat 0 that follows a held beat 0 replaces it, and the
 held one is dropped with a pulse of ``sts_orphan_beat``. A configuration beat
-between the two beats of a tone is taken, and the held beat 0 is kept.
+between the two beats of a tone is taken, and the held beat 0 is kept. The
+block state changes when a tone's beat 1 is taken, so such a configuration
+applies to that tone's block if the tone starts one.
 
 After either reset the parser is in resync. It discards estimate beats, with
 ``sts_resync`` high, until a beat 0 with ``block_start`` 1 arrives, and that
@@ -290,11 +295,17 @@ clock. It may start and end at any time relative to either clock.
      - the rest is dropped
      - finishes
 
-``est_ready`` is low while either reset is asserted inside the block and
-while the FIFO flush is crossing between the clocks. It rises at most 16
-``est_clk`` cycles after the later of the two resets ends. ``det_valid`` is
-low while the core reset is asserted inside the block. No port takes a beat
-while the logic behind it is in reset.
+``est_ready`` falls at most 4 ``est_clk`` cycles after either reset pin
+falls, stays low while either reset is asserted inside the block and while the
+FIFO flush is crossing between the clocks, and rises at most 16 ``est_clk``
+cycles after the later of the two resets ends. ``det_valid`` falls at most 4
+``core_clk`` cycles after ``core_rst_n`` falls and stays low while the core
+reset is asserted inside the block. No port takes a beat while the logic
+behind it is in reset.
+
+An estimator reset drops the beats that are in the FIFO when the flush
+reaches the core side. Beats that the core side has already read are parsed as
+usual, and a tone whose beat 0 has left the parser always finishes.
 
 Ordering where requests meet
 ----------------------------
