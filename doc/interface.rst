@@ -113,7 +113,8 @@ Top ports
 The status pulses are one ``core_clk`` cycle long for each event. Two
 partitions that flag in the same cycle give one pulse, and events in
 consecutive cycles give one longer pulse. The parser's pulses come one cycle
-after the beat is taken, and a partition's five cycles after its event.
+after the beat is taken, and a partition's five cycles after the partition
+flags it.
 
 Scan chains 0 to 3 run through the four chains of every partition, from
 ``u_engine0`` to ``u_engine7``. Chain 4 holds the top's ``est_clk`` flops and
