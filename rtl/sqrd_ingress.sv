@@ -1,0 +1,158 @@
+// Takes estimate beats, writes tagged column words and computes the starting norms.
+module sqrd_ingress
+  import sqrd_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 in_valid,
+  output logic                 in_ready,
+  input  logic [196:0]         in_data,
+
+  // store writes
+  output logic                 store_request,
+  output logic                 store_bank,
+  output logic [7:0]           store_address,
+  output logic [WORD_BITS-1:0] store_data,
+  input  logic                 store_grant,
+
+  // tones waiting to start, one per bank
+  output logic                 pending_valid [2],
+  output logic [NORM_BITS-1:0] pending_norm [2][COLUMNS],
+  input  logic                 pending_take,
+  input  logic                 pending_bank
+);
+
+  // BEAT REGISTER
+  logic                     beat_valid;
+  logic [191:0]             beat_columns;
+  logic                     beat_first;
+  logic [3:0]               beat_tag;
+  logic [6:0]               slot;
+  logic [1:0]               written;
+  logic [1:0]               squared;
+  logic [1:0]               summed;
+  logic                     beat_done;
+  logic                     accept;
+  logic                     ready;
+
+  assign beat_done = beat_valid && written == 2'd2 && summed == 2'd2;
+
+  // A first beat waits until the tone before it in the same bank has started.
+  assign ready = !beat_valid && !(in_data[192] && pending_valid[slot[0]]);
+  assign accept = in_valid && ready;
+  assign in_ready = rst_n && ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      slot <= '0;
+    end else begin
+      if (accept) begin
+        beat_valid <= 1'b1;
+      end else if (beat_done) begin
+        beat_valid <= 1'b0;
+      end
+      if (beat_done && !beat_first) begin
+        slot <= slot + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      beat_columns <= in_data[191:0];
+      beat_first <= in_data[192];
+      beat_tag <= in_data[196:193];
+    end
+  end
+
+  // STORE WRITES
+  logic [1:0]             column_index;
+  logic [95:0]            column_data;
+  logic [TAG_BITS-1:0]    tag;
+
+  assign column_index = {!beat_first, written[0]};
+  assign column_data = beat_columns[96*written[0] +: 96];
+  assign tag = {9'd0, beat_tag[1], beat_tag[0], beat_tag[3:2], 1'b0, column_index};
+
+  assign store_request = beat_valid && written != 2'd2;
+  assign store_bank = slot[0];
+  assign store_address = {slot[6:1], column_index};
+
+  always_comb begin
+    store_data = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      store_data[2*ENTRY_BITS*row +: ENTRY_BITS] =
+        ENTRY_BITS'($signed(column_data[2*IN_BITS*row +: IN_BITS]));
+      store_data[2*ENTRY_BITS*row+ENTRY_BITS +: ENTRY_BITS] =
+        ENTRY_BITS'($signed(column_data[2*IN_BITS*row+IN_BITS +: IN_BITS]));
+    end
+    store_data[COLUMN_BITS +: TAG_BITS] = tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || accept) begin
+      written <= '0;
+    end else if (store_request && store_grant) begin
+      written <= written + 2'd1;
+    end
+  end
+
+  // STARTING NORMS
+  logic [22:0]          square_s1 [2*ROWS];
+  logic                 square_valid;
+  logic [1:0]           square_column;
+  logic [NORM_BITS-1:0] norm_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || accept) begin
+      squared <= '0;
+      summed <= '0;
+      square_valid <= 1'b0;
+    end else begin
+      square_valid <= beat_valid && squared != 2'd2;
+      if (beat_valid && squared != 2'd2) begin
+        squared <= squared + 2'd1;
+      end
+      if (square_valid) begin
+        summed <= summed + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2 * ROWS; part++) begin
+      square_s1[part] <= 23'($signed(beat_columns[96*squared[0] + IN_BITS*part +: IN_BITS])
+                            * $signed(beat_columns[96*squared[0] + IN_BITS*part +: IN_BITS]));
+    end
+    square_column <= {!beat_first, squared[0]};
+  end
+
+  always_comb begin
+    norm_sum = '0;
+    for (int part = 0; part < 2 * ROWS; part++) begin
+      norm_sum = norm_sum + NORM_BITS'(square_s1[part]);
+    end
+  end
+
+  // PENDING TONES
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (!rst_n) begin
+        pending_valid[bank] <= 1'b0;
+      end else if (beat_done && !beat_first && slot[0] == bank[0]) begin
+        pending_valid[bank] <= 1'b1;
+      end else if (pending_take && pending_bank == bank[0]) begin
+        pending_valid[bank] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (square_valid) begin
+      pending_norm[slot[0]][square_column] <= norm_sum;
+    end
+  end
+
+endmodule
