@@ -389,3 +389,8 @@ The scatter sends both beats of a tone to the same partition, beat 0 first,
 and sends tone t of the stream (counted since the last core reset) to
 partition t mod 8. A partition returns its tones in the order it took them,
 three beats each.
+
+The scatter stops behind a partition that is not ready, and the gather takes
+the partitions strictly in turn. To keep the block at full rate, a partition
+must take an input beat at least every second cycle while it has room, and
+its output buffer must hold a whole tone (three beats).

@@ -143,33 +143,42 @@ module sqrd_egress
   end
 
   // OUTPUT FIFO
-  logic [206:0] fifo [2];
+  // Three entries hold a whole tone, so a record is freed without waiting for the detector stream.
+  localparam int DEPTH = 3;
+
+  logic [206:0] fifo [DEPTH];
   logic [1:0]   count;
-  logic         head;
+  logic [1:0]   head;
+  logic [1:0]   tail;
+  logic [2:0]   tail_sum;
   logic         push;
   logic [206:0] push_data;
   logic         pop;
 
-  // The reset and out_ready stay off the internal paths to keep the port budgets free of them.
+  // The reset stays off the internal paths, and out_ready only reaches the FIFO and beat 2.
   assign pop = count != 2'd0 && out_ready;
   assign out_valid = rst_n && count != 2'd0;
   assign out_data = fifo[head];
+  assign tail_sum = 3'(head) + 3'(count);
+  assign tail = tail_sum >= 3'(DEPTH) ? 2'(tail_sum - 3'(DEPTH)) : 2'(tail_sum);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-      head <= 1'b0;
+      head <= '0;
     end else begin
       count <= count + 2'(push) - 2'(pop);
       if (pop) begin
-        head <= !head;
+        head <= head == 2'(DEPTH - 1) ? 2'd0 : head + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      fifo[head ^ count[0]] <= push_data;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (push && (count == 2'(DEPTH) ? head : tail) == entry[1:0]) begin
+        fifo[entry] <= push_data;
+      end
     end
   end
 
@@ -186,8 +195,8 @@ module sqrd_egress
   logic                    fifo_room;
   logic                    room_next;
 
-  assign fifo_room = count != 2'd2;
-  assign room_next = 3'(count) + 3'(push) < 3'd2;
+  assign fifo_room = count != 2'(DEPTH) || pop;
+  assign room_next = 3'(count) + 3'(push) < 3'(DEPTH);
   assign reading = done[current] && !beat_two;
   assign store_request = reading && (!word[0] || room_next);
   assign store_bank = slot[current][0];
@@ -266,6 +275,7 @@ module sqrd_egress
   logic [7:0]   offset;
   logic [6:0]   header;
   logic [1:0]   beat_number;
+  logic         forming_r;
 
   assign scale = header_tag[1:0];
 
@@ -290,13 +300,15 @@ module sqrd_egress
     end
   end
 
-  assign release_record = beat_two && !read_arrives && fifo_room;
+  // The beat is chosen by state alone, so out_ready reaches only the write enable.
+  assign forming_r = beat_two && !read_arrives;
+  assign release_record = forming_r && fifo_room;
   assign push = (read_arrives && arriving_word[0]) || release_record;
-  assign beat_number = release_record ? 2'd2 : {1'b0, arriving_word[1]};
+  assign beat_number = forming_r ? 2'd2 : {1'b0, arriving_word[1]};
   assign header = {beat_number, header_tag[2], header_tag[3], flags[current]};
 
   always_comb begin
-    if (release_record) begin
+    if (forming_r) begin
       push_data = {header, r_payload};
     end else begin
       push_data = {header, 8'd0, q_column(arriving[COLUMN_BITS-1:0]), q_column(held_word)};

@@ -24,34 +24,38 @@ module sqrd_ingress
 );
 
   // BEAT REGISTER
-  logic                     beat_valid;
-  logic [191:0]             beat_columns;
-  logic                     beat_first;
-  logic [3:0]               beat_tag;
-  logic [6:0]               slot;
-  logic [1:0]               written;
-  logic [1:0]               squared;
-  logic [1:0]               summed;
-  logic                     beat_done;
-  logic                     accept;
-  logic                     ready;
+  logic         beat_valid;
+  logic [191:0] beat_columns;
+  logic         beat_first;
+  logic [3:0]   beat_tag;      // scale, block end, block start
+  logic [6:0]   slot;
+  logic         column_half;
+  logic         writing;
+  logic         beat_done;
+  logic         ready;
+  logic         accept;
 
-  assign beat_done = beat_valid && written == 2'd2 && summed == 2'd2;
+  assign writing = beat_valid && store_grant;
+  assign beat_done = writing && column_half;
 
   // A first beat waits until the tone before it in the same bank has started.
-  assign ready = !beat_valid && !(in_data[192] && pending_valid[slot[0]]);
+  assign ready = (!beat_valid || beat_done) && !(in_data[192] && pending_valid[slot[0] ^ (beat_done && !beat_first)]);
   assign accept = in_valid && ready;
   assign in_ready = rst_n && ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+      column_half <= 1'b0;
       slot <= '0;
     end else begin
       if (accept) begin
         beat_valid <= 1'b1;
       end else if (beat_done) begin
         beat_valid <= 1'b0;
+      end
+      if (writing) begin
+        column_half <= !column_half;
       end
       if (beat_done && !beat_first) begin
         slot <= slot + 7'd1;
@@ -68,15 +72,15 @@ module sqrd_ingress
   end
 
   // STORE WRITES
-  logic [1:0]             column_index;
-  logic [95:0]            column_data;
-  logic [TAG_BITS-1:0]    tag;
+  logic [1:0]          column_index;
+  logic [95:0]         column_data;
+  logic [TAG_BITS-1:0] tag;
 
-  assign column_index = {!beat_first, written[0]};
-  assign column_data = beat_columns[96*written[0] +: 96];
+  assign column_index = {!beat_first, column_half};
+  assign column_data = beat_columns[96*column_half +: 96];
   assign tag = {9'd0, beat_tag[1], beat_tag[0], beat_tag[3:2], 1'b0, column_index};
 
-  assign store_request = beat_valid && written != 2'd2;
+  assign store_request = beat_valid;
   assign store_bank = slot[0];
   assign store_address = {slot[6:1], column_index};
 
@@ -91,48 +95,35 @@ module sqrd_ingress
     store_data[COLUMN_BITS +: TAG_BITS] = tag;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || accept) begin
-      written <= '0;
-    end else if (store_request && store_grant) begin
-      written <= written + 2'd1;
-    end
-  end
-
   // STARTING NORMS
-  logic [22:0]          square_s1 [2*ROWS];
+  logic [22:0]          square [2*ROWS];
   logic                 square_valid;
+  logic                 square_bank;
   logic [1:0]           square_column;
+  logic                 square_last;
   logic [NORM_BITS-1:0] norm_sum;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || accept) begin
-      squared <= '0;
-      summed <= '0;
+    if (!rst_n) begin
       square_valid <= 1'b0;
     end else begin
-      square_valid <= beat_valid && squared != 2'd2;
-      if (beat_valid && squared != 2'd2) begin
-        squared <= squared + 2'd1;
-      end
-      if (square_valid) begin
-        summed <= summed + 2'd1;
-      end
+      square_valid <= writing;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 2 * ROWS; part++) begin
-      square_s1[part] <= 23'($signed(beat_columns[96*squared[0] + IN_BITS*part +: IN_BITS])
-                            * $signed(beat_columns[96*squared[0] + IN_BITS*part +: IN_BITS]));
+      square[part] <= 23'($signed(column_data[IN_BITS*part +: IN_BITS]) * $signed(column_data[IN_BITS*part +: IN_BITS]));
     end
-    square_column <= {!beat_first, squared[0]};
+    square_bank <= slot[0];
+    square_column <= column_index;
+    square_last <= beat_done && !beat_first;
   end
 
   always_comb begin
     norm_sum = '0;
     for (int part = 0; part < 2 * ROWS; part++) begin
-      norm_sum = norm_sum + NORM_BITS'(square_s1[part]);
+      norm_sum = norm_sum + NORM_BITS'(square[part]);
     end
   end
 
@@ -141,7 +132,7 @@ module sqrd_ingress
     for (int bank = 0; bank < 2; bank++) begin
       if (!rst_n) begin
         pending_valid[bank] <= 1'b0;
-      end else if (beat_done && !beat_first && slot[0] == bank[0]) begin
+      end else if (square_valid && square_last && square_bank == bank[0]) begin
         pending_valid[bank] <= 1'b1;
       end else if (pending_take && pending_bank == bank[0]) begin
         pending_valid[bank] <= 1'b0;
@@ -151,7 +142,7 @@ module sqrd_ingress
 
   always_ff @(posedge clk) begin
     if (square_valid) begin
-      pending_norm[slot[0]][square_column] <= norm_sum;
+      pending_norm[square_bank][square_column] <= norm_sum;
     end
   end
 

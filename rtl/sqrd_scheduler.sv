@@ -232,7 +232,15 @@ module sqrd_scheduler
 
   // RECURSION BOUND
   // Cycles since the first unanswered norm update of each context, for the assertion only.
+  // The check is armed by the first reset, because the state before it is random in simulation.
   logic [4:0] recursion_wait [2];
+  logic       recursion_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recursion_armed <= 1'b1;
+    end
+  end
 
   for (genvar context_index = 0; context_index < 2; context_index++) begin : g_recursion
     always_ff @(posedge clk) begin
@@ -247,7 +255,7 @@ module sqrd_scheduler
       end
     end
 
-    recursion_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    recursion_bound : assert property (@(posedge clk) disable iff (!rst_n || !recursion_armed)
       recursion_wait[context_index] <= 5'd16);
   end
 
