@@ -1,0 +1,207 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE
+
+export TMPDIR := /tmp
+
+# A fresh clone has no build folder, while a working copy may keep it as a link.
+$(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; elif [ ! -e build ]; then mkdir build; fi)
+
+include tools/tools.mk
+
+# CONTENT STAMPS
+# $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the hash of the
+# inputs and settings changes, so a stage reruns on new content and not on new dates.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && printf '%s\n' '$(strip $(3))'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+# PLATFORM
+PLATFORM_DIR   := build/platform/asap7
+PLATFORM_STAMP := build/platform/inputs.sha256
+PLATFORM_DONE  := $(PLATFORM_DIR)/.complete
+LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
+
+$(PLATFORM_STAMP): scripts/make_platform.py FORCE
+	$(call stamp,$@,$<,$(FLOW_HOME))
+
+$(PLATFORM_DONE): $(PLATFORM_STAMP)
+	python3 scripts/make_platform.py --out $(PLATFORM_DIR)
+	touch $@
+
+# LIBRARIES
+# Synthesis maps to RVT and LVT at the slow corner. SLVT is left to timing repair.
+SYNTH_VTS  := RVT LVT
+LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+              SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+slow_libs   = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_GROUPS))))
+SLOW_LIBS  := $(call slow_libs,$(SYNTH_VTS))
+SRAM_LIB   := $(LIB_DIR)/fakeram_256x64.lib
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# Flops are limited to those with a scan twin (DFFHQNx1-3 become SDFHx1-3 in
+# layout). DFFHQx4, negative-edge, set/reset flops and latches have none.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# RTL
+RTL := $(wildcard rtl/sqrd_pkg.sv) $(filter-out rtl/sqrd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# SYNTHESIS
+SYNTH_THREADS := 8
+SYNTH_COMMON  := $(RTL) tools/synth.tcl tools/tools.mk $(PLATFORM_STAMP)
+SYNTH_SETTINGS = $(SYNTH_VTS) $(SYNTH_DONT_USE)
+
+ENGINE_SYNTH   := build/synth_engine
+ENGINE_NETLIST := $(ENGINE_SYNTH)/sqrd_engine.v
+TOP_SYNTH      := build/synth_top
+TOP_NETLIST    := $(TOP_SYNTH)/sqrd_top.v
+
+$(ENGINE_SYNTH)/inputs.sha256: $(SYNTH_COMMON) constraints/sqrd_engine.func.sdc FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(SYNTH_SETTINGS))
+
+$(TOP_SYNTH)/inputs.sha256: $(SYNTH_COMMON) constraints/sqrd_top.func.sdc FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^),$(SYNTH_SETTINGS) blackbox sqrd_engine)
+
+$(ENGINE_NETLIST): export SYNTH_TOP := sqrd_engine
+$(ENGINE_NETLIST): export SYNTH_SDC := constraints/sqrd_engine.func.sdc
+$(ENGINE_NETLIST): export SYNTH_MACRO_LIBS := $(SRAM_LIB)
+$(ENGINE_NETLIST): export SYNTH_BLACKBOXES :=
+
+# The top is built with each partition as a black box.
+$(TOP_NETLIST): export SYNTH_TOP := sqrd_top
+$(TOP_NETLIST): export SYNTH_SDC := constraints/sqrd_top.func.sdc
+$(TOP_NETLIST): export SYNTH_MACRO_LIBS :=
+$(TOP_NETLIST): export SYNTH_BLACKBOXES := sqrd_engine
+
+$(ENGINE_NETLIST) $(TOP_NETLIST): export SYNTH_OUT = $(@D)
+$(ENGINE_NETLIST) $(TOP_NETLIST): export SYNTH_RTL := $(RTL)
+$(ENGINE_NETLIST) $(TOP_NETLIST): export SYNTH_LIBS := $(SLOW_LIBS)
+$(ENGINE_NETLIST) $(TOP_NETLIST): export SYNTH_LEFS := $(SYNTH_LEFS)
+$(ENGINE_NETLIST) $(TOP_NETLIST): export SYNTH_DONT_USE := $(SYNTH_DONT_USE)
+$(ENGINE_NETLIST) $(TOP_NETLIST): export SYNTH_SDC_DIR := /opt/signoff
+$(ENGINE_NETLIST) $(TOP_NETLIST): export SYNTH_THREADS := $(SYNTH_THREADS)
+
+$(ENGINE_NETLIST): $(ENGINE_SYNTH)/inputs.sha256 $(PLATFORM_DONE)
+	rm -rf $(@D)/stages && rm -f $@
+	$(call run_synthesis,$(@D))
+	python3 scripts/count_cells.py --lib-dir $(LIB_DIR) $@ | tee $(@D)/count.txt
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha256 $(PLATFORM_DONE)
+	rm -rf $(@D)/stages && rm -f $@
+	$(call run_synthesis,$(@D))
+	python3 scripts/count_cells.py --lib-dir $(LIB_DIR) $@ | tee $(@D)/count.txt
+
+# LAYOUT
+# The layout settings and stages of each level stand in their own make files.
+-include flow/sqrd_engine.mk flow/sqrd_top.mk
+
+ENGINE_PLACED_DEF     ?= build/sqrd_engine/3_place.def
+ENGINE_PLACED_NETLIST ?= build/sqrd_engine/3_place.v
+ENGINE_FINAL_NETLIST  ?= build/sqrd_engine/6_final.v
+TOP_PLACED_NETLIST    ?= build/sqrd_top/3_place.v
+TOP_FINAL_NETLIST     ?= build/sqrd_top/6_final.v
+LAYOUT_TARGETS        ?= engine-final engine-abstract top-final
+
+# EQUIVALENCE
+# The placed partition against its RTL, in functional mode with the scan
+# outputs left out, since the chains are stitched only in layout. Timing
+# repair may use SLVT, so every flavour is read.
+ENGINE_EQUIV := build/equiv_engine
+EQUIV_LIBS := $(call slow_libs,RVT LVT SLVT) $(SRAM_LIB)
+ENGINE_EQUIV_INPUTS := $(ENGINE_PLACED_NETLIST) $(RTL) $(EQUIV_LIBS) tools/equivalence_job.py tools/tools.mk
+
+$(ENGINE_EQUIV)/inputs.sha256: engine-place $(ENGINE_NETLIST) FORCE
+	$(call stamp,$@,$(ENGINE_EQUIV_INPUTS) $(ENGINE_SYNTH)/stages/ladder.txt,scan_en=0)
+
+$(ENGINE_EQUIV)/passed: $(ENGINE_EQUIV)/inputs.sha256
+	rm -f $@
+	$(call run_equivalence,sqrd_engine,$(ENGINE_PLACED_NETLIST),$(RTL),$(EQUIV_LIBS),$(ENGINE_SYNTH)/stages,$(ENGINE_EQUIV)/job,core_clk,scan_en=0,scan_out)
+	touch $@
+
+# SIGN-OFF
+# Mutants join the function checks once the bench passes on the RTL.
+FUNCTION_CHECKS ?= lock,design,bench
+
+function-engine:
+	signoff run signoff/sqrd_engine.toml --only $(FUNCTION_CHECKS)
+
+function-top:
+	signoff run signoff/sqrd_top.toml --only $(FUNCTION_CHECKS)
+
+early-engine: engine-place
+	signoff run signoff/sqrd_engine.toml --early $(ENGINE_PLACED_DEF)
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/sqrd_top.toml --early $(TOP_NETLIST)
+
+signoff-engine: engine-final engine-abstract
+	signoff run signoff/sqrd_engine.toml
+
+# The top's feed points follow its floorplan and are committed for sign-off.
+signoff/sqrd_top.power.toml: build/sqrd_top/power_sources.toml
+	{ echo "# Generated by make from the bump array that scripts/top_floorplan.py writes."; \
+	  echo "[power]"; grep -v '^#' $<; } > $@
+
+signoff-top: top-final signoff-engine signoff/sqrd_top.power.toml
+	signoff run signoff/sqrd_top.toml
+
+# OWN CHECKS
+SYNTH_NETLISTS  := $(ENGINE_NETLIST) $(TOP_NETLIST)
+PLACED_NETLISTS := $(ENGINE_PLACED_NETLIST) $(TOP_PLACED_NETLIST)
+FINAL_NETLISTS  := $(ENGINE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
+
+check-macros:
+	python3 scripts/check_macros.py $(SYNTH_NETLISTS) $(PLACED_NETLISTS) $(FINAL_NETLISTS)
+
+check-macros-placed: $(SYNTH_NETLISTS) engine-place
+	python3 scripts/check_macros.py $(SYNTH_NETLISTS) $(ENGINE_PLACED_NETLIST)
+
+check-slvt-placed: engine-place
+	python3 scripts/check_slvt.py $(ENGINE_PLACED_DEF)
+
+# The project's own simulations and counts for sign-off.
+-include tools/checks.mk
+
+# TARGETS
+.PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top \
+        early-engine early-top signoff-engine signoff-top check-macros check-macros-placed \
+        check-slvt-placed ci signoff clean
+
+platform: $(PLATFORM_DONE)
+synth-engine: $(ENGINE_NETLIST)
+synth-top: $(TOP_NETLIST)
+synth: synth-engine synth-top
+equiv-engine: $(ENGINE_EQUIV)/passed
+
+# Each step runs even after another failed, so that one run reports them all.
+CI_STEPS := function-engine function-top synth-engine synth-top early-top \
+            engine-place equiv-engine early-engine engine-check-floorplan check-macros-placed \
+            check-slvt-placed
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  echo "=== $$step: $$((SECONDS - start)) s"; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+SIGNOFF_CHECKS += check-macros
+
+signoff:
+	$(MAKE) --no-print-directory synth $(LAYOUT_TARGETS)
+	$(MAKE) --no-print-directory -k signoff-engine signoff-top $(SIGNOFF_CHECKS)
+
+clean:
+	rm -rf build/platform build/synth_engine build/synth_top build/equiv_engine \
+	       build/sqrd_engine build/sqrd_top build/signoff
