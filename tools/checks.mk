@@ -1,0 +1,86 @@
+CHECKS_DIR     ?= build/checks
+CHECKS_RTL     ?= $(RTL)
+CHECKS_TONES   ?= tests/cases/tones.hex
+CHECKS_MODELS  := tb/models/fakeram_256x64.sv
+CHECKS_PROBES  := tests/probe
+CHECKS_SIM_TIME ?= 1800
+CHECKS_SIM     := SIMULATOR=$(SIMULATOR_TOOL) SIM_THREADS=4 SIM_TIME_LIMIT=$(CHECKS_SIM_TIME) tools/checks/simulate.sh
+
+# CELL MODELS
+# One run-time library of the kit's cells in RVT, LVT and SLVT.
+CHECKS_CELLS        := $(CHECKS_DIR)/cells/asap7_cells.v
+CHECKS_CELLS_SOURCE ?= $(PLATFORM_DIR)/verilog/stdcell
+
+$(CHECKS_CELLS): scripts/cell_models.py $(PLATFORM_DONE)
+	python3 scripts/cell_models.py --models $(CHECKS_CELLS_SOURCE) --out $@
+
+# FOUR-STATE RESET
+# The RTL runs with the plain models of the clock gate and the SRAM. A
+# netlist runs with the kit's cells and the partition's netlist below the top.
+FOURSTATE_ENGINE_NETLIST ?= $(ENGINE_FINAL_NETLIST)
+FOURSTATE_TOP_NETLIST    ?= $(TOP_FINAL_NETLIST)
+
+check-fourstate-engine:
+	$(CHECKS_SIM) $(CHECKS_DIR)/fourstate_engine_rtl fourstate_engine_tb FOURSTATE \
+	  $(CHECKS_RTL) tb/models/ICGx1_ASAP7_75t_R.sv $(CHECKS_MODELS) \
+	  $(CHECKS_PROBES)/fourstate_engine_tb.sv +tones=$(CHECKS_TONES)
+
+check-fourstate-top:
+	$(CHECKS_SIM) $(CHECKS_DIR)/fourstate_top_rtl fourstate_top_tb FOURSTATE \
+	  $(CHECKS_RTL) tb/models/ICGx1_ASAP7_75t_R.sv $(CHECKS_MODELS) \
+	  $(CHECKS_PROBES)/fourstate_top_tb.sv +tones=$(CHECKS_TONES)
+
+check-fourstate-engine-netlist: $(CHECKS_CELLS)
+	$(CHECKS_SIM) $(CHECKS_DIR)/fourstate_engine_netlist fourstate_engine_tb FOURSTATE --netlist \
+	  $(CHECKS_CELLS) $(CHECKS_MODELS) $(FOURSTATE_ENGINE_NETLIST) \
+	  $(CHECKS_PROBES)/fourstate_engine_tb.sv +tones=$(CHECKS_TONES)
+
+check-fourstate-top-netlist: $(CHECKS_CELLS)
+	$(CHECKS_SIM) $(CHECKS_DIR)/fourstate_top_netlist fourstate_top_tb FOURSTATE --netlist \
+	  $(CHECKS_CELLS) $(CHECKS_MODELS) $(FOURSTATE_ENGINE_NETLIST) $(FOURSTATE_TOP_NETLIST) \
+	  $(CHECKS_PROBES)/fourstate_top_tb.sv +tones=$(CHECKS_TONES)
+
+check-fourstate: check-fourstate-engine check-fourstate-top
+check-fourstate-netlist: check-fourstate-engine-netlist check-fourstate-top-netlist
+
+# RECURSION
+check-recursion:
+	$(CHECKS_SIM) $(CHECKS_DIR)/recursion recursion_probe RECURSION \
+	  $(CHECKS_RTL) tb/models/ICGx1_ASAP7_75t_R.sv $(CHECKS_MODELS) \
+	  $(CHECKS_PROBES)/recursion_probe.sv +tones=$(CHECKS_TONES)
+
+# SCAN SHIFT
+# The chains are traced in the netlist for their lengths, and the simulation
+# then shifts a pattern through each of them.
+SCAN_ENGINE_NETLIST ?= $(ENGINE_FINAL_NETLIST)
+SCAN_TOP_NETLIST    ?= $(TOP_FINAL_NETLIST)
+
+check-scan-engine: $(CHECKS_CELLS)
+	python3 scripts/scan_chains.py $(SCAN_ENGINE_NETLIST) --top sqrd_engine --chains 4 \
+	  --out $(CHECKS_DIR)/scan_engine/chains.txt
+	$(CHECKS_SIM) $(CHECKS_DIR)/scan_engine scan_shift_engine_tb SCAN --netlist \
+	  $(CHECKS_CELLS) $(CHECKS_MODELS) $(SCAN_ENGINE_NETLIST) \
+	  $(CHECKS_PROBES)/scan_shift_engine_tb.sv +chains=$(CHECKS_DIR)/scan_engine/chains.txt
+
+check-scan-top: $(CHECKS_CELLS)
+	python3 scripts/scan_chains.py $(SCAN_TOP_NETLIST) $(SCAN_ENGINE_NETLIST) --top sqrd_top --chains 6 \
+	  --out $(CHECKS_DIR)/scan_top/chains.txt
+	$(CHECKS_SIM) $(CHECKS_DIR)/scan_top scan_shift_top_tb SCAN --netlist \
+	  $(CHECKS_CELLS) $(CHECKS_MODELS) $(SCAN_ENGINE_NETLIST) $(SCAN_TOP_NETLIST) \
+	  $(CHECKS_PROBES)/scan_shift_top_tb.sv +chains=$(CHECKS_DIR)/scan_top/chains.txt
+
+check-scan: check-scan-engine check-scan-top
+
+# SLVT SHARE
+SLVT_ENGINE_DESIGN ?= $(ENGINE_DIR)/6_final.def
+SLVT_TOP_DESIGN    ?= $(TOP_BUILD)/6_final.def
+
+check-slvt:
+	python3 scripts/check_slvt.py $(SLVT_ENGINE_DESIGN)
+	python3 scripts/check_slvt.py $(SLVT_TOP_DESIGN)
+
+.PHONY: check-fourstate check-fourstate-engine check-fourstate-top check-fourstate-netlist \
+        check-fourstate-engine-netlist check-fourstate-top-netlist check-recursion \
+        check-scan check-scan-engine check-scan-top check-slvt
+
+SIGNOFF_CHECKS += check-fourstate check-fourstate-netlist check-recursion check-scan check-slvt
