@@ -9,6 +9,7 @@ module fourstate_engine_tb;
   localparam int  IDLE_CYCLES  = 300;
   localparam int  TONES        = 4;
   localparam int  TAIL_CYCLES  = 600;
+  localparam int  SEND_CYCLES  = 2000;   // give up on beats not taken by then
   localparam int  MAX_REPORTS  = 20;
 
   // DUT
@@ -122,13 +123,16 @@ module fourstate_engine_tb;
 
   task automatic send_beats(int count);
     bit taken;
-    while (beats_taken < count) begin
+    int waited;
+    waited = 0;
+    while (beats_taken < count && waited < SEND_CYCLES) begin
       @(negedge core_clk);
       in_valid = 1'b1;
       in_data = input_beat(beats_taken);
       #(CORE_PERIOD / 2 - SETUP);
       taken = in_ready === 1'b1;
       @(posedge core_clk);
+      waited++;
       if (taken) begin
         beats_taken++;
       end
@@ -160,6 +164,9 @@ module fourstate_engine_tb;
     $display("FIGURE fourstate_beats_out %0d", out_beats);
     if (faults > 0) begin
       $fatal(1, "FOURSTATE FAIL: %0d unknown control outputs after reset", faults);
+    end
+    if (beats_taken != 2 * TONES) begin
+      $fatal(1, "FOURSTATE FAIL: %0d of %0d input beats taken", beats_taken, 2 * TONES);
     end
     if (out_beats != 3 * TONES) begin
       $fatal(1, "FOURSTATE FAIL: %0d result beats for %0d tones, %0d expected", out_beats, TONES, 3 * TONES);

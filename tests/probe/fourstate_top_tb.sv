@@ -10,6 +10,7 @@ module fourstate_top_tb;
   localparam int  IDLE_CYCLES  = 300;
   localparam int  TONES        = 4;
   localparam int  TAIL_CYCLES  = 600;
+  localparam int  SEND_CYCLES  = 2000;   // give up on beats not taken by then
   localparam int  MAX_REPORTS  = 20;
 
   // DUT
@@ -172,13 +173,16 @@ module fourstate_top_tb;
 
   task automatic send_beats(int count);
     bit taken;
-    while (beats_taken < count) begin
+    int waited;
+    waited = 0;
+    while (beats_taken < count && waited < SEND_CYCLES) begin
       @(negedge est_clk);
       est_valid = 1'b1;
       est_data = estimate_beat(beats_taken);
       #(EST_PERIOD / 2 - SETUP);
       taken = est_ready === 1'b1;
       @(posedge est_clk);
+      waited++;
       if (taken) begin
         beats_taken++;
       end
@@ -221,6 +225,9 @@ module fourstate_top_tb;
     $display("FIGURE fourstate_beats_out %0d", det_beats);
     if (faults > 0) begin
       $fatal(1, "FOURSTATE FAIL: %0d unknown control outputs after reset", faults);
+    end
+    if (beats_taken != 1 + 2 * TONES) begin
+      $fatal(1, "FOURSTATE FAIL: %0d of %0d estimate beats taken", beats_taken, 1 + 2 * TONES);
     end
     if (det_beats != 3 * TONES) begin
       $fatal(1, "FOURSTATE FAIL: %0d detector beats for %0d tones, %0d expected", det_beats, TONES, 3 * TONES);

@@ -183,7 +183,8 @@ module recursion_probe;
     core_rst_n = 1'b1;
 
     taken = 0;
-    while (taken < 2 * tones) begin
+    deadline = 64 * tones + 2000;
+    while (taken < 2 * tones && cycle < deadline) begin
       @(negedge core_clk);
       in_valid = 1'b1;
       in_data = input_beat(taken);
@@ -212,8 +213,8 @@ module recursion_probe;
     if (longest > LIMIT) begin
       $fatal(1, "RECURSION FAIL: %0d cycles from a norm update to the next selection, above %0d", longest, LIMIT);
     end
-    if (results != 3 * tones) begin
-      $fatal(1, "RECURSION FAIL: %0d result beats for %0d tones", results, tones);
+    if (taken != 2 * tones || results != 3 * tones) begin
+      $fatal(1, "RECURSION FAIL: %0d input beats taken and %0d result beats for %0d tones", taken, results, tones);
     end
     if (selections != 4 * tones || answered == 0) begin
       $fatal(1, "RECURSION FAIL: %0d selections and %0d measured spans for %0d tones", selections, answered, tones);
