@@ -34,3 +34,9 @@ define run_equivalence
 	cd $$(realpath $(6)) && status=0 && { $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1 || status=$$?; }; \
 	  tail -n 15 check.log; exit $$status
 endef
+
+# ROUTER OPTIONS
+# The tree builder spends skew on timing unless it is bounded, and the
+# extractor needs its timing mode for coupling to match sign-off's.
+TOP_ROUTER_CTS_ARGS     := -max_skew 30
+TOP_ROUTER_EXTRACT_ARGS := -for_timing
