@@ -167,6 +167,7 @@ check-slvt-placed: engine-place
 
 # The project's own simulations and counts for sign-off.
 -include tools/checks.mk
+-include tools/flat.mk
 
 # TARGETS
 .PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top \

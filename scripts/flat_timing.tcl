@@ -1,0 +1,204 @@
+set mode    $::env(FLAT_MODE)
+set corner  $::env(FLAT_CORNER)
+set reports $::env(FLAT_REPORTS)
+file mkdir $reports
+
+if {$corner eq "ss"} {
+  set side setup
+  set delay max
+} elseif {$corner eq "ff"} {
+  set side hold
+  set delay min
+} else {
+  puts "flat: unknown corner $corner, expected ss or ff"
+  exit 1
+}
+
+# INPUTS
+set platform       $::env(FLAT_PLATFORM)
+set lib_dir        $platform/lib/NLDM
+set top_netlist    $::env(FLAT_TOP_NETLIST)
+set top_spef       $::env(FLAT_TOP_SPEF)
+set engine_netlist $::env(FLAT_ENGINE_NETLIST)
+set engine_spef    $::env(FLAT_ENGINE_SPEF)
+set sdc            $::env(FLAT_SDC)
+set instances      [lmap index {0 1 2 3 4 5 6 7} { string cat u_engine $index }]
+
+set suffix [string toupper $corner]
+set libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend libs $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz \
+               $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz \
+               $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz \
+               $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz \
+               $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+}
+lappend libs $lib_dir/fakeram_256x64.lib
+
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lefs $platform/lef/fakeram_256x64.lef
+
+set missing {}
+foreach path [concat $libs $lefs [list $top_netlist $top_spef $engine_netlist $engine_spef $sdc]] {
+  if {![file readable $path]} {
+    lappend missing $path
+  }
+}
+if {[llength $missing]} {
+  foreach path $missing {
+    puts "flat: cannot read $path"
+  }
+  exit 1
+}
+
+# LIBRARIES
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+
+# NETLISTS
+# Both levels are read as netlists, so each partition is linked as a module
+# with its own cells rather than as the abstract that the top was built with.
+# The hierarchy is kept for read_spef -path. Linking makes each copy a module
+# of its own (sqrd_engine_u_engine1 and so on).
+read_verilog $engine_netlist
+read_verilog $top_netlist
+link_design -hier sqrd_top
+
+foreach instance $instances {
+  set cell [get_cells -quiet $instance]
+  if {[llength $cell] != 1 || ![string match sqrd_engine* [get_property $cell ref_name]]
+      || [llength [get_cells -quiet $instance/*]] == 0} {
+    puts "flat: $instance is not linked to the partition netlist"
+    exit 1
+  }
+}
+
+# PARASITICS
+read_spef $top_spef
+foreach instance $instances {
+  read_spef -path $instance $engine_spef
+}
+
+with_output_to_variable annotation { report_parasitic_annotation }
+set net_count [llength [get_nets -hierarchical *]]
+set unannotated 0
+set partial 0
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+set coverage [expr {100.0 * ($net_count - $unannotated - $partial) / $net_count}]
+puts [format "flat: %d nets, %d drivers unannotated, %d in part, coverage %.2f%%" \
+  $net_count $unannotated $partial $coverage]
+if {$coverage < 95.0} {
+  report_parasitic_annotation -report_unannotated > $reports/unannotated.rpt
+  puts "flat: parasitic coverage under 95%, see $reports/unannotated.rpt"
+  exit 1
+}
+
+# CONSTRAINTS
+# The port budgets in the SDC follow the clock tree's mean arrival, which is
+# only taken once the tree is marked as built.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# The partition's own constraints derate the store macros, which have a
+# typical view only. The top's SDC does not, so the same derate is set here.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# SUMMARY
+with_output_to_variable text { report_worst_slack -$delay -digits 4 }
+if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> worst]} {
+  puts "flat: no worst slack in: $text"
+  exit 1
+}
+with_output_to_variable text { report_tns -$delay -digits 4 }
+if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> total]} {
+  puts "flat: no total negative slack in: $text"
+  exit 1
+}
+
+# Library time is in ps. The summary line is in ns.
+set worst_ns [expr {$worst / 1000.0}]
+set total_ns [expr {$total / 1000.0}]
+
+set prefix $reports/${mode}_${corner}_$side
+file delete -force $prefix.summary
+
+# FAILING ENDPOINTS
+report_checks -path_delay $delay -slack_max -0.0001 -group_path_count 1000000 \
+  -endpoint_path_count 1 -format end > ${prefix}_failing.rpt
+
+# Failing endpoints are counted by where they lie, because a port's check
+# follows the reference register that the SDC picks from the whole hierarchy.
+set failing_count 0
+set classes {ports partitions top}
+foreach class $classes {
+  set class_count($class) 0
+  set class_worst($class) 0.0
+}
+set failing [open ${prefix}_failing.rpt]
+while {[gets $failing line] >= 0} {
+  if {![string match *(VIOLATED)* $line]} {
+    continue
+  }
+  incr failing_count
+  set fields [regexp -all -inline {\S+} $line]
+  set endpoint [lindex $fields 0]
+  set slack [lindex $fields end-1]
+  if {[lindex $fields 1] in {(input) (output)}} {
+    set class ports
+  } elseif {[string match u_engine* $endpoint]} {
+    set class partitions
+  } else {
+    set class top
+  }
+  incr class_count($class)
+  set class_worst($class) [expr {min($class_worst($class), $slack)}]
+}
+close $failing
+if {$failing_count > 0} {
+  puts [format "flat: failing endpoints at ports %d (worst %.2f ps), in partitions %d (worst %.2f ps), at the top %d (worst %.2f ps)" \
+    $class_count(ports) $class_worst(ports) $class_count(partitions) $class_worst(partitions) \
+    $class_count(top) $class_worst(top)]
+}
+
+# WORST PATHS
+report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {fanout capacitance slew} > $prefix.rpt
+report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format end >> $prefix.summary
+
+# BOUNDARY PATHS
+# Paths into a partition pass one of its input pins, and paths out of it one
+# of its output pins. A path through a whole partition shows in both.
+set partition_pins [lmap instance $instances { string cat $instance /* }]
+set into_pins [get_pins $partition_pins -filter "direction == input"]
+set out_pins  [get_pins $partition_pins -filter "direction == output"]
+report_checks -path_delay $delay -through $into_pins -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack -format full_clock_expanded > ${prefix}_into.rpt
+report_checks -path_delay $delay -through $out_pins -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack -format full_clock_expanded > ${prefix}_out.rpt
+report_checks -path_delay $delay -through $into_pins -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack -format end >> $prefix.summary
+report_checks -path_delay $delay -through $out_pins -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack -format end >> $prefix.summary
+
+# RESULT
+set line [format "flat %s %s %s %.4f %.4f %d" $mode $corner $side $worst_ns $total_ns $failing_count]
+set summary [open $prefix.summary a]
+puts $summary $line
+close $summary
+puts $line
+
+if {$worst < 0 || $failing_count > 0} {
+  exit 1
+}
+exit 0
