@@ -40,3 +40,4 @@ endef
 # extractor needs its timing mode for coupling to match sign-off's.
 TOP_ROUTER_CTS_ARGS     := -max_skew 30
 TOP_ROUTER_EXTRACT_ARGS := -for_timing
+ROUTER_CTS_ARGS         := -max_skew 30
