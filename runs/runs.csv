@@ -1,1 +1,9 @@
 run,date,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+engine_place_3,2026-12-23,7870ffd+,sqrd_engine,placed,-0.071,-0.117,-0.011,,,5331.8,runs/engine_place_first.rst
+engine_route_A,2026-12-23,60c589e+,sqrd_engine,detailed route,-0.097,-0.186,-0.027,0,2,5306.4,runs/engine_route_first.rst
+engine_route_F,2026-12-23,7870ffd+,sqrd_engine,final,-0.097,-0.171,-0.021,0,0,5615.6,runs/engine_route_first.rst
+engine_place_4,2026-12-23,a58d40e,sqrd_engine,placed,-0.057,-0.107,-0.011,,,5158.9,runs/engine_place_first.rst
+engine_route_G,2026-12-23,a58d40e,sqrd_engine,final,-0.087,-0.166,-0.018,0,0,5398.3,runs/engine_route_first.rst
+engine_route_H,2026-12-23,a58d40e,sqrd_engine,final,-0.109,-0.211,0.000,0,0,5471.8,runs/engine_route_first.rst
+engine_place_5,2026-12-23,66857bc+,sqrd_engine,placed,0.000,0.000,-0.003,,,5401.2,runs/engine_place_first.rst
+engine_route_I,2026-12-23,66857bc+,sqrd_engine,final,0.000,0.000,0.014,0,0,5612.3,runs/engine_route_first.rst
