@@ -1,0 +1,152 @@
+Verification
+------------
+
+The top-level testbench (``sqrd_top_tb``) is written from the interface
+document and checks the block against the reference model's vectors in
+``tests/cases``. It drives the estimate stream, predicts every output from the
+order in which the block takes beats, and compares the detector stream bit for
+bit. The partition has no bench of its own. It is tested where it stands, as
+``dut.u_engine0`` to ``dut.u_engine7`` of the top.
+
+How the bench predicts
+~~~~~~~~~~~~~~~~~~~~~~
+
+A model of the parser runs on every beat that the block takes. It frames
+tones, counts blocks, holds the configuration and counts the parser's status
+events. Each finished tone gives three expected detector beats. The bench
+builds their headers (beat number, ``block_start``, ``block_end``) itself, and
+takes the payload and the flags from ``results_sN.hex`` at the scale of the
+tone's block. Tones are picked from ``tones.hex`` by index, so a payload is
+always one that the model computed.
+
+In every ``core_clk`` cycle the bench checks:
+
+* each detector beat against the next expected one, in tone order;
+* that ``det_valid`` and ``det_data`` hold while a beat waits for ``det_ready``;
+* that ``sts_orphan_beat``, ``sts_bad_packet`` and ``sts_block_error`` never
+  run ahead of their causes, and match the model's counts whenever the stream
+  has been idle for 40 cycles;
+* that every tone flagged in its header gives a pulse of each of its flags
+  between its last estimate beat and 4 cycles after its last detector beat,
+  and that no flag pulse comes while no tone with that flag is in flight;
+* ``sts_resync`` against the model when the stream is idle, ``sts_busy`` low
+  when the block is empty, and high while a parsed tone waits for 40 cycles or
+  more;
+* that no status output and no ``det_valid`` is unknown once reset has acted.
+
+Resets
+~~~~~~
+
+The bench drives each reset asynchronously and applies the interface
+document's reset table. A core reset drops every tone not yet sent and
+returns the configuration to scale 2 and 512 tones. An estimator reset keeps
+the configuration and every tone already parsed. In both cases the next beat
+is parsed under resync. ``est_ready`` must be low while a reset is asserted,
+no beat may be taken then, and ``est_ready`` must be high again within 16
+``est_clk`` cycles of the later reset's end. ``det_valid`` must be low during
+a core reset.
+
+The interface document gives no delay from a reset pin to the logic behind
+it, so the bench allows the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Allowance
+   * - ``est_ready`` low after ``est_rst_n`` falls
+     - 4 ``est_clk`` cycles
+   * - ``est_ready`` low after ``core_rst_n`` falls
+     - 7 ``est_clk`` cycles
+   * - ``det_valid`` low after ``core_rst_n`` falls
+     - 4 ``core_clk`` cycles, in which beats already due may still be sent
+   * - ``est_ready`` high after the later reset ends
+     - seen high by the 17th ``est_clk`` edge
+   * - tones in doubt at an estimator reset
+     - those whose beat 1 was taken within 24 ``core_clk`` cycles before it,
+       and, when the FIFO is backed up, every tone not yet sent
+
+A tone in doubt may have been parsed or may still have been in the FIFO. The
+bench then accepts any leading part of those tones in order, and nothing after
+a gap. When the FIFO is known to be full, the tone whose beat 1 was the last
+beat taken must not come out.
+
+Runs
+~~~~
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and a reason. A watchdog
+stops a run at 200 us of simulated time, or after 4000 ``core_clk`` cycles
+with a tone due and ``det_ready`` high but no detector beat. The core clock
+period is taken from ``+period_ns``. ``est_clk`` runs at 1.111 ns with a phase
+that walks against ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - one tone alone for latency, then 700 tones back to back at 512 tones a
+       block and scale 0, ``det_ready`` high
+     - all outputs, and tone_cycles at most 64/LANES
+     - the sustained rate of the requirements, DR1, DR2, DR3, power activity
+   * - ``block8``
+     - 640 tones back to back at 8 tones a block
+     - all outputs, and tone_cycles at most 64/LANES
+     - DR2
+   * - ``random`` (seeds 1 and 2)
+     - random gaps and backpressure (long stalls included), configuration
+       packets in mid-block, illegal scales and tone counts, unknown types,
+       orphan and replaced beats, early and missing block starts
+     - all outputs, nothing dropped when ``est_ready`` falls under backpressure
+     - the ordering section of the interface document
+   * - ``framing``
+     - resync at start, orphan beat 1, a beat 0 replacing a held one, a
+       configuration beat between the beats of a tone, an early block start, a
+       block past its length, blocks of 12, 468, 1 and 5, resync after each
+       reset
+     - headers, ``sts_*`` pulses and ``sts_resync``, configuration kept or
+       cleared
+     - blocks and framing, DR4
+   * - ``numeric``
+     - every directed case at all four scales, eight times each so that every
+       case passes through every partition, each flagged tone alone followed
+       by a plain one, and the last random tones
+     - payload, header flags and their pulses
+     - DR5
+   * - ``reset_est``, ``reset_core``, ``reset_both``
+     - resets in mid-traffic (some while a detector tone is half sent), at the
+       minimum length and longer, with ``det_ready`` held low until
+       ``est_ready`` has been low for 40 cycles, and swept across
+       one tone's crossing in 0.413 ns steps over 32 steps, from a random start
+       state; a beat waits at ``est_valid`` as each reset ends
+     - the reset table, ``est_ready`` and ``det_valid`` in reset, order kept
+       after an estimator reset, order restarted after a core reset
+     - resets of the requirements, DR4
+
+The reset runs use only tones that flag nothing, so any flag pulse in them
+fails.
+
+Figures
+~~~~~~~
+
+The workload run prints the figures below. ``block8`` prints
+``tone_cycles_block8`` in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+   * - ``tone_cycles``
+     - 8 times the ``core_clk`` cycles between beat 0 of output tones 64 and
+       576, divided by 512
+   * - ``lanes``
+     - ``LANES`` of ``sqrd_pkg``
+   * - ``decompositions_per_us``
+     - tones per microsecond over the same window, at the run's period
+   * - ``latency_cycles``
+     - ``core_clk`` cycles from the first tone's beat 0 taken at ``est_*`` to
+       its beat 0 on ``det_*``, with the block otherwise empty
