@@ -69,11 +69,12 @@ def main():
         if findings.exists() else set()
     golden_x = "dont_care" if kinds & {"x", "undriven", "full_case", "parallel_case"} else "free"
 
-    # Pairing registers one to one is the stricter claim, but the checker
-    # takes an x of the reference as free only with free registers.
+    # Registers are left free by default. Pairing them one to one needs equal
+    # names, and unpacked-array registers are named apart in the reference and
+    # the netlist, so a paired job ends without an answer.
     registers = args.registers
     if registers == "auto":
-        registers = "free" if golden_x == "dont_care" else "paired"
+        registers = "free"
 
     boxes = inputs / "reference.v.boxes"
     golden = ["in/reference.v"] + (["in/reference.v.boxes"] if boxes.exists() else [])
