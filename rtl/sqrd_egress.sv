@@ -4,6 +4,7 @@ module sqrd_egress
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
 
   // record life
@@ -121,6 +122,7 @@ module sqrd_egress
   // The busy and done bits stay on the free-running clock because the record's gate is off when egress frees it.
   logic [1:0] current;
   logic       release_record;
+  logic       forming_r;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,42 +144,77 @@ module sqrd_egress
     end
   end
 
-  // OUTPUT FIFO
-  // Three entries hold a whole tone, so a record is freed without waiting for the detector stream.
-  localparam int DEPTH = 3;
+  // CURRENT RECORD
+  // Record 3 does not exist. Its reads take record 2, which keeps every read defined.
+  logic signed [R_BITS-1:0] current_diagonal [COLUMNS];
+  coefficient_t             current_upper [3][3];
+  logic [1:0]               current_order [COLUMNS];
+  logic [1:0]               current_others [3][3];
+  logic [2:0]               current_flags;
+  logic [6:0]               current_slot;
+  logic                     current_done;
 
-  logic [206:0] fifo [DEPTH];
-  logic [1:0]   count;
-  logic [1:0]   head;
-  logic [1:0]   tail;
-  logic [2:0]   tail_sum;
-  logic         push;
-  logic [206:0] push_data;
-  logic         pop;
-
-  // The reset stays off the internal paths, and out_ready only reaches the FIFO and beat 2.
-  assign pop = count != 2'd0 && out_ready;
-  assign out_valid = rst_n && count != 2'd0;
-  assign out_data = fifo[head];
-  assign tail_sum = 3'(head) + 3'(count);
-  assign tail = tail_sum >= 3'(DEPTH) ? 2'(tail_sum - 3'(DEPTH)) : 2'(tail_sum);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-      head <= '0;
+  always_comb begin
+    if (current[1]) begin
+      current_diagonal = diagonal[2];
+      current_upper = upper[2];
+      current_order = order[2];
+      current_others = others[2];
+      current_flags = flags[2];
+      current_slot = slot[2];
+      current_done = done[2];
     end else begin
-      count <= count + 2'(push) - 2'(pop);
-      if (pop) begin
-        head <= head == 2'(DEPTH - 1) ? 2'd0 : head + 2'd1;
-      end
+      current_diagonal = diagonal[current[0]];
+      current_upper = upper[current[0]];
+      current_order = order[current[0]];
+      current_others = others[current[0]];
+      current_flags = flags[current[0]];
+      current_slot = slot[current[0]];
+      current_done = done[current[0]];
     end
   end
 
+  // OUTPUT REGISTER AND QUEUE
+  // out_valid and out_data are flops. Two queue entries behind them make room for a whole tone,
+  // so a record is freed without waiting for the detector stream.
+  localparam int DEPTH = 3;
+
+  logic [206:0] queue [2];
+  logic [1:0]   count;         // beats held, output register included
+  logic [1:0]   count_next;
+  logic         push;
+  logic         read_push;
+  logic [206:0] push_data;
+  logic         pop;
+  logic         take;
+  logic         push_if_taken;
+  logic         push_if_held;
+
+  assign pop = out_valid && out_ready;
+  assign take = !out_valid || out_ready;
+  assign count_next = rst_n ? count + 2'(push) - 2'(pop) : 2'd0;
+
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (push && (count == 2'(DEPTH) ? head : tail) == entry[1:0]) begin
-        fifo[entry] <= push_data;
+    count <= count_next;
+    out_valid <= port_rst_n && count_next != 2'd0;
+  end
+
+  // Every register gets its next value for both outcomes of out_ready, which then drives only
+  // the last select. A beat that leaves always makes room for beat 2.
+  assign push_if_taken = read_push || forming_r;
+  assign push_if_held = read_push || (forming_r && count != 2'(DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      out_data <= count[1] ? queue[0] : push_data;
+      queue[0] <= count == 2'd2 && push_if_taken ? push_data : queue[1];
+      queue[1] <= push_data;
+    end else begin
+      if (count == 2'd1 && push_if_held) begin
+        queue[0] <= push_data;
+      end
+      if (count == 2'd2 && push_if_held) begin
+        queue[1] <= push_data;
       end
     end
   end
@@ -192,15 +229,15 @@ module sqrd_egress
   logic [COLUMN_BITS-1:0]  held_word;
   logic [3:0]              header_tag;   // block end, block start, scale
   logic [WORD_BITS-1:0]    arriving;
-  logic                    fifo_room;
+  logic                    buffer_room;
   logic                    room_next;
 
-  assign fifo_room = count != 2'(DEPTH) || pop;
+  assign buffer_room = count != 2'(DEPTH) || pop;
   assign room_next = 3'(count) + 3'(push) < 3'(DEPTH);
-  assign reading = done[current] && !beat_two;
+  assign reading = current_done && !beat_two;
   assign store_request = reading && (!word[0] || room_next);
-  assign store_bank = slot[current][0];
-  assign store_address = {slot[current][6:1], word};
+  assign store_bank = current_slot[0];
+  assign store_address = {current_slot[6:1], word};
   assign arriving = store_data[arriving_bank];
 
   always_ff @(posedge clk) begin
@@ -275,22 +312,21 @@ module sqrd_egress
   logic [7:0]   offset;
   logic [6:0]   header;
   logic [1:0]   beat_number;
-  logic         forming_r;
 
   assign scale = header_tag[1:0];
 
   always_comb begin
     r_payload = '0;
     for (int step = 0; step < COLUMNS; step++) begin
-      r_payload[12*step +: 12] = round_r(diagonal[current][step], scale);
-      r_payload[192 + 2*step +: 2] = order[current][step];
+      r_payload[12*step +: 12] = round_r(current_diagonal[step], scale);
+      r_payload[192 + 2*step +: 2] = current_order[step];
     end
     for (int row = 0; row < 3; row++) begin
       for (int column = row + 1; column < COLUMNS; column++) begin
-        entry = upper[current][row][0];
+        entry = current_upper[row][0];
         for (int position = 1; position < 3 - row; position++) begin
-          if (others[current][row][position] == order[current][column]) begin
-            entry = upper[current][row][position];
+          if (current_others[row][position] == current_order[column]) begin
+            entry = current_upper[row][position];
           end
         end
         offset = 8'(48 + 24 * (row == 0 ? column - 1 : row == 1 ? column + 1 : 5));
@@ -300,12 +336,13 @@ module sqrd_egress
     end
   end
 
-  // The beat is chosen by state alone, so out_ready reaches only the write enable.
+  // The beat is chosen by state alone, so out_ready stays off the beat data.
   assign forming_r = beat_two && !read_arrives;
-  assign release_record = forming_r && fifo_room;
-  assign push = (read_arrives && arriving_word[0]) || release_record;
+  assign release_record = forming_r && buffer_room;
+  assign read_push = read_arrives && arriving_word[0];
+  assign push = read_push || release_record;
   assign beat_number = forming_r ? 2'd2 : {1'b0, arriving_word[1]};
-  assign header = {beat_number, header_tag[2], header_tag[3], flags[current]};
+  assign header = {beat_number, header_tag[2], header_tag[3], current_flags};
 
   always_comb begin
     if (forming_r) begin

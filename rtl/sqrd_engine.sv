@@ -26,6 +26,15 @@ module sqrd_engine
   // Chains are stitched after placement.
   assign scan_out = '0;
 
+  // RESET
+  // The port goes to one flop, and every unit resets from it a cycle later. Only in_ready and
+  // out_valid take the port directly, so they fall in the first cycle of the reset.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= core_rst_n;
+  end
+
   // INGRESS
   logic                 ingress_request;
   logic                 ingress_bank;
@@ -39,10 +48,12 @@ module sqrd_engine
   logic                 start_bank;
   logic [1:0]           start_record;
   logic [6:0]           start_slot;
+  logic                 ingress_holding;
 
   sqrd_ingress u_ingress (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (reset_n),
+    .port_rst_n      (core_rst_n),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
     .in_data         (in_data),
@@ -54,7 +65,8 @@ module sqrd_engine
     .pending_valid   (pending_valid),
     .pending_norm    (pending_norm),
     .pending_take    (start_valid),
-    .pending_bank    (start_bank)
+    .pending_bank    (start_bank),
+    .holding         (ingress_holding)
   );
 
   // SCHEDULER
@@ -93,7 +105,7 @@ module sqrd_engine
 
   sqrd_scheduler u_scheduler (
     .clk                 (core_clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (reset_n),
     .pending_valid       (pending_valid),
     .record_busy         (record_busy),
     .start_valid         (start_valid),
@@ -146,7 +158,7 @@ module sqrd_engine
 
   sqrd_select u_select (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (reset_n),
     .load_valid      (start_valid),
     .load_context    (start_context),
     .load_norm       (pending_norm[start_bank]),
@@ -186,7 +198,7 @@ module sqrd_engine
 
   sqrd_rsqrt u_rsqrt (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_n),
     .in_valid      (result_valid),
     .in_norm       (result_norm),
     .in_tag        ({result_record, result_step, result_context}),
@@ -214,13 +226,38 @@ module sqrd_engine
   coefficient_t coefficient [2][3];
   logic [1:0]   lane_pivot;
   logic [1:0]   lane_column;
+  logic [1:0]   lane_others [3];
+  coefficient_t lane_coefficient;
   logic         lane_last_read;
   logic         lane_last_write;
   logic [1:0]   lane_target;
   logic [10:0]  lane_tag;
 
   assign lane_pivot = order[lane_context][lane_step];
-  assign lane_column = others[lane_context][lane_step == 2'd3 ? 2'd0 : lane_step][lane_slot];
+
+  // Step and slot 3 read entry 0 of the three-entry lists, so every read is defined.
+  always_comb begin
+    case (lane_step)
+      2'd1:    lane_others = others[lane_context][1];
+      2'd2:    lane_others = others[lane_context][2];
+      default: lane_others = others[lane_context][0];
+    endcase
+    case (lane_slot)
+      2'd1: begin
+        lane_column = lane_others[1];
+        lane_coefficient = coefficient[lane_context][1];
+      end
+      2'd2: begin
+        lane_column = lane_others[2];
+        lane_coefficient = coefficient[lane_context][2];
+      end
+      default: begin
+        lane_column = lane_others[0];
+        lane_coefficient = coefficient[lane_context][0];
+      end
+    endcase
+  end
+
   assign lane_last_read = lane_op == OP_NORMALIZE && lane_step == 2'd3;
   assign lane_last_write = lane_last_read || (lane_op == OP_UPDATE && lane_step == 2'd2);
   assign lane_target = lane_op == OP_NORMALIZE ? lane_pivot : lane_column;
@@ -238,11 +275,11 @@ module sqrd_engine
       .TAG_WIDTH (11)
     ) u_lane (
       .clk            (core_clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (reset_n),
       .in_op          (lane_op),
       .in_pivot       (pivot_entry[lane]),
       .in_column      (column_entry[lane]),
-      .in_coefficient (coefficient[lane_context][lane_slot == 2'd3 ? 2'd0 : lane_slot]),
+      .in_coefficient (lane_coefficient),
       .in_mantissa    (mantissa[lane_context]),
       .in_exponent    (exponent[lane_context]),
       .in_tag         (lane_tag),
@@ -261,7 +298,7 @@ module sqrd_engine
   assign result_write = result_op[0] == OP_NORMALIZE || result_op[0] == OP_UPDATE;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n) begin
       load_arrives <= 1'b0;
     end else begin
       load_arrives <= port_valid && !port_write;
@@ -310,7 +347,7 @@ module sqrd_engine
 
   sqrd_norm_update u_norm_update (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (reset_n),
     .product_valid     (result_op[0] == OP_INNER),
     .product_last_half (result_tag[0][5]),
     .product_re        (product_re),
@@ -372,7 +409,8 @@ module sqrd_engine
   // EGRESS
   sqrd_egress u_egress (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (reset_n),
+    .port_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .start_valid     (start_valid),
     .start_record    (start_record),
@@ -409,7 +447,7 @@ module sqrd_engine
 
   // STATUS
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n) begin
       sts_norm_clamp <= 1'b0;
       sts_rsqrt_sat <= 1'b0;
       sts_norm_tie <= 1'b0;
@@ -418,7 +456,7 @@ module sqrd_engine
       sts_norm_clamp <= norm_valid && norm_clamped;
       sts_rsqrt_sat <= rsqrt_valid && rsqrt_saturated;
       sts_norm_tie <= result_valid && result_tie;
-      sts_busy <= !in_ready || pending_valid[0] || pending_valid[1] || record_busy != '0 || out_valid;
+      sts_busy <= ingress_holding || pending_valid[0] || pending_valid[1] || record_busy != '0 || out_valid;
     end
   end
 

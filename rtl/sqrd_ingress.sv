@@ -4,6 +4,7 @@ module sqrd_ingress
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
 
   input  logic                 in_valid,
   output logic                 in_ready,
@@ -20,8 +21,18 @@ module sqrd_ingress
   output logic                 pending_valid [2],
   output logic [NORM_BITS-1:0] pending_norm [2][COLUMNS],
   input  logic                 pending_take,
-  input  logic                 pending_bank
+  input  logic                 pending_bank,
+
+  output logic                 holding
 );
+
+  // INPUT REGISTER
+  // Every beat passes this register so that in_ready can be a flop. Ready is low for one cycle after
+  // each beat taken, which still gives a beat every second cycle.
+  logic         input_valid;
+  logic [196:0] input_beat;
+  logic         accept;
+  logic         input_next;
 
   // BEAT REGISTER
   logic         beat_valid;
@@ -30,18 +41,31 @@ module sqrd_ingress
   logic [3:0]   beat_tag;      // scale, block end, block start
   logic [6:0]   slot;
   logic         column_half;
+  logic         waiting;
   logic         writing;
   logic         beat_done;
-  logic         ready;
-  logic         accept;
+  logic         beat_free;
 
+  assign accept = in_valid && in_ready;
+  assign input_next = rst_n && (accept || (input_valid && !beat_free));
+
+  always_ff @(posedge clk) begin
+    input_valid <= input_next;
+    in_ready <= port_rst_n && !input_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_ready) begin
+      input_beat <= in_data;
+    end
+  end
+
+  // A first beat waits until the tone before it in the same bank has started, because its norms
+  // go to that bank's waiting register.
+  assign waiting = beat_first && pending_valid[slot[0]];
   assign writing = beat_valid && store_grant;
   assign beat_done = writing && column_half;
-
-  // A first beat waits until the tone before it in the same bank has started.
-  assign ready = (!beat_valid || beat_done) && !(in_data[192] && pending_valid[slot[0] ^ (beat_done && !beat_first)]);
-  assign accept = in_valid && ready;
-  assign in_ready = rst_n && ready;
+  assign beat_free = !beat_valid || beat_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -49,10 +73,8 @@ module sqrd_ingress
       column_half <= 1'b0;
       slot <= '0;
     end else begin
-      if (accept) begin
-        beat_valid <= 1'b1;
-      end else if (beat_done) begin
-        beat_valid <= 1'b0;
+      if (beat_free) begin
+        beat_valid <= input_valid;
       end
       if (writing) begin
         column_half <= !column_half;
@@ -64,12 +86,14 @@ module sqrd_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_columns <= in_data[191:0];
-      beat_first <= in_data[192];
-      beat_tag <= in_data[196:193];
+    if (beat_free && input_valid) begin
+      beat_columns <= input_beat[191:0];
+      beat_first <= input_beat[192];
+      beat_tag <= input_beat[196:193];
     end
   end
+
+  assign holding = input_valid || beat_valid;
 
   // STORE WRITES
   logic [1:0]          column_index;
@@ -80,7 +104,7 @@ module sqrd_ingress
   assign column_data = beat_columns[96*column_half +: 96];
   assign tag = {9'd0, beat_tag[1], beat_tag[0], beat_tag[3:2], 1'b0, column_index};
 
-  assign store_request = beat_valid;
+  assign store_request = beat_valid && !waiting;
   assign store_bank = slot[0];
   assign store_address = {slot[6:1], column_index};
 

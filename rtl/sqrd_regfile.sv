@@ -99,14 +99,21 @@ module sqrd_regfile
   end
 
   // OPERANDS
+  // Rows are picked by constant indexes, so the reads stay defined for the equivalence check.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (read_last) begin
-        pivot_entry[lane] = last[2*read_half+lane];
+        pivot_entry[lane] = read_half ? last[2+lane] : last[lane];
+      end else if (read_half) begin
+        pivot_entry[lane] = working[read_context][read_pivot][2+lane];
       end else begin
-        pivot_entry[lane] = working[read_context][read_pivot][2*read_half+lane];
+        pivot_entry[lane] = working[read_context][read_pivot][lane];
       end
-      column_entry[lane] = working[read_context][read_column][2*read_half+lane];
+      if (read_half) begin
+        column_entry[lane] = working[read_context][read_column][2+lane];
+      end else begin
+        column_entry[lane] = working[read_context][read_column][lane];
+      end
     end
   end
 

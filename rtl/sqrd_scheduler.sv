@@ -64,8 +64,10 @@ module sqrd_scheduler
   logic [6:0] next_slot;
   logic [1:0] next_record;
   logic       admit;
+  logic [3:0] record_taken;    // record 3 does not exist and reads as taken
 
-  assign admit = pending_valid[next_slot[0]] && !record_busy[next_record];
+  assign record_taken = {1'b1, record_busy};
+  assign admit = pending_valid[next_slot[0]] && !record_taken[next_record];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,6 +107,26 @@ module sqrd_scheduler
     end else if (tag_valid) begin
       tone_tag[0] <= tag_value;
     end
+  end
+
+  // TONES BY AGE
+  // Age 3 reads as an idle tone, so a table read is defined for every age code.
+  typedef struct packed {
+    logic       valid;
+    logic       context_index;
+    logic [6:0] slot;
+    logic [1:0] record;
+    logic [3:0] tag;
+  } tone_t;
+
+  tone_t tone_at [4];
+
+  always_comb begin
+    for (int age = 0; age < 3; age++) begin
+      tone_at[age] = '{valid: tone_valid[age], context_index: tone_context[age], slot: tone_slot[age],
+                       record: tone_record[age], tag: tone_tag[age]};
+    end
+    tone_at[3] = '0;
   end
 
   assign start_valid = phase == 5'd0 && tone_valid[0];
@@ -180,7 +202,7 @@ module sqrd_scheduler
   end
 
   assign lane_age = lane_entry.age;
-  assign lane_op = tone_valid[lane_entry.age] ? lane_entry.op : OP_IDLE;
+  assign lane_op = tone_at[lane_age].valid ? lane_entry.op : OP_IDLE;
   assign lane_step = lane_entry.step;
   assign lane_slot = lane_entry.slot;
   assign lane_half = lane_entry.half;
@@ -197,7 +219,7 @@ module sqrd_scheduler
 
   assign select_age = select_entry.age;
   assign select_step = select_entry.step;
-  assign select_valid = select_entry.used && tone_valid[select_entry.age];
+  assign select_valid = select_entry.used && tone_at[select_age].valid;
 
   always_comb begin
     case (phase)
@@ -216,16 +238,16 @@ module sqrd_scheduler
   assign port_age = port_entry.age;
   assign port_write = port_entry.write;
   assign port_word = port_entry.word;
-  assign port_valid = port_entry.used && tone_valid[port_entry.age];
+  assign port_valid = port_entry.used && tone_at[port_age].valid;
 
-  assign lane_context = tone_context[lane_age];
-  assign lane_record = tone_record[lane_age];
-  assign select_context = tone_context[select_age];
-  assign select_record = tone_record[select_age];
-  assign port_context = tone_context[port_age];
-  assign port_bank = tone_slot[port_age][0];
-  assign port_address = {tone_slot[port_age][6:1], port_word};
-  assign port_tag = tone_tag[port_age];
+  assign lane_context = tone_at[lane_age].context_index;
+  assign lane_record = tone_at[lane_age].record;
+  assign select_context = tone_at[select_age].context_index;
+  assign select_record = tone_at[select_age].record;
+  assign port_context = tone_at[port_age].context_index;
+  assign port_bank = tone_at[port_age].slot[0];
+  assign port_address = {tone_at[port_age].slot[6:1], port_word};
+  assign port_tag = tone_at[port_age].tag;
 
   assign done_valid = phase == 5'd7 && tone_valid[2];
   assign done_record = tone_record[2];

@@ -46,7 +46,7 @@ Units
    * - Egress
      - ``sqrd_egress``
      - R and the order in three records, Q read back from the store, output
-       FIFO of three beats
+       register and a queue of two beats
 
 The two tones in flight use two contexts (0 and 1) of the register file, the
 running norms and the reciprocal registers. The context of a tone is the
@@ -578,40 +578,101 @@ Tone admission and flow control
 A tone starts at phase 0 when ingress holds it complete (all four words
 written and its norms in the waiting register of its bank) and its egress
 record is free. The three records are used in turn. A record is taken at the
-start and freed when egress has pushed beat 2 into the output FIFO, so a
+start and freed when egress has pushed beat 2 into the output queue, so a
 detector stream that stops only delays starts. A start that finds no tone
 leaves its half of the table idle.
 
-Ingress holds one beat and writes its two columns in two cycles when the port
-is free, so it takes a beat every two cycles. The squares of a column are
-registered in the cycle of its write and summed in the next. Beat 0 of a tone
-waits while the waiting register of its bank still holds the tone before it.
-The scatter bus stalls behind a partition that is not ready, so a slow ingress
-would hold up all eight partitions.
+Ingress takes a beat into an input register and moves it to the beat
+register, which writes its two columns in two cycles when the port is free.
+``in_ready`` is a flop that is low for one cycle after each beat taken, so the
+partition takes a beat every second cycle while the beat register keeps pace.
+The squares of a column are registered in the cycle of its write and summed
+in the next. Beat 0 of a tone waits in the beat register while the waiting
+register of its bank still holds the tone before it, because its norms go to
+that register. The scatter bus stalls behind a partition that is not ready,
+so a slow ingress would hold up all eight partitions.
 
 Egress takes the records in turn. For a finished tone it reads words 0 and 1,
 pushes beat 0, reads words 2 and 3, pushes beat 1, then forms beat 2 from the
-record and frees it. It reads the second word of a beat only when the FIFO
-will have room for the beat. The FIFO holds a whole tone, so a record is freed
-at once even when the gather serves the partition only once every 32 cycles,
-and the next start is not held up. The header bits come from the tag of word
-0 and from the record's flags.
+record and frees it. Beats go into the output register or, when it is full,
+into a queue of two entries behind it. Egress reads the second word of a beat
+only when the three places will have room for the beat. They hold a whole
+tone, so a record is freed at once even when the gather serves the partition
+only once every 32 cycles, and the next start is not held up. The header bits
+come from the tag of word 0 and from the record's flags.
 
 With tones offered back to back and ``out_ready`` high, the partition takes a
 tone and sends one every 32 cycles. A tone spends 72 cycles in the table. The
-wait for its phase 0 start and the four store reads of egress come on top.
+input register, the wait for its phase 0 start and the four store reads of
+egress come on top.
+
+Port timing
+-----------
+
+No input port reaches an output port through logic. Every output is driven
+straight from a flop, so the 450 ps that the project's port budgets leave
+outside on each side never add up on one path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Register
+     - Next value from
+   * - ``in_ready``
+     - ``u_ingress.in_ready``
+     - ``core_rst_n``, ``in_valid``, the input and beat registers
+   * - ``out_valid``
+     - ``u_egress.out_valid``
+     - ``core_rst_n``, ``out_ready``, the beat count
+   * - ``out_data``
+     - ``u_egress.out_data``
+     - the queue and the beat being formed, selected by ``out_ready``
+   * - ``sts_*``
+     - ``sts_*`` in ``sqrd_engine``
+     - internal state only
+
+Inputs go to flops only. ``in_data`` feeds the input register alone. Every
+register behind ``out_ready`` has its next value formed for both outcomes of
+the handshake, so the port drives only the last select of each.
 
 Core reset
 ----------
 
-``core_rst_n`` is synchronous. While it is low, ``in_ready`` and ``out_valid``
-are low. One cycle clears the cycle phase, the tone history, the slot and
-record counters, both waiting registers, every valid bit of the pipelines,
-the egress state and the output FIFO, so every tone in the partition is
-dropped. Data registers, the running norms and the store keep their contents
-and are written before they are read again. The first tone after the reset
-goes to slot 0 and record 0 and starts at the first phase 0 after ingress
-holds it.
+``core_rst_n`` comes from a flop in the top and is synchronous. Inside the
+partition it drives one register (``reset_n``), and every unit resets from
+that register, so the port is never on a long path. Only ``in_ready`` and
+``out_valid`` take the port directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Effect
+   * - first edge at which ``core_rst_n`` is low
+     - ``in_ready``, ``out_valid`` and ``reset_n`` fall
+   * - next edge
+     - the units are cleared
+   * - first edge at which ``core_rst_n`` is high again
+     - ``in_ready`` and ``reset_n`` rise, the units are cleared a last time
+   * - next edge
+     - the first beat can be taken
+
+In the first cycle of the reset ``in_ready`` and ``out_valid`` may still be
+high, and a transfer in that cycle would be taken and then dropped with the
+rest. This is safe because the top resets the scatter and gather stages of a
+column one cycle before its partitions, so neither side offers a transfer
+then. The units are cleared one edge after the port is sampled low, whatever
+the port does next, so a reset of one cycle clears the partition. The top
+gives every partition at least 7 cycles.
+
+The reset clears the cycle phase, the tone history, the slot and record
+counters, both waiting registers, the input and beat registers, every valid
+bit of the pipelines, the egress state and the output queue, so every tone in
+the partition is dropped. Data registers, the running norms and the store
+keep their contents and are written before they are read again. The first
+tone after the reset goes to slot 0 and record 0 and starts at the first
+phase 0 after ingress holds it.
 
 Clock gating and scan
 ---------------------
@@ -625,3 +686,29 @@ The two large register banks with a natural load enable sit behind
 
 ``scan_out`` is tied low in the RTL. The four chains are stitched after
 placement.
+
+Reads by index
+--------------
+
+Every array read is defined for every value of its index, so the RTL carries
+no unknown value into the equivalence check. A three-entry array read by a
+two-bit index gives a fixed value for index 3. The reachable indexes behave
+as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Index 3 reads
+   * - tone history by age (``sqrd_scheduler``)
+     - an idle tone
+   * - record busy bits (``sqrd_scheduler``)
+     - taken
+   * - records at the egress pointer (``sqrd_egress``)
+     - record 2
+   * - coefficients and column lists by lane step and slot (``sqrd_engine``)
+     - entry 0
+
+The register file picks the row pair of a lane operand with constant row
+indexes under ``read_half``, because synthesis reports an index computed from
+``read_half`` as a possible read past the end.
