@@ -201,6 +201,13 @@ between the two beats of a tone is taken, and the held beat 0 is kept. The
 block state changes when a tone's beat 1 is taken, so such a configuration
 applies to that tone's block if the tone starts one.
 
+A tone that starts a block by overrun is treated like one with
+``block_start`` 1: its detector beats carry ``block_start`` and a pending
+configuration takes effect with it. A beat of unknown type pulses
+``sts_bad_packet`` whether or not a beat 0 is held, and the held beat 0 is
+kept. A beat 0 without ``block_start`` that replaces a held beat 0 right after
+resync ends is taken, starts a block and pulses ``sts_block_error``.
+
 After either reset the parser is in resync. It discards estimate beats, with
 ``sts_resync`` high, until a beat 0 with ``block_start`` 1 arrives, and that
 tone starts a block. Configuration beats are taken during resync. Beats
@@ -283,8 +290,8 @@ clock. It may start and end at any time relative to either clock.
    * - parser block count
      - cleared, resync
      - cleared, resync
-   * - configuration
-     - set to scale 2, tones 512
+   * - configuration, active and pending
+     - set to scale 2, tones 512, nothing pending
      - kept
    * - tones in the partitions
      - dropped
