@@ -126,7 +126,7 @@ $(ENGINE_EQUIV)/passed: $(ENGINE_EQUIV)/inputs.sha256
 
 # SIGN-OFF
 # Mutants join the function checks once the bench passes on the RTL.
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function-engine:
 	signoff run signoff/sqrd_engine.toml --only $(FUNCTION_CHECKS)
@@ -165,6 +165,9 @@ check-macros-placed: $(SYNTH_NETLISTS) engine-place
 check-slvt-placed: engine-place
 	python3 scripts/check_slvt.py $(ENGINE_PLACED_DEF)
 
+check-scan-placed: engine-place
+	$(MAKE) --no-print-directory check-scan-engine SCAN_ENGINE_NETLIST=$(ENGINE_PLACED_NETLIST)
+
 # The project's own simulations and counts for sign-off.
 -include tools/checks.mk
 -include tools/flat.mk
@@ -172,7 +175,7 @@ check-slvt-placed: engine-place
 # TARGETS
 .PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top \
         early-engine early-top signoff-engine signoff-top check-macros check-macros-placed \
-        check-slvt-placed ci signoff clean
+        check-slvt-placed check-scan-placed ci signoff clean
 
 platform: $(PLATFORM_DONE)
 synth-engine: $(ENGINE_NETLIST)
@@ -183,7 +186,7 @@ equiv-engine: $(ENGINE_EQUIV)/passed
 # Each step runs even after another failed, so that one run reports them all.
 CI_STEPS := function-engine function-top synth-engine synth-top early-top \
             engine-place equiv-engine early-engine engine-check-floorplan check-macros-placed \
-            check-slvt-placed
+            check-slvt-placed check-fourstate check-recursion check-scan-placed
 
 ci:
 	@passed=0; failed=0; failures=""; \
