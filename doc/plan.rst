@@ -65,6 +65,42 @@ The bench's workload run measures the rate (``FIGURE tone_cycles``,
 ``FIGURE decompositions_per_us``). The specification's goals are tone_cycles x
 lanes of at most 64 and at least 183 decompositions per microsecond.
 
+Size
+----
+
+The requirements estimate 27,000 cells for a partition and 14,000 for the
+top's own logic. Synthesis of the design as planned gives the counts below
+(runs/synth_first.rst, and the synthesis of commit 48719ee for the partition).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized cells
+     - Flops
+     - Cell area (um2)
+   * - ``sqrd_engine``
+     - 27,000
+     - 33,896
+     - 5,758
+     - 4,752
+   * - ``sqrd_top`` (own logic)
+     - 14,000
+     - 13,416
+     - 5,639
+     - 2,302
+
+The partition is 26% over its estimate, so we correct it to 34,000 cells
+(about 38,000 after scan, clock tree and repair). The excess sits in the
+egress (about 7,500 cells, which holds R, the order and a whole output tone
+in flops), the norm updater (6,300, two 16-bit squares and the scaling
+multipliers) and the working register file (4,400). Synthesis also keeps every
+register of the RTL, which costs about 5%. Nothing was added to reach a count
+and no function was cut. The block is therefore about 285,000 cells at
+synthesis (8 x 33,896 + 13,416) against the 230,000 first estimated, and
+47,300 unique.
+
 .. include:: plan/engine.rst
 
 .. include:: plan/top.rst
