@@ -1,0 +1,18 @@
+name,figure,value
+sqrd_engine,bench_decompositions_per_us,275
+sqrd_engine,bench_lanes,2
+sqrd_engine,bench_latency_cycles,118
+sqrd_engine,bench_tone_cycles,32
+sqrd_engine,bench_tone_cycles_block8,32
+sqrd_engine,cell_area_um2,5568.71
+sqrd_engine,core_area_um2,16185.9
+sqrd_engine,die_area_um2,16848.4
+sqrd_engine,excepted_endpoints,0
+sqrd_engine,exceptions,1
+sqrd_engine,hold_slack_ns,0.012693
+sqrd_engine,period_ns,0.909
+sqrd_engine,power_mw,43.5691
+sqrd_engine,setup_slack_ns,0.025529
+sqrd_engine,synth_cells,33896
+sqrd_engine,timed_endpoints,29755
+sqrd_engine,wire_length_um,230670
