@@ -243,3 +243,7 @@ top-report: $(TOP_BUILD)/reports/report-$(STAGE)
 $(TOP_BUILD)/reports/report-%: top-force
 	REPORT_STAGE=$* $(call top_run,$(TOP_FLOW)/report.tcl,report_$*)
 	tail -n 12 $(TOP_BUILD)/logs/report_$*.log
+
+# The die picture is also kept under runs/.
+runs/sqrd_top.png: $(TOP_BUILD)/reports/6_final.png
+	cp $< $@

@@ -9,4 +9,5 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 V1 V2 V3 V4} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1200 {*}$hidden $::env(IMAGE_OUT)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -width $width {*}$hidden $::env(IMAGE_OUT)
