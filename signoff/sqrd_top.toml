@@ -112,3 +112,14 @@ scheme = "static"
 from = ["scan_en"]
 modes = ["func"]
 reason = "scan enable is held at 0 in functional mode"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["det_data[200]", "det_data[201]", "det_data[202]", "det_data[203]", "det_data[204]", "det_data[205]", "det_data[206]", "det_data[207]", "det_data[208]", "det_data[209]", "det_data[210]", "det_data[211]", "det_data[212]", "det_data[213]", "det_data[214]", "det_data[215]", "det_data[216]", "det_data[217]", "det_data[218]", "det_data[219]", "det_data[220]", "det_data[221]", "det_data[222]", "det_data[223]", "det_data[224]", "det_data[225]", "det_data[226]", "det_data[227]", "det_data[228]", "det_data[229]", "det_data[230]", "det_data[231]", "det_data[232]", "det_data[233]", "det_data[234]", "det_data[235]", "det_data[236]", "det_data[237]", "det_data[238]", "det_data[239]", "det_data[240]", "det_data[241]", "det_data[242]", "det_data[243]", "det_data[244]", "det_data[245]", "det_data[246]", "det_data[247]", "det_data[248]"]
+reason = "bits 248:200 of a detector beat are zero by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["est_data[192]", "est_data[193]", "est_data[194]", "est_data[195]", "est_data[196]", "est_data[197]", "est_data[198]", "est_data[199]", "est_data[200]", "est_data[201]", "est_data[202]", "est_data[203]", "est_data[204]", "est_data[205]", "est_data[206]", "est_data[207]", "est_data[208]", "est_data[209]", "est_data[210]", "est_data[211]", "est_data[212]", "est_data[213]", "est_data[214]", "est_data[215]", "est_data[216]", "est_data[217]", "est_data[218]", "est_data[219]", "est_data[220]", "est_data[221]", "est_data[222]", "est_data[223]", "est_data[224]", "est_data[225]", "est_data[226]", "est_data[227]", "est_data[228]", "est_data[229]", "est_data[230]", "est_data[231]", "est_data[232]", "est_data[233]", "est_data[234]", "est_data[235]", "est_data[236]", "est_data[237]", "est_data[238]", "est_data[239]", "est_data[240]", "est_data[241]", "est_data[242]", "est_data[243]", "est_data[244]", "est_data[245]", "est_data[246]", "est_data[247]", "est_data[248]", "est_data[249]"]
+reason = "bits 249:192 of an estimate beat are reserved and ignored by the interface"
