@@ -102,12 +102,6 @@ modes = ["func"]
 reason = "raw resets, each into its synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "est_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take the scan path, and the raw resets reach only their unused data pins"
-
-[[crossing]]
 scheme = "static"
 from = ["scan_en"]
 modes = ["func"]

@@ -14,6 +14,7 @@ module sqrd_top_tb;
   localparam int  QUIET_CYCLES       = 40;
   localparam int  PULSE_SLACK        = 4;    // core_clk cycles after a tone's last beat in which its status pulse may still show
   localparam int  STALL_LIMIT        = 4000; // core_clk cycles without any progress
+  localparam int  STALL_SETTLE       = 300;  // core_clk cycles for every tone in a partition to finish
   localparam real RUN_LIMIT_NS       = 200000.0;
 
   // TYPES
@@ -117,6 +118,7 @@ module sqrd_top_tb;
   int unsigned  rng_state;
   int           det_ready_mode;  // 0 high, 1 random, 2 mostly low, 3 low
   int           det_ready_percent;
+  int           burst_beats;     // detector beats still due back to back after a stall
   int           accept_count;
   real          last_accept_ns;
   longint       last_accept_ps;
@@ -606,6 +608,12 @@ module sqrd_top_tb;
         if (det_valid !== 1'b1) fail("det_valid fell before its beat was taken");
         else if (det_data !== prev_det_data) fail("det_data changed while det_valid waited for det_ready");
       end
+      // burst after a stall, one beat in every cycle
+      if (burst_beats > 0 && det_ready === 1'b1) begin
+        if (det_valid !== 1'b1) fail($sformatf("det_valid low with %0d beats of the burst after a stall still due", burst_beats));
+        burst_beats--;
+      end
+
       if (det_valid === 1'b1 && det_ready === 1'b1) begin
         take_det_beat(det_data);
         last_det_cycle = core_cycle;
@@ -864,6 +872,32 @@ module sqrd_top_tb;
     stream_tones(640, 60, 8, 0, 0);
     wait_drained();
     measure_rate(64, 576, "tone_cycles_block8", 0);
+    stall_and_burst();
+  endtask
+
+  // The detector stalls until the FIFO has backed up and every partition holds a finished tone
+  // in its output buffer. The next eight tones then leave back to back, at one beat a cycle.
+  task automatic stall_and_burst();
+    int low_edges;
+    int pushed;
+    det_ready_mode = 3;
+    low_edges = 0;
+    pushed = 0;
+    while (low_edges < QUIET_CYCLES) begin
+      if (source_q.size() < 8) begin
+        if (pushed >= 400) fail("est_ready never fell with det_ready held low");
+        push_tone(pick_vector(0), pushed % 8 == 0, 0);
+        pushed++;
+      end
+      @(negedge est_clk);
+      low_edges = (est_ready === 1'b0) ? low_edges + 1 : 0;
+    end
+    repeat (STALL_SETTLE) @(negedge core_clk);
+    if (det_valid !== 1'b1) fail("det_valid low with the detector stalled and the block full");
+    burst_beats = 3*8;
+    det_ready_mode = 0;
+    wait_drained();
+    if (burst_beats != 0) fail("the burst after a stall did not finish");
   endtask
 
   task automatic test_random();
@@ -1144,6 +1178,7 @@ module sqrd_top_tb;
     det_ready = 1'b0;
     det_ready_mode = 0;
     det_ready_percent = 100;
+    burst_beats = 0;
     idle_count = 0;
     accept_count = 0;
     last_accept_ns = 0.0;
