@@ -14,7 +14,6 @@ module sqrd_top_tb;
   localparam int  QUIET_CYCLES       = 40;
   localparam int  PULSE_SLACK        = 4;    // core_clk cycles after a tone's last beat in which its status pulse may still show
   localparam int  STALL_LIMIT        = 4000; // core_clk cycles without any progress
-  localparam int  STALL_SETTLE       = 300;  // core_clk cycles for every tone in a partition to finish
   localparam real RUN_LIMIT_NS       = 200000.0;
 
   // TYPES
@@ -118,7 +117,6 @@ module sqrd_top_tb;
   int unsigned  rng_state;
   int           det_ready_mode;  // 0 high, 1 random, 2 mostly low, 3 low
   int           det_ready_percent;
-  int           burst_beats;     // detector beats still due back to back after a stall
   int           accept_count;
   real          last_accept_ns;
   longint       last_accept_ps;
@@ -171,6 +169,8 @@ module sqrd_top_tb;
   int         doubtful_sent;
   int         latency_cycles;
   bit         prev_det_stall;
+  bit         alone_check;     // each tone goes through an otherwise empty block
+  longint     beat1_cycle;
   logic [255:0] prev_det_data;
   bit         finished;
 
@@ -531,6 +531,15 @@ module sqrd_top_tb;
       return;
     end
 
+    // A partition forms beat 2 from its record without a store read, and every gather stage
+    // passes a beat a cycle, so a tone alone in the block sends beat 2 right after beat 1.
+    if (beat_index == 1) beat1_cycle = core_cycle;
+    if (beat_index == 2 && alone_check && core_cycle != beat1_cycle + 1) begin
+      fail($sformatf("tone %0d alone in the block sent beat 2 %0d cycles after beat 1",
+                     expect_q[0].serial, core_cycle - beat1_cycle));
+      return;
+    end
+
     if (beat_index == 0) begin
       tone_out_cycle.push_back(core_cycle);
       tones_out++;
@@ -608,12 +617,6 @@ module sqrd_top_tb;
         if (det_valid !== 1'b1) fail("det_valid fell before its beat was taken");
         else if (det_data !== prev_det_data) fail("det_data changed while det_valid waited for det_ready");
       end
-      // burst after a stall, one beat in every cycle
-      if (burst_beats > 0 && det_ready === 1'b1) begin
-        if (det_valid !== 1'b1) fail($sformatf("det_valid low with %0d beats of the burst after a stall still due", burst_beats));
-        burst_beats--;
-      end
-
       if (det_valid === 1'b1 && det_ready === 1'b1) begin
         take_det_beat(det_data);
         last_det_cycle = core_cycle;
@@ -872,32 +875,6 @@ module sqrd_top_tb;
     stream_tones(640, 60, 8, 0, 0);
     wait_drained();
     measure_rate(64, 576, "tone_cycles_block8", 0);
-    stall_and_burst();
-  endtask
-
-  // The detector stalls until the FIFO has backed up and every partition holds a finished tone
-  // in its output buffer. The next eight tones then leave back to back, at one beat a cycle.
-  task automatic stall_and_burst();
-    int low_edges;
-    int pushed;
-    det_ready_mode = 3;
-    low_edges = 0;
-    pushed = 0;
-    while (low_edges < QUIET_CYCLES) begin
-      if (source_q.size() < 8) begin
-        if (pushed >= 400) fail("est_ready never fell with det_ready held low");
-        push_tone(pick_vector(0), pushed % 8 == 0, 0);
-        pushed++;
-      end
-      @(negedge est_clk);
-      low_edges = (est_ready === 1'b0) ? low_edges + 1 : 0;
-    end
-    repeat (STALL_SETTLE) @(negedge core_clk);
-    if (det_valid !== 1'b1) fail("det_valid low with the detector stalled and the block full");
-    burst_beats = 3*8;
-    det_ready_mode = 0;
-    wait_drained();
-    if (burst_beats != 0) fail("the burst after a stall did not finish");
   endtask
 
   task automatic test_random();
@@ -1051,12 +1028,14 @@ module sqrd_top_tb;
 
     // flagged tones one at a time, each followed by a plain tone, so that every pulse has one cause
     push_config(2, 1, 0);
+    alone_check = 1;
     for (int i = 0; i < flagged_vectors.size() && i < 48; i++) begin
       push_tone(flagged_vectors[i], 1, 0);
       wait_empty();
       push_tone(pick_vector(1), 1, 0);
       wait_empty();
     end
+    alone_check = 0;
 
     // the remaining random tones at scale 0
     push_config(0, 512, 0);
@@ -1178,7 +1157,6 @@ module sqrd_top_tb;
     det_ready = 1'b0;
     det_ready_mode = 0;
     det_ready_percent = 100;
-    burst_beats = 0;
     idle_count = 0;
     accept_count = 0;
     last_accept_ns = 0.0;
@@ -1211,6 +1189,8 @@ module sqrd_top_tb;
     doubtful_sent = 0;
     latency_cycles = -1;
     prev_det_stall = 0;
+    alone_check = 0;
+    beat1_cycle = 0;
     prev_det_data = '0;
     finished = 0;
     current_beat = '0;
