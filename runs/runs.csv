@@ -8,6 +8,6 @@ engine_route_H,2026-12-23,a58d40e,sqrd_engine,final,-0.109,-0.211,0.000,0,0,5471
 engine_place_5,2026-12-23,66857bc+,sqrd_engine,placed,0.000,0.000,-0.003,,,5401.2,runs/engine_place_first.rst
 engine_route_I,2026-12-23,66857bc+,sqrd_engine,final,0.000,0.000,0.014,0,0,5612.3,runs/engine_route_first.rst
 top_route_1,2026-12-23,66857bc,sqrd_top,final,0.000,0.000,0.005,0,0,,runs/top_route_first.rst
-engine_signoff_1,2026-12-23,66857bc+,sqrd_engine,sign-off FAIL (slack, electrical, record),-0.059,-0.112,0.003,0,0,5398.3,runs/signoff_engine.rst
+engine_signoff_1,2026-12-23,66857bc+,sqrd_engine,sign-off FAIL (slack; electrical; record),-0.059,-0.112,0.003,0,0,5398.3,runs/signoff_engine.rst
 engine_signoff_2,2026-12-23,48719ee,sqrd_engine,SIGNOFF PASS,0.026,0.000,0.013,0,0,5568.7,runs/signoff_engine.rst
-top_signoff_1,2026-12-23,48719ee,sqrd_top,sign-off FAIL (structure, crossings, electrical, slack, ir),0.000,0.000,-0.001,0,,,runs/signoff_top.rst
+top_signoff_1,2026-12-23,48719ee,sqrd_top,sign-off FAIL (structure; crossings; electrical; slack; ir),0.000,0.000,-0.001,0,,,runs/signoff_top.rst
