@@ -121,3 +121,10 @@ points.
 SLVT cells are at most 28% of the cells at each level.
 
 .. include:: plan/verification.rst
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 48719ee. The outlines that the planned 53%
+partition utilization gives are recorded in runs/rtl_freeze.rst: a partition
+die of 16,848 um2 and a top die of about 170,400 um2.

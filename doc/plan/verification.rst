@@ -32,7 +32,13 @@ In every ``core_clk`` cycle the bench checks:
 * ``sts_resync`` against the model when the stream is idle, ``sts_busy`` low
   when the block is empty, and high while a parsed tone waits for 40 cycles or
   more;
-* that no status output and no ``det_valid`` is unknown once reset has acted.
+* that no status output and no ``det_valid`` is unknown once reset has acted;
+* that a tone alone in the block, with ``det_ready`` high, sends beat 2 in the
+  cycle after beat 1. A partition forms beat 2 from its record without a store
+  read and pushes it right behind beat 1, and every gather stage passes one
+  beat a cycle at a fixed latency, so a later beat 2 means a stage lost a
+  cycle. Beats 0 and 1 may be one or two cycles apart, depending on the store
+  grant.
 
 Resets
 ~~~~~~
@@ -114,7 +120,8 @@ that walks against ``core_clk``.
      - every directed case at all four scales, eight times each so that every
        case passes through every partition, each flagged tone alone followed
        by a plain one, and the last random tones
-     - payload, header flags and their pulses
+     - payload, header flags and their pulses, beat 2 right after beat 1 for
+       the tones sent alone
      - DR5
    * - ``reset_est``, ``reset_core``, ``reset_both``
      - resets in mid-traffic (some while a detector tone is half sent), at the
@@ -150,3 +157,63 @@ The workload run prints the figures below. ``block8`` prints
    * - ``latency_cycles``
      - ``core_clk`` cycles from the first tone's beat 0 taken at ``est_*`` to
        its beat 0 on ``det_*``, with the block otherwise empty
+
+Survivors that change no output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant draw leaves survivors that the prover does not settle within its
+time limit. We checked each against the cycle table of the partition and the
+structure of the top. The ones below cannot change an output of the top, so
+no test can catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Why no output changes
+   * - clock inverted at one register file gate (partition)
+     - ``u_regfile``, context 0, column 3, rows 0-1
+     - The register then loads on the falling edge of the cycle whose enable
+       it latched, half a cycle early. Its readers (lane operands and the q
+       write-back) sample on the rising edge, and by the cycle table no read
+       of a context's register file falls in a cycle in which the same half
+       of the same column is written. The only overlap, at phase 1, is the
+       load of column 0 of a new tone while the step 3 normalization of the
+       tone before it in that context reads the last-column register.
+   * - coefficient write enable stuck at 1 (partition)
+     - ``u_norm_update.coefficient``, context 0, slot 2
+     - The register then takes the scaled value every cycle. Slot 2 is read
+       only by the updates of step 0 at offsets 25 and 26. Its value is
+       scaled at offset 21, and the norm updater takes no other input until
+       offset 32, so it keeps presenting the same product with the same
+       reciprocal and the register still holds the right coefficient.
+   * - beat tag loaded every cycle (partition)
+     - ``u_ingress.beat_tag``
+     - The tag then follows the input register, which loads ``in_data``
+       whenever ``in_ready`` is high. Only the tag written with word 0 is read
+       back. While beat 0 waits to write word 0, ``in_data`` shows either beat
+       0 or beat 1 of the same tone, because the scatter stage's main register
+       changes only when it takes the next beat of the stream, and that beat
+       is beat 1. Both beats carry the same tag.
+   * - bank 1 enable stuck at 1 in idle cycles (partition)
+     - ``u_store``, bank 1
+     - The macros then read at the egress address in cycles in which no unit
+       uses the bank. Every read result is used only in the cycle after a granted
+       access, so the extra reads are never seen.
+   * - ``inner_slot[0]`` inverted (top)
+     - ``u_engine6.u_norm_update``
+     - The register holds through its own output, so an inverted output makes
+       the stored value toggle every cycle while it holds. The value is read
+       exactly two cycles after each load, when it is right again. Inner
+       products end at least two cycles apart in the cycle table, so no load
+       comes between.
+   * - saturation bound 8190 instead of 8191 (top)
+     - ``u_engine0``, lane 1, ``saturate_entry``
+     - The only value that the mutant treats differently is 8191, which
+       saturates to 8191.
+   * - tag bit 3 of age 1 stuck at 1 (top)
+     - ``u_engine3.u_scheduler.tone_tag``
+     - Ages 1 and 2 tag the write-backs of words 1 to 3. Egress and the
+       scheduler read the tag of word 0 alone.
+
