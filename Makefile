@@ -140,8 +140,12 @@ early-engine: engine-place
 early-top: $(TOP_NETLIST)
 	signoff run signoff/sqrd_top.toml --early $(TOP_NETLIST)
 
+# SIGNOFF_FLAGS=--record rewrites runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff-engine: engine-final engine-abstract
-	signoff run signoff/sqrd_engine.toml
+	signoff run signoff/sqrd_engine.toml $(SIGNOFF_FLAGS)
 
 # The top's feed points follow its floorplan and are committed for sign-off.
 signoff/sqrd_top.power.toml: build/sqrd_top/power_sources.toml
@@ -149,7 +153,7 @@ signoff/sqrd_top.power.toml: build/sqrd_top/power_sources.toml
 	  echo "[power]"; grep -v '^#' $<; } > $@
 
 signoff-top: top-final signoff-engine signoff/sqrd_top.power.toml
-	signoff run signoff/sqrd_top.toml
+	signoff run signoff/sqrd_top.toml $(SIGNOFF_FLAGS)
 
 # OWN CHECKS
 SYNTH_NETLISTS  := $(ENGINE_NETLIST) $(TOP_NETLIST)
