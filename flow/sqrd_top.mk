@@ -57,9 +57,11 @@ $(TOP_BUILD)/%: export TAP_DISTANCE      = 25
 
 # POWER GRID
 TOP_M6_PITCH        := 8.64
+TOP_M6_STRAP        := 0.416
+TOP_M6_SPACING      := 0.096
 TOP_M7_STRAP        := 0.544
-TOP_M7_CENTRE_VDD   := 2.048
-TOP_M7_CENTRE_VSS   := 6.144
+TOP_M7_CENTRE_VDD   := 1.024 5.12
+TOP_M7_CENTRE_VSS   := 3.072 7.168
 TOP_M8_STRAP        := 1.6
 TOP_M9_STRAP        := 1.6
 TOP_MESH_PITCH      := 6.144
@@ -71,7 +73,7 @@ TOP_SUPPLY_VOLTAGE  := 0.7
 
 # IR DROP ESTIMATE
 $(TOP_BUILD)/%: export TOP_SUPPLY_VOLTAGE     := $(TOP_SUPPLY_VOLTAGE)
-$(TOP_BUILD)/%: export TOP_PARTITION_POWER_MW = 45
+$(TOP_BUILD)/%: export TOP_PARTITION_POWER_MW = 43.6
 
 # PLACEMENT
 $(TOP_BUILD)/%: export DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -89,7 +91,9 @@ $(TOP_BUILD)/%: export SCAN_ENABLE_FANOUT    = 24
 # CLOCK TREE
 $(TOP_BUILD)/%: export CORNERS           = slow fast
 $(TOP_BUILD)/%: export CTS_BUF_LIST      = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-$(TOP_BUILD)/%: export HOLD_SLACK_MARGIN = 5
+# Sign-off's extraction read hold at the estimate ports 6 ps worse than the
+# router's, so a margin of 5 ps left est_data[171] 1.3 ps short at FF.
+$(TOP_BUILD)/%: export HOLD_SLACK_MARGIN = 15
 
 # The router's own options for the clock tree and extraction come from the
 # tools' make include.
@@ -149,7 +153,8 @@ TOP_PLAN_ARGS = --partition-lef $(TOP_PARTITION_LEF) --cell-lef $(SC_LEF) --netl
   --spine-track-use $(TOP_SPINE_TRACK_USE) --max-utilization $(TOP_MAX_UTILIZATION) \
   --pin-layer $(TOP_PIN_LAYER) --pin-pitch $(TOP_PIN_PITCH) --pin-corner $(TOP_PIN_CORNER) \
   --band-period-tracks $(TOP_BAND_PERIOD_TRACKS) --band-tracks $(TOP_BAND_TRACKS) \
-  --m6-pitch $(TOP_M6_PITCH) --m7-strap $(TOP_M7_STRAP) \
+  --m6-pitch $(TOP_M6_PITCH) --m6-strap $(TOP_M6_STRAP) --m6-spacing $(TOP_M6_SPACING) \
+  --m7-strap $(TOP_M7_STRAP) \
   --m7-centre-vdd $(TOP_M7_CENTRE_VDD) --m7-centre-vss $(TOP_M7_CENTRE_VSS) \
   --m8-strap $(TOP_M8_STRAP) --m9-strap $(TOP_M9_STRAP) --mesh-pitch $(TOP_MESH_PITCH) \
   --mesh-centre-vdd $(TOP_MESH_CENTRE_VDD) --mesh-centre-vss $(TOP_MESH_CENTRE_VSS) \
@@ -168,7 +173,7 @@ $(TOP_BUILD)/pins.tcl: $(TOP_BUILD)/keys/1_plan.key
 	cat $(TOP_BUILD)/reports/1_plan.txt
 
 $(eval $(call top_key,2_floorplan,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl scripts/scan_swap.tcl \
-  scripts/check_top_floorplan.py $(TOP_BUILD)/pins.tcl,$(top_settings_floorplan)))
+  scripts/check_top_floorplan.py $(TOP_BUILD)/pins.tcl $(TOP_FLOORPLAN_TCL),$(top_settings_floorplan)))
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/keys/2_floorplan.key
 	$(call top_run,$(TOP_FLOW)/floorplan.tcl,2_floorplan)
 	$(TOP_CHECK) $(TOP_BUILD)/2_floorplan.def
@@ -204,7 +209,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/keys/6_final.key
 	$(TOP_CHECK) $(TOP_BUILD)/6_final.def
 
 # IR DROP ESTIMATE
-$(TOP_BUILD)/reports/3_ir.rpt: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/ir.tcl
+$(TOP_BUILD)/reports/3_ir.rpt: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/pins.tcl $(TOP_FLOW)/ir.tcl $(TOP_FLOW)/load.tcl
 	$(call top_run,$(TOP_FLOW)/ir.tcl,3_ir)
 	grep -A9 'IR report' $(TOP_BUILD)/logs/3_ir.log > $@
 	cat $@

@@ -267,10 +267,14 @@ def check(design, args, faults):
             straps = {}
             for name, layer, wire, ends, via in design["routes"]:
                 if name == net and via is None and wire and len(ends) == 2:
+                    # A supply strap ends at its end points, with no
+                    # extension along its length.
                     (ax, ay), (bx, by) = ends
-                    half = wire / 2
+                    across_x = wire / 2 if ax == bx else 0.0
+                    across_y = wire / 2 if ay == by else 0.0
                     straps.setdefault(layer, []).append(
-                        (min(ax, bx) - half, min(ay, by) - half, max(ax, bx) + half, max(ay, by) + half))
+                        (min(ax, bx) - across_x, min(ay, by) - across_y,
+                         max(ax, bx) + across_x, max(ay, by) + across_y))
             off = [(x, y) for layer, x, y in points
                    if not any(b[0] <= float(x) <= b[2] and b[1] <= float(y) <= b[3]
                               for b in straps.get(layer, []))]

@@ -198,7 +198,6 @@ def derive(args):
     # pdngen counts its offsets from the core corner to the first strap's
     # centre line.
     layers = {
-        "M7": (args.m7_strap, period, {"VDD": args.m7_centre_vdd, "VSS": args.m7_centre_vss}),
         "M8": (args.m8_strap, args.mesh_pitch, {"VDD": args.mesh_centre_vdd, "VSS": args.mesh_centre_vss}),
         "M9": (args.m9_strap, args.mesh_pitch, {"VDD": args.mesh_centre_vdd, "VSS": args.mesh_centre_vss}),
     }
@@ -213,7 +212,36 @@ def derive(args):
             sys.exit(f"{layer} straps do not fit their pitch of {pitch} um")
         mesh[layer] = {"width": strap, "pitch": round(pitch, 4),
                        "offset": round(offset, 4), "spacing": round(spacing, 4)}
-    for net, centre in layers["M7"][2].items():
+
+    # Sign-off draws each partition's current on its supply pins at the
+    # partition's centre line, and the M5 pins carry it there at about
+    # 3.8 ohm/um. The M6 pitch is therefore stretched or shrunk so that a VDD
+    # and VSS pair straddles the centre line of both rows.
+    centre_low = core_ly + height / 2
+    centre_high = core_uy - height / 2
+    m6_count = max(1, round((centre_high - centre_low) / args.m6_pitch))
+    m6_pitch = round((centre_high - centre_low) / m6_count, 3)
+    if abs(m6_count * m6_pitch - (centre_high - centre_low)) > 0.002:
+        sys.exit(f"no M6 pitch near {args.m6_pitch} um meets both partition centre lines")
+    m6_vdd = centre_low - (args.m6_strap + args.m6_spacing) / 2
+    mesh["M6"] = {"width": args.m6_strap, "pitch": m6_pitch,
+                  "offset": round((m6_vdd - core_ly) % m6_pitch, 4),
+                  "spacing": args.m6_spacing}
+
+    # M7 holds two straps of each net in every band period, so that the M6
+    # straps are fed every 6.144 um rather than every 12.288 um.
+    m7_pairs = list(zip(args.m7_centre_vdd, args.m7_centre_vss))
+    m7_spacings = {round(vss - vdd - args.m7_strap, 4) for vdd, vss in m7_pairs}
+    if len(args.m7_centre_vdd) != len(args.m7_centre_vss) or len(m7_spacings) != 1:
+        sys.exit("M7 straps must come in VDD and VSS pairs of one spacing")
+    if min(m7_spacings) <= 0:
+        sys.exit("M7 straps of a pair overlap")
+    mesh["M7"] = {"width": args.m7_strap, "pitch": round(period, 4),
+                  "offset": round((m7_pairs[0][0] - core_lx) % period, 4),
+                  "spacing": m7_spacings.pop(),
+                  "offsets": [round((vdd - core_lx) % period, 4) for vdd, _ in m7_pairs]}
+    m7_centres = [("VDD", c) for c in args.m7_centre_vdd] + [("VSS", c) for c in args.m7_centre_vss]
+    for net, centre in m7_centres:
         for k in range(periods):
             left = k * period + centre - args.m7_strap / 2
             right = left + args.m7_strap
@@ -223,7 +251,7 @@ def derive(args):
 
     # BUMPS
     # A checkerboard of VDD and VSS bumps. Each bump feeds the M9 straps of
-    # its net under its pad at three points along each strap.
+    # its net under its pad at five points along each strap.
     bump_pitch = args.bump_pitch
     columns = int((die_width - args.pad) // bump_pitch) + 1
     rows = int((die_height - args.pad) // bump_pitch) + 1
@@ -244,9 +272,12 @@ def derive(args):
                 sx = k * args.mesh_pitch + m9_centres[net]
                 if abs(sx - bx) > half - args.m9_strap / 2 or not core_lx < sx < core_ux:
                     continue
-                for dy in (-half / 2, 0.0, half / 2):
-                    sy = min(max(by + dy, core_ly), core_uy)
-                    sources[net].append(["M9", round(sx, 3), round(sy, 3)])
+                # pdngen ends each M9 strap at its last via to M8, up to half
+                # a mesh pitch inside the core edge, so no point goes closer.
+                for dy in (-0.75 * half, -0.375 * half, 0.0, 0.375 * half, 0.75 * half):
+                    sy = by + dy
+                    if core_ly + args.mesh_pitch / 2 <= sy <= core_uy - args.mesh_pitch / 2:
+                        sources[net].append(["M9", round(sx, 3), round(sy, 3)])
     if not sources["VDD"] or not sources["VSS"]:
         sys.exit("a supply net has no bump over its M9 straps")
 
@@ -272,7 +303,7 @@ def derive(args):
         "m7": {"pitch": M7_PITCH, "offset": M7_OFFSET, "period_tracks": args.band_period_tracks,
                "band_tracks": args.band_tracks, "tracks": m7_tracks, "reserved": reserved,
                "bands": bands},
-        "mesh": mesh, "m6_pitch": args.m6_pitch,
+        "mesh": mesh,
         "bumps": {"pitch": round(bump_pitch, 4), "pad": args.pad, "columns": columns,
                   "rows": rows, "list": bumps},
         "sources": sources,
@@ -305,7 +336,8 @@ def write_tcl(plan, path):
         name = layer.lower()
         for key in ("width", "pitch", "offset", "spacing"):
             lines.append(f"set {name}_strap_{key} {strap[key]:.4f}")
-    lines.append(f"set m6_strap_pitch {plan['m6_pitch']:.4f}")
+        if "offsets" in strap:
+            lines.append(f"set {name}_strap_offsets {{{' '.join(f'{v:.4f}' for v in strap['offsets'])}}}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -343,12 +375,14 @@ def main():
     parser.add_argument("--pin-corner", type=float, required=True)
     parser.add_argument("--band-period-tracks", type=int, required=True)
     parser.add_argument("--band-tracks", type=int, required=True)
-    parser.add_argument("--m7-centre-vdd", type=float, required=True)
-    parser.add_argument("--m7-centre-vss", type=float, required=True)
+    parser.add_argument("--m7-centre-vdd", type=float, nargs="+", required=True)
+    parser.add_argument("--m7-centre-vss", type=float, nargs="+", required=True)
     parser.add_argument("--mesh-pitch", type=float, required=True)
     parser.add_argument("--mesh-centre-vdd", type=float, required=True)
     parser.add_argument("--mesh-centre-vss", type=float, required=True)
     parser.add_argument("--m6-pitch", type=float, required=True)
+    parser.add_argument("--m6-strap", type=float, required=True)
+    parser.add_argument("--m6-spacing", type=float, required=True)
     parser.add_argument("--m7-strap", type=float, required=True)
     parser.add_argument("--m8-strap", type=float, required=True)
     parser.add_argument("--m9-strap", type=float, required=True)

@@ -149,12 +149,14 @@ Power grid and bumps
        partitions' own M5 straps
    * - M6
      - horizontal
-     - 0.288 um, both nets every 8.64 um
-     - over the whole core, also across the partitions
+     - 0.416 um, VDD and VSS 0.096 um apart, both nets every 8.61 um
+     - over the whole core, also across the partitions, with one pair
+       centred on the centre line of each row of partitions
    * - M7
      - vertical
-     - 0.544 um, both nets every 12.288 um
-     - VDD centred 2.048 um and VSS 6.144 um into each band period
+     - 0.544 um, two straps of each net in every 12.288 um period
+     - VDD centred 1.024 and 5.12 um and VSS 3.072 and 7.168 um into each
+       band period
    * - M8
      - horizontal
      - 1.6 um, both nets every 6.144 um
@@ -172,17 +174,31 @@ dropped 15% in the middle of the spine.
 
 The partitions' supply pins are M5 straps. The top's M6 straps cross them and
 are joined by vias, and M6 reaches the mesh through M7 straps outside the
-bands. Vias from M6 to M7 and from M7 to M8 use a cut pitch of 78 nm, and vias
+bands.
+
+Sign-off draws each partition's current from its supply pins at the
+partition's centre line, so the M5 pins (0.12 um wide, about 3.8 ohm/um)
+carry it from the nearest M6 strap. The M6 pitch is therefore derived from
+the distance between the centre lines of the two rows (154.98 um), divided
+into the whole number of pitches nearest to 8.64 um (18 of 8.61 um), and the
+VDD and VSS pair straddles both centre lines. Each M6 strap then carries its
+row's current sideways to the pins, so M7 holds two straps of each net in
+every band period, which halves the length of M6 between feeds, and the M6
+straps are 0.416 um wide.
+
+Vias from M6 to M7 and from M7 to M8 use a cut pitch of 78 nm, and vias
 from M8 to M9 one of 114 nm, because the kit's spacing rules for V6 and V8 are
 wider than pdngen's default arrays.
 
 The mesh is fed at a checkerboard of bumps, VDD and VSS alternating, at a
 pitch of 24.576 um in both directions. Each bump is a 16 um pad, and it feeds
-the M9 straps of its net under the pad at three points along each strap (at
-its centre and 4 um above and below). The points are written to
+the M9 straps of its net under the pad at five points along each strap (at
+its centre and 3 and 6 um above and below). pdngen ends each M9 strap at its
+last via to M8, so no point is placed within half a mesh pitch (3.072 um) of
+the core edge. The points are written to
 ``power_sources.toml`` in the build folder, in the form that the sign-off
-command takes for ``[power] sources``. The die holds 23 x 11 bumps, which
-give 762 feed points on VDD and 756 on VSS.
+command takes for ``[power] sources``. The die holds 24 x 12 bumps, which
+give 1,392 feed points on each net.
 
 The static drop budget at the top is 2.0% of the supply. We sized the bump
 pitch from a figure reported for this kit with a similar mesh: at 1.6 W/mm2,
@@ -192,13 +208,22 @@ about 33,000 cells and the top, about 0.37 W over 0.16 mm2). The drop grows
 with the power density and with the area that each bump serves, so 50 um
 bumps would give about 1.9%, too close to the budget. At 24.576 um each rail
 has a bump per 1,208 um2 instead of 2,500 um2, which brings the estimate to
-about 0.9%.
+about 0.9%. That figure assumed each partition's current spread over its
+whole pins. With sign-off's draw at the centre line the first grid read 2.7%,
+and the M6 and M7 straps above were changed for it.
 
-``make top-ir`` checks the estimate with the router's drop analysis on the
-placed top, fed at the same points, with 45 mW for each partition. The
-partitions' timing views carry no power, so that figure is our estimate for
-one partition, and the sign-off run, which takes each partition's own power,
-is the measurement.
+``make top-ir`` checks the grid with the router's drop analysis on the
+placed top, fed at the same points. It models the grid as sign-off does:
+
+- every layer has the kit's sheet resistance (M9 at 0.4 ohm/sq), in place of
+  the platform's values, which leave M8 and M9 nearly ideal,
+- each partition draws 43.6 mW, the power of its own sign-off run, from a
+  0.2 um piece of each supply pin at its centre line, and the full pins are
+  kept as plain M5.
+
+On the first grid this read 20.1 mV where sign-off read 18.9 mV, so it is
+slightly pessimistic. The router's analysis with the partition's power spread
+over whole pins read 0.6% on the same grid.
 
 Rows and placement
 ~~~~~~~~~~~~~~~~~~
@@ -237,4 +262,5 @@ placement or the routed top, and fails when any of these does not hold:
 - No signal net uses M8 or M9, and the flow's top signal layer is M7.
 - Every ``est_*`` pin is on the west edge and every ``det_*`` pin on the east
   edge, on M4, with all 256 bits of each data bus present.
-- Every feed point of ``power_sources.toml`` lies on an M9 wire of its net.
+- Every feed point of ``power_sources.toml`` lies on an M9 wire of its net,
+  counting a strap from end point to end point.

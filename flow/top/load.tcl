@@ -14,9 +14,17 @@ if {[info exists input_db]} {
   foreach lef $::env(SC_LEF) {
     read_lef $lef
   }
-  read_lef $::env(TOP_PARTITION_LEF)
-  read_verilog $::env(TOP_NETLIST)
-  link_design $::env(DESIGN_NAME)
+  if {[info exists partition_lef]} {
+    read_lef $partition_lef
+  } else {
+    read_lef $::env(TOP_PARTITION_LEF)
+  }
+  if {[info exists input_def]} {
+    read_def $::env(RESULTS_DIR)/$input_def.def
+  } else {
+    read_verilog $::env(TOP_NETLIST)
+    link_design $::env(DESIGN_NAME)
+  }
 }
 
 # CONSTRAINTS

@@ -14,13 +14,16 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # spine.
 add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
   -offset $m5_strap_offset -spacing $m5_strap_spacing -starts_with GROUND
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch \
+  -offset $m6_strap_offset -spacing $m6_strap_spacing
 
 # MESH
 # The M7 straps sit only between the reserved bands, so every via stack from
 # the mesh down to M6 stays out of them.
-add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
-  -offset $m7_strap_offset -spacing $m7_strap_spacing -starts_with POWER
+foreach offset $m7_strap_offsets {
+  add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
+    -offset $offset -spacing $m7_strap_spacing -starts_with POWER
+}
 add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
   -offset $m8_strap_offset -spacing $m8_strap_spacing -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \

@@ -16,6 +16,11 @@ global_placement -incremental -density $::env(PLACE_DENSITY)
 write_db $::env(RESULTS_DIR)/3_2_stitch.odb
 
 # REPAIR
+# Every port that switches gets a buffer of its own. Without one, the raw
+# resets, the handshakes and scan_out of chains 0 to 3 met logic or the
+# partition's pins straight from the edge.
+buffer_ports
+
 # scan_en reaches every scan flop of the top, and the fanout limit makes the
 # repair build its buffer tree.
 set_max_fanout $::env(SCAN_ENABLE_FANOUT) [current_design]
