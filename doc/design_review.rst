@@ -119,3 +119,34 @@ and the rest from writing the specification.
        tones after either reset until one is seen. The detector header has a
        beat number and block start and end bits on every beat.
      - bench reset runs and run ``framing``
+   * - 11
+     - The scatter stops behind any partition that is not ready and the
+       gather takes the partitions strictly in turn. With a partition that
+       took a beat only when its store port was free and held one output
+       beat, the block measured 33.5 cycles a tone, and some gather phases
+       left a partition at 64.
+     - serious
+     - A partition takes an input beat at least every second cycle while it
+       has room and buffers a whole tone of output. The interface document
+       states both as rules of the partition ports.
+     - bench runs ``workload`` and ``block8`` (32 cycles a tone)
+   * - 12
+     - The partition's ``in_ready`` depended through logic on ``in_data`` and
+       its reset input, and ``out_valid`` on the reset input. With 450 ps
+       outside the partition on each side, these port-to-port paths missed
+       setup by 60 to 90 ps in every placement.
+     - serious
+     - Every output of the partition comes from a flop, and the reset is
+       registered once inside. The interface document notes the registered
+       ports.
+     - runs/signoff_engine.rst (engine1 against engine2)
+   * - 13
+     - The interface left open several cases where requests meet: a
+       configuration beat between the two beats of a block's first tone, a
+       beat of unknown type between the beats of a tone, a pending
+       configuration across an estimator reset, and a block started by
+       overrun.
+     - minor
+     - Each outcome is now stated in the interface document and checked by
+       the bench.
+     - bench runs ``framing`` and ``random``

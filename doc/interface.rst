@@ -400,4 +400,6 @@ three beats each.
 The scatter stops behind a partition that is not ready, and the gather takes
 the partitions strictly in turn. To keep the block at full rate, a partition
 must take an input beat at least every second cycle while it has room, and
-its output buffer must hold a whole tone (three beats).
+its output buffer must hold a whole tone (three beats). Every output of the
+partition is driven from a flop, with no logic path from an input port,
+because each side of a partition port has only half of the cycle.
