@@ -251,3 +251,24 @@ Not covered
   top is routed against the new abstract.
 * The target has no layout prerequisites and reads the final files that exist.
   ``make signoff`` builds them first.
+
+Second run, on the signed-off partition and the reworked top grid
+-----------------------------------------------------------------
+
+``make check-flat`` on the partition of run engine2 and the top of commit
+050a4df passed in all four sessions:
+
+::
+
+  flat func ss setup 0.0002 0.0000 0
+  flat func ff hold 0.0014 0.0000 0
+  flat shift ss setup 0.3411 0.0000 0
+  flat shift ff hold 0.0014 0.0000 0
+
+The port hold misses of the first run are gone, since the top now repairs
+hold with a 15 ps margin. The worst setup path ends at the enable of the
+clock gate in the east gather stage (``u_gather.g_column[3].u_stage.u_skid``)
+with 0.2 ps to spare. It starts at a partition's output register, whose
+arrival the flat run reads later than the partition's timing view does, so
+the top's own run (+61 ps) overstates this margin. It is met, but it is the
+path to watch if either level changes.
