@@ -11,3 +11,7 @@ top_route_1,2026-12-23,66857bc,sqrd_top,final,0.000,0.000,0.005,0,0,,runs/top_ro
 engine_signoff_1,2026-12-23,66857bc+,sqrd_engine,sign-off FAIL (slack; electrical; record),-0.059,-0.112,0.003,0,0,5398.3,runs/signoff_engine.rst
 engine_signoff_2,2026-12-23,48719ee,sqrd_engine,SIGNOFF PASS,0.026,0.000,0.013,0,0,5568.7,runs/signoff_engine.rst
 top_signoff_1,2026-12-23,48719ee,sqrd_top,sign-off FAIL (structure; crossings; electrical; slack; ir),0.000,0.000,-0.001,0,,,runs/signoff_top.rst
+top_signoff_2,2026-12-23,050a4df,sqrd_top,ir; electrical; slack only (pass),0.068,0.000,0.011,0,,,runs/top_signoff_first.rst
+engine_signoff_3,2026-12-23,faace76,sqrd_engine,SIGNOFF PASS,0.026,0.000,0.013,0,0,5568.7,runs/signoff_engine.rst
+make_signoff_1 engine,2026-12-23,050a4df,sqrd_engine,SIGNOFF PASS (clean checkout),0.026,0.000,0.013,0,0,5568.7,runs/signoff_make.rst
+make_signoff_1 top,2026-12-23,050a4df,sqrd_top,SIGNOFF PASS (clean checkout),0.068,0.000,0.011,0,0,3486.3,runs/signoff_make.rst
