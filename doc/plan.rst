@@ -122,6 +122,8 @@ SLVT cells are at most 28% of the cells at each level.
 
 .. include:: plan/verification.rst
 
+.. include:: plan/checks.rst
+
 RTL freeze
 ----------
 
