@@ -15,3 +15,4 @@ top_signoff_2,2026-12-23,050a4df,sqrd_top,ir; electrical; slack only (pass),0.06
 engine_signoff_3,2026-12-23,faace76,sqrd_engine,SIGNOFF PASS,0.026,0.000,0.013,0,0,5568.7,runs/signoff_engine.rst
 make_signoff_1 engine,2026-12-23,050a4df,sqrd_engine,SIGNOFF PASS (clean checkout),0.026,0.000,0.013,0,0,5568.7,runs/signoff_make.rst
 make_signoff_1 top,2026-12-23,050a4df,sqrd_top,SIGNOFF PASS (clean checkout),0.068,0.000,0.011,0,0,3486.3,runs/signoff_make.rst
+top_signoff_3 (top2),2026-12-23,050a4df,sqrd_top,SIGNOFF PASS (lock and record judged),0.068,0.000,0.011,0,0,3486.3,runs/signoff_make.rst

@@ -15,8 +15,9 @@ running beside it.
 
 The lock check is not applicable in a clone without the locked limits beside
 it, and record is not compared in a recording run. Both were judged in the
-working tree (run engine3 for the partition: 28 passed, lock and record
-included). The partition's figures from the clean run equal those of run
+working tree on the same commit's layouts: run engine3 for the partition (28
+passed) and run top2 for the top (``SIGNOFF PASS sqrd_top: 30 passed``), lock
+and record included. The partition's figures from the clean run equal those of run
 engine2, digit for digit, so the flow repeats exactly at 8 threads.
 
 Main figures
