@@ -69,3 +69,7 @@ max = 64.0
 [[goal]]
 figure = "bench_decompositions_per_us"
 min = 183.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 170900.0
