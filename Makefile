@@ -10,6 +10,7 @@ export TMPDIR := /tmp
 $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; elif [ ! -e build ]; then mkdir build; fi)
 
 include tools/tools.mk
+include tools/router.mk
 
 # CONTENT STAMPS
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the hash of the
