@@ -89,6 +89,7 @@ $(ENGINE_DIR)/%: export FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(
 $(ENGINE_DIR)/%: export GDS_FILES := $(foreach vt,R L SL,$(ENGINE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(ENGINE_DIR)/%: export GDS_ALLOW_EMPTY := fakeram.*
 $(ENGINE_DIR)/%: export KLAYOUT_TECH_FILE := $(ENGINE_PLATFORM)/KLayout/asap7.lyt
+$(ENGINE_DIR)/%: export ROUTER_EXTRACT_ARGS ?=
 
 # ABSTRACT
 ABSTRACT_SOURCE ?= 6_final
@@ -112,7 +113,7 @@ engine_settings_pdn       := PDN_.*
 engine_settings_place     := PLACE_DENSITY|SCAN_.*|SETUP_SLACK_MARGIN|DONT_USE_CELLS|ROUTER_PLACE_ARGS
 engine_settings_cts       := CTS_.*|ROUTER_CTS_ARGS|.*HOLD_.*|SETUP_SLACK_MARGIN
 engine_settings_route     := .*ROUTING_LAYER.*|DETAILED_ROUTE_.*|.*HOLD_.*
-engine_settings_finish    := FILL_CELLS|GDS_.*|KLAYOUT_TECH_FILE
+engine_settings_finish    := FILL_CELLS|GDS_.*|KLAYOUT_TECH_FILE|ROUTER_EXTRACT_ARGS
 
 # $(call engine_run,SCRIPT,LOG)
 engine_run = $(call run_layout,$(ENGINE_THREADS),$(1),$(ENGINE_DIR)/logs/$(2).log) > /dev/null \
@@ -202,7 +203,7 @@ $(ENGINE_DIR)/reports/6_final_shift.summary: $(ENGINE_DIR)/6_final.odb $(ENGINE_
 # ABSTRACT
 # Each Liberty view is written in a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output.
-$(eval $(call engine_key,7_abstract,$(ENGINE_FLOW)/abstract.tcl $(ENGINE_DIR)/$(ABSTRACT_SOURCE).odb,ABSTRACT_SOURCE))
+$(eval $(call engine_key,7_abstract,$(ENGINE_FLOW)/abstract.tcl $(ENGINE_DIR)/$(ABSTRACT_SOURCE).odb,ABSTRACT_SOURCE|ROUTER_EXTRACT_ARGS))
 $(ENGINE_DIR)/abstract/sqrd_engine.lef: $(ENGINE_DIR)/keys/7_abstract.key
 	$(call engine_run,$(ENGINE_FLOW)/abstract.tcl,7_abstract_lef)
 	for corner in slow fast typical; do \

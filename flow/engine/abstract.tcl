@@ -30,7 +30,8 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
   }
   switch -glob -- $input_db {
     5_route - 6_final {
-      extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+      extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules \
+        {*}$::env(ROUTER_EXTRACT_ARGS)
     }
     5_1_grt {
       estimate_parasitics -global_routing

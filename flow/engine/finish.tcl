@@ -16,7 +16,8 @@ write_verilog $::env(ENGINE_DIR)/6_final.v
 write_verilog -include_pwr_gnd $::env(ENGINE_DIR)/6_final_pg.v
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules \
+  {*}$::env(ROUTER_EXTRACT_ARGS)
 write_spef $::env(ENGINE_DIR)/6_final.spef
 
 set stage 6_final
