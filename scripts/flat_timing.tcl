@@ -1,7 +1,13 @@
 set mode    $::env(FLAT_MODE)
 set corner  $::env(FLAT_CORNER)
+set level   $::env(FLAT_LEVEL)
 set reports $::env(FLAT_REPORTS)
 file mkdir $reports
+
+if {$level ni {flat view}} {
+  puts "flat: unknown level $level, expected flat or view"
+  exit 1
+}
 
 if {$corner eq "ss"} {
   set side setup
@@ -21,6 +27,7 @@ set top_netlist    $::env(FLAT_TOP_NETLIST)
 set top_spef       $::env(FLAT_TOP_SPEF)
 set engine_netlist $::env(FLAT_ENGINE_NETLIST)
 set engine_spef    $::env(FLAT_ENGINE_SPEF)
+set engine_view    $::env(FLAT_ENGINE_VIEW)
 set sdc            $::env(FLAT_SDC)
 set instances      [lmap index {0 1 2 3 4 5 6 7} { string cat u_engine $index }]
 
@@ -34,15 +41,24 @@ foreach vt {RVT LVT SLVT} {
                $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
 }
 lappend libs $lib_dir/fakeram_256x64.lib
+if {$level eq "view"} {
+  lappend libs ${engine_view}_[dict get {ss slow ff fast} $corner].lib
+}
 
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
   lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 lappend lefs $platform/lef/fakeram_256x64.lef
+if {$level eq "view"} {
+  lappend lefs $engine_view.lef
+  set designs [list $top_netlist $top_spef]
+} else {
+  set designs [list $top_netlist $top_spef $engine_netlist $engine_spef]
+}
 
 set missing {}
-foreach path [concat $libs $lefs [list $top_netlist $top_spef $engine_netlist $engine_spef $sdc]] {
+foreach path [concat $libs $lefs $designs [list $sdc]] {
   if {![file readable $path]} {
     lappend missing $path
   }
@@ -66,24 +82,38 @@ foreach lib $libs {
 # Both levels are read as netlists, so each partition is linked as a module
 # with its own cells rather than as the abstract that the top was built with.
 # The hierarchy is kept for read_spef -path. Linking makes each copy a module
-# of its own (sqrd_engine_u_engine1 and so on).
-read_verilog $engine_netlist
-read_verilog $top_netlist
-link_design -hier sqrd_top
+# of its own (sqrd_engine_u_engine1 and so on). The view session links the
+# top alone, with each partition as its Liberty view, as sign-off times it.
+if {$level eq "flat"} {
+  read_verilog $engine_netlist
+  read_verilog $top_netlist
+  link_design -hier sqrd_top
+} else {
+  read_verilog $top_netlist
+  link_design sqrd_top
+}
 
 foreach instance $instances {
   set cell [get_cells -quiet $instance]
-  if {[llength $cell] != 1 || ![string match sqrd_engine* [get_property $cell ref_name]]
-      || [llength [get_cells -quiet $instance/*]] == 0} {
-    puts "flat: $instance is not linked to the partition netlist"
+  if {$level eq "flat"} {
+    set linked [expr {[llength $cell] == 1 && [string match sqrd_engine* [get_property $cell ref_name]]
+                      && [llength [get_cells -quiet $instance/*]] > 0}]
+  } else {
+    set linked [expr {[llength $cell] == 1 && [get_property $cell ref_name] eq "sqrd_engine"
+                      && [llength [get_lib_cells -quiet -of_objects $cell]] == 1}]
+  }
+  if {!$linked} {
+    puts "flat: $instance is not linked to the partition's [expr {$level eq {flat} ? {netlist} : {view}}]"
     exit 1
   }
 }
 
 # PARASITICS
 read_spef $top_spef
-foreach instance $instances {
-  read_spef -path $instance $engine_spef
+if {$level eq "flat"} {
+  foreach instance $instances {
+    read_spef -path $instance $engine_spef
+  }
 }
 
 with_output_to_variable annotation { report_parasitic_annotation }
@@ -105,6 +135,45 @@ if {$coverage < 95.0} {
 # The port budgets in the SDC follow the clock tree's mean arrival, which is
 # only taken once the tree is marked as built.
 set ::clock_tree_built 1
+if {$level eq "flat"} {
+
+  # The port budgets count from the register nearest the mean clock arrival.
+  # Sign-off takes that mean over the top's registers, with the partitions as
+  # macros, so the flat session leaves the partitions' registers out of it.
+  set in [open $sdc]
+  set text [read $in]
+  close $in
+  set hook {
+    if {[info commands ::clock_arrival::all_sinks] eq "" && [info commands ::clock_arrival::sinks] ne ""} {
+      rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+      proc ::clock_arrival::sinks {clock} {
+        dict map {corner pins} [::clock_arrival::all_sinks $clock] {
+          dict filter $pins script {pin time} { expr {![string match u_engine* [get_full_name $pin]]} }
+        }
+      }
+    } elseif {[info commands ::clock_arrival::all_latencies] eq "" && [info commands ::clock_arrival::latencies] ne ""} {
+      rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+      proc ::clock_arrival::latencies {{skip {}}} {
+        dict map {clock pins} [::clock_arrival::all_latencies $skip] {
+          dict filter $pins script {pin corners} { expr {![string match u_engine* [sta::get_full_name $pin]]} }
+        }
+      }
+    } else {
+      error "flat: no port budget procedure to restrict to the top's registers"
+    }
+  }
+  set line "source /opt/signoff/sdc.tcl"
+  set count [llength [lsearch -all -exact [split $text "\n"] $line]]
+  set text [string map [list $line "$line\n$hook"] $text]
+  if {$count != 1} {
+    puts "flat: $sdc does not source the port budget procedures once"
+    exit 1
+  }
+  set sdc $reports/${mode}_${corner}_top_reference.sdc
+  set out [open $sdc w]
+  puts $out $text
+  close $out
+}
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
@@ -129,7 +198,11 @@ if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> total]} {
 set worst_ns [expr {$worst / 1000.0}]
 set total_ns [expr {$total / 1000.0}]
 
-set prefix $reports/${mode}_${corner}_$side
+if {$level eq "flat"} {
+  set prefix $reports/${mode}_${corner}_$side
+} else {
+  set prefix $reports/view_${mode}_${corner}_$side
+}
 file delete -force $prefix.summary
 
 # FAILING ENDPOINTS
@@ -191,8 +264,61 @@ report_checks -path_delay $delay -through $into_pins -group_path_count 10 -endpo
 report_checks -path_delay $delay -through $out_pins -group_path_count 10 -endpoint_path_count 1 \
   -sort_by_slack -format end >> $prefix.summary
 
+# PARTITION PORTS
+# Worst slack through every port of every partition, for the comparison of
+# the views with flat timing. Flat, a port is taken at the leaf pins of its
+# net inside the partition: the driver of an output, the loads of an input.
+#
+# The top bounds scan_en in func mode by a delay that ignores clock latency,
+# and a view cannot leave out the latency inside the partition. For the
+# comparison only, scan_en is timed as the partition's own constraints time
+# it, as an input against core_clk.
+if {$mode eq "func"} {
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_ports scan_en]
+  set_input_delay -clock core_clk -max 0 [get_ports scan_en]
+  set_input_delay -clock core_clk -min 0 [get_ports scan_en]
+}
+set ports [open ${prefix}_ports.txt w]
+foreach instance $instances {
+  foreach pin [get_pins $instance/*] {
+    set port [string range [get_full_name $pin] [string length $instance/] end]
+    if {$port in {core_clk VDD VSS}} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    if {$level eq "view"} {
+      set leaves [list $pin]
+    } else {
+      set leaves {}
+      foreach leaf [get_pins -quiet -of_objects [get_nets -quiet [string map {\[ \\\[ \] \\\]} $instance/$port]]] {
+        if {[string match $instance/* [get_full_name $leaf]]
+            && [get_property $leaf direction] eq ($direction eq "input" ? "input" : "output")} {
+          lappend leaves $leaf
+        }
+      }
+      if {![llength $leaves]} {
+        puts "flat: no leaf pin inside $instance for port $port"
+        exit 1
+      }
+    }
+    set slack ""
+    foreach leaf $leaves {
+      set value [get_property $leaf slack_$delay]
+      if {$value eq "INF" || abs($value) > 1e20} {
+        continue
+      }
+      if {$slack eq "" || $value < $slack} {
+        set slack $value
+      }
+    }
+    puts $ports [format "%s %s %s %s" $instance $port $direction [expr {$slack eq "" ? "none" : $slack}]]
+  }
+}
+close $ports
+
 # RESULT
-set line [format "flat %s %s %s %.4f %.4f %d" $mode $corner $side $worst_ns $total_ns $failing_count]
+set line [format "%s %s %s %s %.4f %.4f %d" $level $mode $corner $side $worst_ns $total_ns $failing_count]
 set summary [open $prefix.summary a]
 puts $summary $line
 close $summary
