@@ -269,6 +269,211 @@ by 2^scale, rounded and saturated to -2048 and 2047. The arithmetic is defined
 bit for bit by the reference model (model/sqrd_model.py), whose formats are
 given in the plan.
 
+Accuracy
+--------
+
+Q and R match the reference model bit for bit, so their accuracy is that of
+the model's arithmetic. We measure it against a double-precision sorted QR of
+the same tone with ``python3 model/accuracy.py --scale 2``, which draws the
+uniform tones with seed 1 and the near-dependent tones with seed 2 and runs in
+about 25 s on one thread. Q is read from the detector beats as the entry
+divided by 1024, and R as the entry times 2^scale, in units of the input LSB.
+The three measures of a tone are:
+
+* orthogonality, the largest magnitude of an entry of ``Q^H Q - I``
+* residual, ``||H P - Q R||_F / ||H||_F``
+* diagonal error, the largest over i of ``|r_ii - r'_ii| / r'_ii``, where r' is
+  the double-precision R of H P with the model's order P
+
+The tones are 20,000 estimates whose I and Q parts are uniform over the signed
+12-bit range. Few of them are ill-conditioned, so every bin from a condition
+number of 100 up is filled to 2,000 tones with near-dependent tones. In such a
+tone one column is a random combination of the other three (weights of total
+magnitude 0.3 to 0.7) plus complex Gaussian noise of 0.001 to 300 LSB, rounded
+and clipped to 12 bits. Singular tones are drawn again. The condition number
+is the ratio of the largest to the smallest singular value of H.
+
+The reference selects by the same rule as the block (least remaining norm,
+lowest index on a tie) from exact remaining norms. It picks the model's order
+on all but 4 of the 25,912 tones.
+
+Q does not depend on the scale.
+
+.. list-table:: Orthogonality of Q
+   :header-rows: 1
+
+   * - Condition number
+     - Uniform tones
+     - Near-dependent tones
+     - Median
+     - 99th percentile
+     - Worst
+   * - below 10
+     - 14,377
+     - 0
+     - 1.3e-3
+     - 5.6e-3
+     - 0.019
+   * - 10 to 100
+     - 5,535
+     - 0
+     - 4.1e-3
+     - 0.16
+     - 1.5
+   * - 100 to 1e3
+     - 87
+     - 1,913
+     - 0.26
+     - 31
+     - 31
+   * - 1e3 to 1e4
+     - 1
+     - 1,999
+     - 18
+     - 31
+     - 31
+   * - above 1e4
+     - 0
+     - 2,000
+     - 11
+     - 31
+     - 31
+   * - all uniform tones
+     - 20,000
+     -
+     - 1.5e-3
+     - 0.097
+     - 31
+
+.. list-table:: Residual and diagonal error at scale 2
+   :header-rows: 1
+
+   * - Condition number
+     - Residual, median
+     - 99th percentile
+     - Worst
+     - Diagonal error, median
+     - 99th percentile
+     - Worst
+   * - below 10
+     - 1.1e-3
+     - 1.5e-3
+     - 1.8e-3
+     - 7.5e-4
+     - 3.2e-3
+     - 8.0e-3
+   * - 10 to 100
+     - 1.1e-3
+     - 1.5e-3
+     - 1.8e-3
+     - 2.3e-3
+     - 0.078
+     - 0.36
+   * - 100 to 1e3
+     - 1.3e-3
+     - 0.037
+     - 0.29
+     - 0.12
+     - 1.2
+     - 2.3
+   * - 1e3 to 1e4
+     - 1.7e-3
+     - 0.030
+     - 1.1
+     - 1.0
+     - 24
+     - 41
+   * - above 1e4
+     - 1.4e-3
+     - 0.028
+     - 10.5
+     - 1.0
+     - 123
+     - 821
+   * - all uniform tones
+     - 1.1e-3
+     - 1.5e-3
+     - 0.035
+     - 8.6e-4
+     - 0.048
+     - 4.5
+
+Scale 2 is the reset default and the least scale at which a full-scale
+estimate keeps R in range, because in exact arithmetic ``|r_ij|`` is at most the
+norm of column j, 2048 x sqrt(8) = 5,793 LSB. At scale 0, which the throughput
+workload of the testbench uses, r_00 saturates whenever the shortest column of
+H is longer than 2,047 LSB, which is the case for most full-scale tones. Over
+the uniform tones the residual then has a median of 0.20 and the diagonal
+error one of 0.30 (``--scale 0``).
+
+The loss on ill-conditioned tones comes from the running norms. Every step
+subtracts ``|r|^2`` from the norm of each remaining column, and the norm is
+never computed again from the column, which is updated separately and rounded
+to 14-bit integers. At the last pivot the running norm and the squared norm of
+the working column differ by a median of 3,000 LSB^2 over the uniform tones,
+whose last norms are a few 10^6 LSB^2. Above a condition number of about 100
+the last pivot's true norm comes down towards that difference (the median
+r_33^2 is 27,000 LSB^2 between 100 and 1e3 and 109 LSB^2 between 1e3 and 1e4),
+and the reciprocal square root is taken of a wrong norm:
+
+* A downdate below zero is clamped, and the tone carries ``norm_clamp`` and
+  ``rsqrt_sat``. The pivot's q is then the working column itself, saturated
+  to about 2 in every part, so ``|q|^2`` is close to 32 and the orthogonality
+  31. Of the 20,000 uniform tones, 13 end this way, all of them above a
+  condition number of 100.
+* A downdated norm that stays above zero but is wrong gives q the wrong
+  length, and no flag is set. In one tone (condition number 2.1e5) a running
+  norm of 8,831 meets a working column of squared norm 5, so ``|q_3|^2`` is
+  0.001 and r_33 is 96 LSB at the detector against 0.12 LSB in double
+  precision.
+* A clamped pivot is scaled by s = 1, so its r entries are the raw inner
+  products. They saturate at 8191.75 and drive the columns after them to the
+  14-bit limit, which gives the worst residuals (about 10).
+
+Of all 25,912 tones, 5,873 have an orthogonality above 0.05, and in 5,863 of
+them the largest entry of Q^H Q - I lies on the diagonal, so q has the wrong
+length rather than the wrong direction. The tone below shows the first case.
+It is printed by the command above as its worst tone, with estimate beats
+``f3e9d71f5bff66077dfb0f2a43f27deb5aaecc628455b26f`` and
+``f88fe870284afe57ff6ac2220770410c544ad02de6d65142`` (condition number
+2,300). At step 2 the running norm of column 0 is 3,670,368 and ``|r|^2`` is
+3,671,102, so the norm is clamped, although the working column still has a
+squared norm of 954.
+
+.. list-table:: Steps of a tone with a clamped norm
+   :header-rows: 1
+
+   * - Step
+     - Pivot
+     - Running norm
+     - Squared norm of the working column
+     - r_ii^2 in double precision
+     - ``|q_i|^2``
+   * - 0
+     - 2
+     - 2,687,572
+     - 2,687,572
+     - 2,687,572
+     - 1.000
+   * - 1
+     - 3
+     - 198,435
+     - 198,306
+     - 198,629
+     - 0.999
+   * - 2
+     - 1
+     - 1,872,321
+     - 1,871,755
+     - 1,867,775
+     - 1.000
+   * - 3
+     - 0
+     - 0
+     - 954
+     - 758
+     - 32.0
+
 Resets
 ------
 
