@@ -177,10 +177,35 @@ check-scan-placed: engine-place
 -include tools/checks.mk
 -include tools/flat.mk
 
+# HAND-OFF FIGURES
+# The layout, supply, scan and clock figures of doc/integration.rst.
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_SIGNOFF ?= build/signoff
+
+handoff-figures: export HANDOFF_PLATFORM       := $(PLATFORM_DIR)
+handoff-figures: export HANDOFF_TOP_NETLIST    := $(TOP_FINAL_NETLIST)
+handoff-figures: export HANDOFF_TOP_SPEF       := $(TOP_BUILD)/6_final.spef
+handoff-figures: export HANDOFF_ENGINE_NETLIST := $(ENGINE_FINAL_NETLIST)
+handoff-figures: export HANDOFF_ENGINE_SPEF    := $(ENGINE_DIR)/6_final.spef
+handoff-figures: export HANDOFF_SDC            := constraints/sqrd_top.func.sdc
+handoff-figures: $(PLATFORM_DONE)
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/scan_chains.py $(TOP_FINAL_NETLIST) $(ENGINE_FINAL_NETLIST) --top sqrd_top --chains 6 \
+	  --out $(HANDOFF_DIR)/chains.txt > /dev/null
+	python3 scripts/handoff_figures.py --def $(TOP_BUILD)/6_final.def --floorplan $(TOP_BUILD)/floorplan.json \
+	  --sources $(TOP_BUILD)/power_sources.toml --chains $(HANDOFF_DIR)/chains.txt --shift-ns 10 \
+	  --signoff-engine $(HANDOFF_SIGNOFF)/sqrd_engine/report.json \
+	  --signoff-top $(HANDOFF_SIGNOFF)/sqrd_top/report.json --ir-budget 3
+	@for corner in ss ff; do \
+	  HANDOFF_CORNER=$$corner $(call run_layout,1,scripts/handoff_figures.tcl,$(HANDOFF_DIR)/$$corner.log) \
+	    > $(HANDOFF_DIR)/$$corner.out 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$$corner.out; exit 1; }; \
+	  grep '^handoff' $(HANDOFF_DIR)/$$corner.out; \
+	done
+
 # TARGETS
 .PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top \
         early-engine early-top signoff-engine signoff-top check-macros check-macros-placed \
-        check-slvt-placed check-scan-placed ci signoff clean
+        check-slvt-placed check-scan-placed handoff-figures ci signoff clean
 
 platform: $(PLATFORM_DONE)
 synth-engine: $(ENGINE_NETLIST)

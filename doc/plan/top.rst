@@ -333,19 +333,70 @@ Chains 0 to 3 run through the four chains of every partition, from
 and chain 5 (``core_clk``), which the flow stitches by location after
 placement. In the RTL ``scan_out[5:4]`` are tied low.
 
+The lengths below were counted by ``scripts/scan_chains.py`` on the final
+netlists of the clean-checkout sign-off of commit 050a4df (run
+make_signoff_1). Chains 0 to 3 hold no flop of the top, and a partition's
+chains 0 and 2 hold 1,439 flops and chains 1 and 3 hold 1,440.
+
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
+     - Inverts
+     - Contents
+   * - 0
+     - ``core_clk``
+     - 11,512
+     - no
+     - chain 0 of ``u_engine0`` to ``u_engine7`` (8 x 1,439)
+   * - 1
+     - ``core_clk``
+     - 11,520
+     - no
+     - chain 1 of every partition (8 x 1,440)
+   * - 2
+     - ``core_clk``
+     - 11,512
+     - no
+     - chain 2 of every partition (8 x 1,439)
+   * - 3
+     - ``core_clk``
+     - 11,520
+     - no
+     - chain 3 of every partition (8 x 1,440)
    * - 4
      - ``est_clk``
-     - about 1,610: FIFO entries (1,584), write pointer, ``est_ready``,
-       synchronizers of the read pointer and of the resets
+     - 1,608
+     - no
+     - FIFO entries (1,584), write pointer, ``est_ready``, synchronizers of
+       the read pointer and of the resets
    * - 5
      - ``core_clk``
-     - about 4,030: head, parser, scatter, gather, status, reset pipeline
+     - 4,031
+     - yes
+     - head, parser, scatter, gather, status, reset pipeline
+
+In ``shift`` both clocks run at 10 ns, and a pattern is loaded in as many
+cycles as the longest chain has flops. One pattern therefore takes
+11,520 x 10 ns = 115.2 us to shift, while the next one is unloaded.
+
+The chains can be tested as they are, since every flop is on a chain and
+the shift simulation passes through all six, but they are not balanced.
+Test time is set by the longest chain. The 51,703 flops would need 8,618 a
+chain over six balanced chains, so chains 0 to 3 are 34% longer than that,
+and chains 4 and 5 are idle for most of each load. Rebalancing within six
+chains gains little, because the partitions' chains cannot be split at the
+top and chain 4 must stay in ``est_clk``: the best split leaves about
+10,080 flops in the longest chain (12.5% less). We recommend instead to end
+chains 0 to 3 at the row boundary, so that four chains run from
+``u_engine0`` to ``u_engine3`` and four from ``u_engine4`` to
+``u_engine7``. That gives ten chains of at most 5,760 flops and halves the
+shift time to 57.6 us a pattern, and it also removes the chain wires that
+now run from ``u_engine3`` on the east back to ``u_engine4`` on the west.
+It adds four scan inputs and four scan outputs, which changes the interface,
+so it needs the design review first. We have not made it.
 
 No chain may end on the first stage of a synchronizer. Every clock gate has
 its SE pin on ``scan_en``, so gated banks shift in ``shift`` mode.

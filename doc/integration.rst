@@ -1,0 +1,620 @@
+Integration notes
+=================
+
+``sqrd_top`` is the sorted QR decomposition preprocessor of the 4x4 MIMO
+receiver, hardened on ASAP7 for 1.1 GHz. It holds eight copies of the
+hardened partition ``sqrd_engine`` (four ``fakeram_256x64`` each, 32 in all)
+under its own logic, and it is placed in the modem as one block. Estimates
+enter on the west edge in ``est_clk``, results leave on the east edge in
+``core_clk``, and the block owns M1 to M9 over its outline except the M7
+bands kept for the modem's fabric. Ports, beat formats and behaviour are
+given in the Interface document.
+
+The figures come from the layouts and reports of the clean-checkout
+sign-off of commit 050a4df (run make_signoff_1 in the runs table, record
+"Sign-off from a clean checkout"), where both levels gave SIGNOFF PASS.
+The figures that are read from the layout or from timing are printed by
+``make handoff-figures`` (``scripts/handoff_figures.py`` and
+``scripts/handoff_figures.tcl``), and we rerun it whenever the top is
+rebuilt. Coordinates are in um from the lower left corner of the die.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 589.824 x 288.900 um, origin (0, 0), ratio 2.04
+   * - core
+     - (1.080, 1.080) to (588.744, 287.820)
+   * - partitions
+     - two rows of four, 127.872 x 131.760 um each, bottom row R0 at
+       y = 1.080, top row MX at y = 156.060, x = 36.576, 166.176,
+       295.776 and 425.376
+   * - layers
+     - signals on M1 to M7 (M7 outside the fabric bands), supply mesh on M8
+       and M9
+
+The outline is a rectangle and every pin is on the west or east edge. The
+north and south edges carry no pins.
+
+Pins
+----
+
+All 541 signal pins are on M4, 0.084 um long into the die and 0.024 um
+wide, with their centres on the M4 tracks (y = 0.012 + 0.048 n) at a pitch
+of 0.48 um (ten tracks). West pins span x = 0 to 0.084, east pins
+x = 589.740 to 589.824. The tables give pin centres from south to north,
+and a bus runs with rising bit number northward.
+
+West edge, 270 pins from y = 79.884 to 209.004:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First y
+     - Last y
+   * - ``est_data[0]`` to ``est_data[127]``
+     - 128
+     - 79.884
+     - 140.844
+   * - ``est_valid``, ``est_ready``, ``est_clk``, ``est_rst_n``,
+       ``core_clk``, ``core_rst_n``, ``scan_en`` (in this order)
+     - 7
+     - 141.324
+     - 144.204
+   * - ``scan_in[0]`` to ``scan_in[5]``
+     - 6
+     - 144.684
+     - 147.084
+   * - ``scan_out[4]``
+     - 1
+     - 147.564
+     - 147.564
+   * - ``est_data[128]`` to ``est_data[255]``
+     - 128
+     - 148.044
+     - 209.004
+
+East edge, 271 pins from y = 79.644 to 209.244:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - First y
+     - Last y
+   * - ``det_data[0]`` to ``det_data[127]``
+     - 128
+     - 79.644
+     - 140.604
+   * - ``det_valid``, ``det_ready``
+     - 2
+     - 141.084
+     - 141.564
+   * - ``sts_bad_packet``, ``sts_block_error``, ``sts_busy``,
+       ``sts_norm_clamp``, ``sts_norm_tie``, ``sts_orphan_beat``,
+       ``sts_resync``, ``sts_rsqrt_sat`` (in this order)
+     - 8
+     - 142.044
+     - 145.404
+   * - ``scan_out[0]`` to ``scan_out[3]``
+     - 4
+     - 145.884
+     - 147.324
+   * - ``scan_out[5]``
+     - 1
+     - 147.804
+     - 147.804
+   * - ``det_data[128]`` to ``det_data[255]``
+     - 128
+     - 148.284
+     - 209.244
+
+Both clocks enter level with the spine between the rows of partitions, which
+their trees follow.
+
+M7 bands for the fabric
+-----------------------
+
+A third of the M7 tracks over the whole outline belongs to the modem's
+fabric. The block's M7 tracks are vertical at x = 0.016 + 0.064 n
+(n = 0 to 9,215). In every period of 192 tracks (12.288 um) the last 64
+tracks form a band, covered by an M7 routing blockage over the full die
+height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - band k (k = 0 to 47)
+     - x = 8.192 + 12.288 k to 12.256 + 12.288 k, y = 0 to 288.900
+   * - band width
+     - 4.064 um, the metal of 64 tracks
+   * - first band
+     - x = 8.192 to 12.256
+   * - last band
+     - x = 585.728 to 589.792
+   * - reserved
+     - 48 bands, 3,072 of 9,216 tracks (33.3%)
+
+A band runs from 16 nm left of its first track's centre to 16 nm right of
+its last, so the fabric must keep its wires on the band's own tracks at the
+kit's 32 nm width. The block may route on the tracks next to a band at the
+normal spacing. No wire or via of the block lies in a band, supply included,
+which ``scripts/check_top_floorplan.py`` checks on the floorplan, placed,
+routed and final DEF. M8 and M9 carry only the block's supply mesh.
+
+Supply
+------
+
+The block has one supply, VDD and VSS, at 0.7 V typical (0.63 V at the slow
+corner). The M9 straps are vertical, 1.6 um wide, at a pitch of 6.144 um for
+each net: 96 VDD straps at x = 1.536 + 6.144 k and 96 VSS straps at
+x = 4.608 + 6.144 k (k = 0 to 95).
+
+The mesh was designed and signed off for a checkerboard of bumps with
+16 um pads, 24 columns by 12 rows at a pitch of 24.576 um in both
+directions. Bump
+(i, j) is centred at x = 12.288 + 24.576 i, y = 9.282 + 24.576 j, and it is
+VDD where i + j is even and VSS where it is odd. Each bump feeds the M9
+straps of its net under its pad at five points a strap, at its centre and
+3 and 6 um above and below it. Points closer than 3.072 um to the core edge
+are left out, because the straps end at their last via to M8. Sign-off's
+drop analysis takes ideal supplies at exactly these points, which the
+floorplan writes to ``build/sqrd_top/power_sources.toml`` and make copies to
+``signoff/sqrd_top.power.toml``. The chip must feed the M9 straps at these
+points or more densely, since the drop figures below hold only for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - VDD
+     - VSS
+   * - bumps
+     - 144
+     - 144
+   * - first and last bump centre
+     - (12.288, 9.282), (577.536, 279.618)
+     - (36.864, 9.282), (552.960, 279.618)
+   * - feed points
+     - 1,392 (8 to 10 a bump)
+     - 1,392 (8 to 10 a bump)
+
+Current and drop
+~~~~~~~~~~~~~~~~
+
+The power is sign-off's figure on the bench's workload run
+(``test=workload``, 700 tones back to back, mode ``func``) at the typical
+corner, where each partition counts with the power of its own run. The
+current per rail is that power divided by 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Current per rail (mA)
+     - Drop VDD
+     - Drop VSS
+     - Level's budget
+     - Share of the 3% used
+   * - ``sqrd_engine``, each copy (the four SRAMs 28.4 mW)
+     - 43.57
+     - 62.2
+     - 0.222% (1.56 mV)
+     - 0.201% (1.41 mV)
+     - 1.0%
+     - 7.4% (VDD), 6.7% (VSS)
+   * - ``sqrd_top``, partitions included (the top's own logic 7.7 mW)
+     - 356.26
+     - 508.9
+     - 1.166% (8.16 mV)
+     - 1.171% (8.20 mV)
+     - 2.0%
+     - 38.9% (VDD), 39.0% (VSS)
+   * - both levels
+     -
+     -
+     - 1.388%
+     - 1.372%
+     - 3.0%
+     - 46.3% (VDD), 45.7% (VSS)
+
+On average each feed point carries 0.37 mA and each bump 3.5 mA. The two
+levels' drops are added at their worst points, which lie in different
+places, so the sum is an upper bound. Of the requirements' 3% per rail,
+1.61% of VDD and 1.63% of VSS (11.3 and 11.4 mV) are not used by the block.
+The budgets of the two levels take the whole 3%, so this is margin measured
+on the layout, not a share that the plan gives away. The drop inside the
+chip's grid up to the feed points comes on top of both levels' figures.
+The SRAM power rests on a typical-only view and 4 mW a macro, so the power
+and the drop are estimates.
+
+Clocks
+------
+
+``core_clk`` runs at 0.909 ns and ``est_clk`` at 1.111 ns, asynchronous to
+each other. In the ``shift`` mode both run at 10 ns. Each has one tree from
+its pin: ``core_clk`` along the spine to the top's flops and the eight
+partitions' clock pins, ``est_clk`` in the west strip to the crossing FIFO.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delays were measured by ``scripts/handoff_figures.tcl`` on the
+layouts of make_signoff_1. It times the hierarchy flat, with the top netlist
+and the eight partition netlists and their parasitics from the router's
+extraction, so the partitions' own trees are counted sink by sink. A sink is
+a flop or an SRAM clock pin. The figures are from the clock pin of the
+block, with a ``BUFx4_ASAP7_75t_R`` driving it, and without the 5% OCV
+derate that timing adds. Least is the earliest arrival over the sinks, most
+the latest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Least (ps)
+     - Most (ps)
+     - Spread (ps)
+   * - ``core_clk``
+     - SS
+     - 50,127
+     - 493.3
+     - 623.9
+     - 130.6
+   * - ``core_clk``
+     - FF
+     - 50,127
+     - 280.0
+     - 353.6
+     - 73.6
+   * - ``est_clk``
+     - SS
+     - 1,608
+     - 193.6
+     - 219.6
+     - 26.0
+   * - ``est_clk``
+     - FF
+     - 1,608
+     - 100.5
+     - 115.9
+     - 15.4
+
+The ``core_clk`` sinks by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - the top's flops (4,031)
+     - 493.3 to 546.5
+     - 280.0 to 315.0
+   * - the partitions' flops (46,064)
+     - 549.9 to 623.9
+     - 302.6 to 353.6
+   * - SRAM clock pins (32)
+     - 558.4 to 605.1
+     - 307.2 to 345.9
+
+The earliest sink is a scatter stage of column 3 at SS and a gather stage of
+column 0 at FF, and the latest is the egress of ``u_engine7`` at both
+corners. In a separate session on the same layouts we read the top through
+the partition's timing view instead (the top netlist with each partition's
+insertion from its Liberty). The latest ``core_clk`` arrival was then
+625.6 ps at SS and 355.0 ps at FF, within 2 ps of the flat figures.
+
+Skew
+~~~~
+
+Sign-off (make_signoff_1) reads a clock skew of 29.1 ps over the top's own
+registers, and a port skew of 7.8 ps for the registers on port paths
+against their mean arrival. The clock slew at the registers is 28.2 ps.
+Between the top's flops and the partitions' flops the spread is larger
+(table above), and flat timing of the whole hierarchy meets with it: setup
++0.2 ps at SS and hold +1.4 ps at FF in ``func`` (``make check-flat`` in
+make_signoff_1).
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets below are the delays outside the block, from
+``constraints/sqrd_top.func.sdc`` and ``constraints/sqrd_top.shift.sdc``.
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Max (ps)
+     - Min (ps)
+   * - ``est_valid``, ``est_data[255:0]``
+     - in
+     - ``est_clk``
+     - 500
+     - 0
+   * - ``est_ready``
+     - out
+     - ``est_clk``
+     - 500
+     - 0
+   * - ``det_valid``, ``det_data[255:0]``
+     - out
+     - ``core_clk``
+     - 400
+     - 0
+   * - ``det_ready``
+     - in
+     - ``core_clk``
+     - 500
+     - 0
+   * - ``sts_*``
+     - out
+     - ``core_clk``
+     - 450
+     - 0
+   * - ``scan_in``, ``scan_out`` of chains 0 to 3 and 5
+     - in, out
+     - ``core_clk``
+     - 200 in ``func``, 2,000 in ``shift``
+     - 0
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - in, out
+     - ``est_clk``
+     - 200 in ``func``, 2,000 in ``shift``
+     - 0
+   * - ``scan_en``
+     - in
+     - none
+     - 909 to every flop and clock gate in ``func``, held at 1 in ``shift``
+     - no hold check
+   * - ``core_rst_n``, ``est_rst_n``
+     - in
+     - none
+     - 909 to their synchronizers
+     - no hold check
+
+The port delays count from the clock as it reaches the block's own
+registers, at their mean arrival, not from the clock pin. The registers
+outside that launch or capture a port must therefore be clocked at about
+the same time as the block's, and the chip's tree must reach the block's
+clock pins earlier than those registers by the mean insertion below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 522.9
+     - 382.0
+     - 300.6
+   * - ``est_clk``
+     - 206.9
+     - 143.1
+     - 107.9
+
+These are sign-off's mean arrivals over the top's registers
+(make_signoff_1). The flat session of ``scripts/handoff_figures.tcl`` on the
+same layouts gives 520.2 and 296.6 ps for ``core_clk`` and 207.2 and
+108.0 ps for ``est_clk`` at SS and FF.
+
+Resets
+------
+
+``core_rst_n`` and ``est_rst_n`` are active low and asynchronous at the
+pins. Each is synchronized by two flops in every clock that uses it, so the
+clocks must run while a reset is applied. A reset is asserted by holding its
+pin low for at least 8 cycles of its own clock (7.3 ns for ``core_rst_n``,
+8.9 ns for ``est_rst_n``), and it may start and end at any time relative to
+either clock. The two resets need no order.
+
+At power-up the core reset must be asserted. It sets every control flop of
+both clock domains, because the estimate side takes its state from the FIFO
+flush, so the estimator reset is not needed then. ``est_ready`` rises at
+most 16 ``est_clk`` cycles after the later reset ends. The parser then
+discards estimate beats, with ``sts_resync`` high, until a beat 0 with
+``block_start`` set arrives, so the estimator restarts on a block start.
+
+What each reset alone does at the ports is given in the Interface document,
+section Resets. In short:
+
+* An estimator reset alone drops the beats in the crossing FIFO and a held
+  beat 0, and keeps the configuration. Tones already parsed still leave on
+  ``det_*``.
+* A core reset alone drops every tone in the block, including the rest of a
+  detector tone that was partly sent, and returns the configuration to
+  scale 2 and 512 tones. ``det_valid`` falls within 4 ``core_clk`` cycles.
+  The detector must find its framing again from the beat number and
+  ``block_start`` of the next beats.
+
+Test
+----
+
+The block has full scan with six chains, none of which crosses between the
+clocks. ``scan_en`` set to 1 shifts every chain, and every clock gate
+(``ICGx1_ASAP7_75t_R``, 27 at the top and 21 in each partition, 195 in all)
+has its SE pin on ``scan_en``, so gated registers shift as well. In shift
+both clocks run at 10 ns (100 MHz), and both must be pulsed, since chain 4
+is in ``est_clk``. ``scan_en`` is timed as a static input, bounded at
+909 ps from the pin to every flop and clock gate, so it settles well within
+one shift cycle. The SRAMs are not on any chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Inverts
+     - In, out
+   * - 0
+     - ``core_clk``
+     - 11,512
+     - no
+     - west, east
+   * - 1
+     - ``core_clk``
+     - 11,520
+     - no
+     - west, east
+   * - 2
+     - ``core_clk``
+     - 11,512
+     - no
+     - west, east
+   * - 3
+     - ``core_clk``
+     - 11,520
+     - no
+     - west, east
+   * - 4
+     - ``est_clk``
+     - 1,608
+     - no
+     - west, west
+   * - 5
+     - ``core_clk``
+     - 4,031
+     - yes
+     - west, east
+
+Chains 0 to 3 run through the matching chain of ``u_engine0`` to
+``u_engine7``, and chains 4 and 5 hold the top's own flops. The lengths were
+counted by ``scripts/scan_chains.py`` on the final netlists of
+make_signoff_1. One pattern takes 11,520 shift cycles, or 115.2 us at
+100 MHz. The plan (Top level, section Scan) explains why the chains are not
+balanced and what we recommend.
+
+The shift simulation through all six chains passed in make_signoff_1, and
+sign-off timed the ``shift`` mode (setup +0.347 ns at SS, hold +0.011 ns at
+FF). No test patterns have been generated, capture has not been simulated,
+and there is no fault coverage figure.
+
+The memory change
+-----------------
+
+The memory release that the modem tapes out against withdraws the
+single-port ``fakeram_256x128``, which the plan of record used for every
+column store. Each partition's store is now four ``fakeram_256x64``, two
+side by side for each 128-bit word in each of two banks. The read stays at
+one cycle, and no store access lies on the recursion, so the split adds no
+cycle to it.
+
+``scripts/make_platform.py`` builds the platform that every step of the flow
+reads (``build/platform/asap7``). It copies the installed ASAP7 platform of
+OpenROAD-flow-scripts (``$FLOW_HOME/platforms/asap7``) file by file, keeping
+links as links, and leaves out every file named ``fakeram_256x128.*``. In
+the installed kit these are the three views of the macro:
+
+* ``lef/fakeram_256x128.lef``
+* ``lib/NLDM/fakeram_256x128.lib``
+* ``verilog/fakeram_256x128.v``
+
+The copy is built beside the old one and swapped in only after the script
+has compared it with the kit. The script stops with an error when any of the
+three views was not found in the kit, when a copied file differs from the
+kit's, when the copy holds a file that the kit lacks, or when a view of
+``fakeram_256x64`` is missing. ``config.mk`` names no ``fakeram_256x128``
+and is copied unchanged. An instance of the withdrawn macro therefore fails
+to link at every step.
+
+We ran the script into an empty folder and compared the result with the
+installed kit (``diff -r --no-dereference``). The only differences were the
+three views:
+
+::
+
+  Only in /opt/orfs/flow/platforms/asap7/lef: fakeram_256x128.lef
+  Only in /opt/orfs/flow/platforms/asap7/lib/NLDM: fakeram_256x128.lib
+  Only in /opt/orfs/flow/platforms/asap7/verilog: fakeram_256x128.v
+
+The platform copy that the build used (``build/platform/asap7``) gave the
+same three lines and one more, for the flow's own marker file ``.complete``.
+Note that on a kit that no longer ships ``fakeram_256x128`` the script stops
+with an error, and it must be changed then.
+
+Two results show the change, the second one measured by two runs, all in
+make_signoff_1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Target
+     - Measured
+     - Check
+   * - no netlist at any level instantiates ``fakeram_256x128``
+     - none
+     - none in the synthesized, placed and final netlists of both levels,
+       and four ``fakeram_256x64`` in each partition netlist
+     - ``make check-macros``
+   * - one tone per partition every 64/L cycles on the sustained workload
+     - tone_cycles x lanes at most 64
+     - 32 x 2 = 64, 275 decompositions per us (183 needed), also 32 cycles
+       a tone at 8 tones a block
+     - bench runs ``workload`` and ``block8`` in sign-off
+   * - norm update to the next selection of the same tone
+     - at most 16 cycles
+     - 13
+     - ``make check-recursion``
+
+Views
+-----
+
+.. views section follows
+
+Limits of the sign-off
+----------------------
+
+Both levels gave SIGNOFF PASS in make_signoff_1, with these limits:
+
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device. At the top the partitions were traced
+  to their pins and not checked inside, and the SRAMs have no layout of
+  their own (LEF pins only).
+* DRC ran on sampled windows of the die, 37 of 182 for the partition and
+  343 of 1,711 for the top. Markers in the rules that stock blocks also
+  break (17,836 in the partition, 492,768 at the top) are not judged.
+* The kit has no antenna rules, so antennas were not checked.
+* The SRAM has a typical-only timing view, derated by 10% at every corner.
+  Store timing, SRAM power, the block's power and the IR drop are estimates.
+* Sign-off times the top through the partition's timing view. Flat timing
+  of the hierarchy is the project's own check.
+* Power comes from a simulation without cell delays, so glitch power is left
+  out.
+* Equivalence was checked with ``scan_en`` at 0 and the scan outputs left
+  out. The scan path is covered by the shift simulation only.
+
+Refreshing the figures
+----------------------
+
+``make handoff-figures`` prints every figure of this note that comes from the
+layout or from timing: the outline, the pins by edge, the M7 bands, the bumps
+and feed points, the power, current and drop of each level from the
+sign-off reports, the scan chains and the shift time, and, in one timing
+session for each of SS and FF, the insertion delays by group. It reads the
+top's final DEF, ``floorplan.json`` and ``power_sources.toml``, the final
+netlists and parasitics of both levels, and the two sign-off reports under
+``HANDOFF_SIGNOFF`` (default ``build/signoff``). It fails when any of them
+is missing, cut short or cannot be read, or when a level's parasitics leave
+more than 1% of its nets without annotation.
