@@ -78,7 +78,8 @@ which is why the top alone holds the same ports. The port checks of a flat
 run therefore move with the choice of reference, and they moved from run to
 run (see the history below). A flat port check should take its reference from
 the top's registers alone, as sign-off does. That needs a change to the
-constraints or to how the check is judged, and it is still open. Until then
+constraints or to how the check is judged, and it was still open here (it was
+closed later, runs/partition_views.rst). Until then
 the check fails on these ports, and the failing count is split by place so
 that a port case can be told from a real path.
 

@@ -59,5 +59,7 @@ output stage.
    * - strips
      - 35.5 um each
 
-The top's die is from the floorplan of the first top sign-off run (top1). Its
-grid is being reworked for the IR drop, which can move the strips.
+The top's die is from the floorplan of the first top sign-off run (top1). The
+grid was then reworked for the IR drop (commit 050a4df), and the outline,
+spine, channels and strips stayed as above in the signed-off top
+(runs/signoff_make.rst).

@@ -24,16 +24,17 @@ Sizes
 The core is sized so that cells, taps and macros fill 53% of it on the routed
 partition.
 
-* Synthesis of the full RTL gives 34,656 cells in 4,802 um2. The scan swap
+* Synthesis of the full RTL gives 33,896 cells in 4,752 um2. The scan swap
   replaces its 5,758 flops with scan flops, which adds 420 um2.
 * From the scan netlist to the routed partition the cell area grows by the
   clock tree, the hold buffers, the port buffers and timing repair. The full
   passes so far grew by 7.1% to 9.1%, at the low end of what ASAP7 blocks
-  that meet timing show, so we plan with 9% (``CORE_GROWTH``). The latest
-  pass grew by 7.5%.
+  that meet timing show, so we plan with 9% (``CORE_GROWTH``). The
+  signed-off partition grew by 7.7%, from 5,172 to 5,569 um2
+  (runs/rtl_freeze.rst).
 * The four macros take 4 x 16.72 x 42 = 2,809 um2, and the taps about 56 um2.
-* (5,222 x 1.09 + 2,809 + 56) / 0.53 = 16,145 um2 gives a square core of
-  127.1 um. The width is rounded up to a multiple of 0.432 um (site 0.054 um,
+* (5,172 x 1.09 + 2,809 + 56) / 0.53 = 16,042 um2 gives a square core of
+  126.7 um. The width is rounded up to a multiple of 0.432 um (site 0.054 um,
   M5 pitch 0.048 um) and the height to a multiple of 2.16 um (row 0.27 um, M4
   pitch 0.048 um), so that macro pins and signal pins land on tracks in every
   copy at the top.
@@ -46,17 +47,17 @@ partition.
    * - Item
      - Value
    * - die
-     - 128.304 x 131.760 um
+     - 127.872 x 131.760 um
    * - core
-     - 127.440 x 127.440 um, lower left at (0.432, 2.160)
+     - 127.008 x 127.440 um, lower left at (0.432, 2.160)
    * - rows
      - 472
    * - utilization, planned
-     - 49.8% placed, 52.7% routed
-   * - utilization, latest pass
-     - 50.9% placed, 52.2% routed
+     - 49.7% placed, 52.5% routed
+   * - utilization, signed off
+     - 52.1% (runs/signoff_make.rst)
    * - channel between the macro columns
-     - 94.00 um
+     - 93.57 um
    * - rows above the stacks
      - 42.96 um
 
@@ -79,10 +80,10 @@ each bank (``g_macro[0]``, bits 63 to 0) is the lower macro of its stack.
      - 0.432, 44.640
      - MY
    * - ``u_store.g_bank[1].u_bank.g_macro[0].u_ram``
-     - 111.152, 2.160
+     - 110.720, 2.160
      - R0
    * - ``u_store.g_bank[1].u_bank.g_macro[1].u_ram``
-     - 111.152, 44.640
+     - 110.720, 44.640
      - R0
 
 The two macros of a stack are 0.48 um apart (``MACRO_STACK_GAP``). Abutted,
@@ -120,19 +121,19 @@ laid out westward and eastward from it in the order below.
    * - ingress
      - ``in_data[0]`` to ``in_data[196]``, ``in_valid``, ``in_ready``
      - 199
-     - 18.156 to 62.508
+     - 17.580 to 62.316
    * - middle
      - ``scan_en``, ``scan_in[0:3]``, ``core_rst_n``, ``core_clk``,
        ``sts_busy``, ``sts_norm_clamp``, ``sts_norm_tie``,
        ``sts_rsqrt_sat``, ``scan_out[0:3]``
      - 15
-     - 62.700 to 65.676
+     - 62.508 to 65.484
    * - egress
      - ``out_ready``, ``out_valid``, ``out_data[0]`` to ``out_data[206]``
      - 209
-     - 65.868 to 112.908
+     - 65.676 to 112.716
 
-``core_clk`` is at x = 64.140 um, 12 nm west of the die centre.
+``core_clk`` is at x = 63.948 um, 12 nm west of the die centre.
 
 Power grid
 ~~~~~~~~~~

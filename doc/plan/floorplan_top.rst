@@ -30,10 +30,10 @@ of partitions.
 
 ``scripts/top_floorplan.py`` derives every size below from the partition's
 abstract LEF and the top's netlist, and writes them for the floorplan stage,
-which prints them in ``reports/1_plan.txt``. The figures here are for a
-partition abstract of 125.712 x 129.6 um with 423 signal pins and M5 supply
-straps every 2.7 um, and for the top's first netlist, 13,416 cells of
-2,302 um2.
+which prints them in ``reports/1_plan.txt``. The figures here are those of the
+signed-off top (commit 050a4df, runs/signoff_make.rst), for a partition
+abstract of 127.872 x 131.76 um with 423 signal pins and M5 supply straps every
+2.7 um, and for the top's netlist of 13,416 cells of 2,302 um2.
 
 Sizes
 ~~~~~
@@ -49,13 +49,13 @@ Spine height
    rows.
 
 Die height
-   Two partitions and the spine make a core of 282.42 um, and a margin of
-   1.08 um on each side gives 284.58 um. The edge pins need far less (below).
+   Two partitions and the spine make a core of 286.74 um, and a margin of
+   1.08 um on each side gives 288.9 um. The edge pins need far less (below).
 
 Die width
-   Twice the height is 569.2 um. We round the width up to a whole number of
+   Twice the height is 577.8 um. We round the width up to a whole number of
    M7 band periods (12.288 um), so that the reserved share of M7 is exactly
-   a third, which gives 577.536 um and a ratio of 2.03.
+   a third, which gives 48 periods, 589.824 um and a ratio of 2.04.
 
 Channels
    The columns of partitions repeat at a multiple of 10.8 um, the least
@@ -64,13 +64,13 @@ Channels
    strap pattern of the top lines up with the straps of every partition
    (see the power grid below). We take the first such pitch that leaves at
    least 1.2 um between partitions, which keeps every channel between 1.2 and
-   12 um. Here the pitch is 129.6 um and the channels are 3.89 um. They are
+   12 um. Here the pitch is 129.6 um and the channels are 1.728 um. They are
    plain channels and hold no rows.
 
 Strips
-   What is left of the width goes to the two strips, 30.4 um each. With the
-   spine, the rows for the top's own cells cover 27,078 um2, of which the
-   synthesized cells take 8.5% (the flow stops above 50%). Scan flops, the
+   What is left of the width goes to the two strips, 35.496 um each. With the
+   spine, the rows for the top's own cells cover 30,287 um2, of which the
+   synthesized cells take 7.6% (the flow stops above 50%). Scan flops, the
    clock trees and repair add to that, and the spine's low density leaves its
    rows free for the buffers that the long spine wires need.
 
@@ -80,17 +80,17 @@ Strips
    * - Item
      - Value
    * - die
-     - 577.536 x 284.58 um, ratio 2.03
+     - 589.824 x 288.9 um, ratio 2.04
    * - core margin
      - 1.08 um
    * - partition origins (x)
-     - 31.488, 161.088, 290.688 and 420.288 um
+     - 36.576, 166.176, 295.776 and 425.376 um
    * - spine
      - 23.22 um between the rows
    * - channels
-     - 3.89 um (at most 12 um)
+     - 1.728 um (at most 12 um)
    * - west and east strips
-     - 30.4 um each
+     - 35.496 um each
    * - row halo at partitions
      - 2 um
 
@@ -120,8 +120,8 @@ We reserve them in regular bands: in every period of 192 M7 tracks
 spans the die height. A blockage covers the metal of its own tracks only
 (from 16 nm left of the first track's centre to 16 nm right of the last), so
 the neighbouring tracks keep their normal spacing and stay usable. At
-577.536 um the die has 47 periods, so 3,008 of the 9,024 M7 tracks are
-reserved.
+589.824 um the die has 48 periods, so 3,072 of the 9,216 M7 tracks are
+reserved, in 48 bands.
 
 No top wire or via may land in a band. The M7 straps of the power grid are
 placed between the bands, which keeps every via stack from the mesh down to
@@ -240,7 +240,7 @@ Clock trees
 
 The ``core_clk`` tree runs from the west edge along the spine to the eight
 partitions' clock pins and the top's own flops. Each partition's timing view
-gives its own insertion delay (about 200 ps at SS), and the tree builder
+gives its own insertion delay (about 240 ps at SS, runs/partition_views.rst), and the tree builder
 starts the partitions' pins that much earlier than the top's flops, so the
 partitions' port registers and the spine's registers see the same edge. The
 ``est_clk`` tree stays in the west strip.
