@@ -92,8 +92,8 @@ Not checked
 
 * Paths through the SRAM rest on its typical-only view, so store timing and
   SRAM power are estimates.
-* The kit has no LVS deck, so no device was extracted, and DRC ran on 36 of
-  169 windows of the partition and 343 of 1,711 of the top.
+* The kit has no LVS deck, so no device was extracted, and DRC ran on 37 of
+  182 windows of the partition and 343 of 1,711 of the top.
 * The partition's RTL check rests partly on random cycles (938 of 17,787
   compare points).
 * Seven mutant survivors are argued in the test plan to change no output,
