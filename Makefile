@@ -176,6 +176,7 @@ check-scan-placed: engine-place
 # The project's own simulations and counts for sign-off.
 -include tools/checks.mk
 -include tools/flat.mk
+-include tools/equivalence.mk
 
 # HAND-OFF FIGURES
 # The layout, supply, scan and clock figures of doc/integration.rst.
@@ -216,7 +217,7 @@ equiv-engine: $(ENGINE_EQUIV)/passed
 # Each step runs even after another failed, so that one run reports them all.
 CI_STEPS := function-engine function-top synth-engine synth-top early-top \
             engine-place equiv-engine early-engine engine-check-floorplan check-macros-placed \
-            check-slvt-placed check-fourstate check-recursion check-scan-placed
+            check-slvt-placed check-fourstate check-recursion check-scan-placed check-equiv-registers
 
 ci:
 	@passed=0; failed=0; failures=""; \

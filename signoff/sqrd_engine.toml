@@ -1,6 +1,10 @@
 include = "signoff/sqrd_engine.limits.toml"
 design = "designs/sqrd_engine.json"
 
+# The RTL check proves the products and squares within its time limits only in
+# part, and a longer limit leaves fewer of them to random cycles.
+patience = 4
+
 [files]
 synth = "build/synth_engine/sqrd_engine.v"
 def = "build/sqrd_engine/6_final.def"
