@@ -66,6 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=block8",
+      "+test=backpressure",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=framing",

@@ -269,6 +269,104 @@ by 2^scale, rounded and saturated to -2048 and 2047. The arithmetic is defined
 bit for bit by the reference model (model/sqrd_model.py), whose formats are
 given in the plan.
 
+Latency and throughput
+----------------------
+
+Each partition starts a tone every 32 ``core_clk`` cycles on its static
+two-tone schedule, so the eight partitions together finish one tone every 4
+cycles. At 1.1 GHz that is 275 M decompositions per second. The estimate
+stream can offer a tone every two ``est_clk`` cycles (450 M tones per
+second), so a stream of back-to-back tones fills the FIFO and ``est_ready``
+falls while the partitions set the rate.
+
+The testbench measures the rate over output tones 64 to 576 of a
+back-to-back stream with ``det_ready`` held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stream
+     - Cycles per tone per partition
+     - Decompositions per us
+   * - ``workload``
+     - 700 tones, 512 a block, scale 0
+     - 32
+     - 275.0
+   * - ``block8``
+     - 640 tones, 8 a block, scale 3
+     - 32
+     - 275.0
+
+Latency is taken from the ``est_clk`` edge at which beat 0 of a tone is
+transferred (``est_valid`` and ``est_ready`` high) to the ``core_clk`` edge at
+which beat 0 of its result is transferred (``det_valid`` and ``det_ready``
+high). It is also taken to the first ``core_clk`` edge at which ``det_valid``
+is high with that beat, which leaves out the wait for ``det_ready``. The two
+clocks are asynchronous, so the times are given in ns and also rounded to
+whole ``core_clk`` cycles of 0.909 ns. Every tone of each run is counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``det_ready``
+     - Measured to
+     - Tones
+     - Least
+     - Median
+     - Most
+   * - ``workload``
+     - high
+     - transfer (same as first valid)
+     - 701
+     - 117 (106.4 ns)
+     - 194 (176.6 ns)
+     - 197 (178.9 ns)
+   * - ``block8``
+     - high
+     - transfer (same as first valid)
+     - 640
+     - 110 (100.2 ns)
+     - 198 (179.6 ns)
+     - 207 (188.0 ns)
+   * - ``backpressure``
+     - low in 48% of cycles
+     - transfer
+     - 701
+     - 114 (103.5 ns)
+     - 329 (299.1 ns)
+     - 628 (571.1 ns)
+   * - ``backpressure``
+     - low in 48% of cycles
+     - first valid
+     - 701
+     - 114 (103.5 ns)
+     - 327 (296.8 ns)
+     - 628 (571.1 ns)
+
+The least figures belong to the first tones of each run, which pass through
+an otherwise empty block. Such a tone waits for the next 32-cycle slot of its
+partition, so its latency varies by up to 31 cycles with the phase at which
+it arrives (117 cycles for the first tone of ``workload``, 110 for that of
+``block8``). Later tones of a back-to-back stream also wait behind the tones
+held ahead of them in the FIFO, the scatter and the partitions, and settle
+at 190 to 207 cycles.
+
+In the ``backpressure`` run the detector drives ``det_ready`` low in each
+cycle with a probability of 30%, and in addition starts a stall of 20 to 300
+cycles with a probability of 0.3% per cycle. The stream is that of
+``workload``. With the bench's fixed seed this gives 7 long stalls and
+``det_ready`` low in 2,196 of 4,560 cycles. A stall backs up the partitions,
+the scatter and the FIFO, so the latency measured to the first valid cycle
+grows nearly as much as the latency to the transfer. The figures of this run
+depend on the stall pattern and are not a bound.
+
+With back-to-back tones and ``det_ready`` held high, beat 0 of every tone
+must be valid on ``det_data`` at most 224 ``core_clk`` cycles (203.6 ns) after
+its beat 0 was transferred on the estimate stream. A tone that misses its
+partition's slot comes out 32 cycles late, so this limit catches it.
+
 Accuracy
 --------
 

@@ -102,6 +102,11 @@ that walks against ``core_clk``.
      - 640 tones back to back at 8 tones a block
      - all outputs, and tone_cycles at most 64/LANES
      - DR2
+   * - ``backpressure``
+     - the workload's stream with ``det_ready`` low in 30% of cycles at
+       random and stalls of 20 to 300 cycles
+     - all outputs, one latency for every tone
+     - the latency section of the interface document
    * - ``random`` (seeds 1 and 2)
      - random gaps and backpressure (long stalls included), configuration
        packets in mid-block, illegal scales and tone counts, unknown types,
@@ -157,6 +162,13 @@ The workload run prints the figures below. ``block8`` prints
    * - ``latency_cycles``
      - ``core_clk`` cycles from the first tone's beat 0 taken at ``est_*`` to
        its beat 0 on ``det_*``, with the block otherwise empty
+
+The workload, block8 and backpressure runs also print the latency of every
+tone as plain lines (``LATENCY run=... to=transfer`` and ``to=valid``, least,
+median and most, in cycles and ns), which sign-off does not record. In the
+workload and block8 runs a tone fails when its beat 0 is valid on ``det_*``
+more than 224 cycles after its beat 0 was taken, which catches a tone that
+misses its partition's 32-cycle slot.
 
 Survivors that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
