@@ -16,3 +16,8 @@ engine_signoff_3,2026-12-23,faace76,sqrd_engine,SIGNOFF PASS,0.026,0.000,0.013,0
 make_signoff_1 engine,2026-12-23,050a4df,sqrd_engine,SIGNOFF PASS (clean checkout),0.026,0.000,0.013,0,0,5568.7,runs/signoff_make.rst
 make_signoff_1 top,2026-12-23,050a4df,sqrd_top,SIGNOFF PASS (clean checkout),0.068,0.000,0.011,0,0,3486.3,runs/signoff_make.rst
 top_signoff_3 (top2),2026-12-23,050a4df,sqrd_top,SIGNOFF PASS (lock and record judged),0.068,0.000,0.011,0,0,3486.3,runs/signoff_make.rst
+flat_views_old,2026-12-23,b7a3f88,hierarchy,flat timing and view comparison FAIL (old views differ by up to 246 ps),0.0196,0.000,0.0010,,,,runs/partition_views.rst
+flat_views_new,2026-12-23,b7a3f88,hierarchy,flat timing PASS; views within 3 ps; top through views hold -0.0004,0.0196,0.000,0.0010,,,,runs/partition_views.rst
+top_route_views,2026-12-23,b7a3f88,sqrd_top,final (flow report),0.0426,0.000,0.0128,0,,,runs/partition_views.rst
+flat_views_rebuilt,2026-12-23,b7a3f88,hierarchy,flat timing PASS; views within 3 ps,0.0068,0.000,0.0088,,,,runs/partition_views.rst
+top_signoff_top3,2026-12-23,c2149be+,sqrd_top,sign-off FAIL (levels; record: partition report older than its GDS),0.0557,0.000,0.0085,0,0,3471.8,runs/partition_views.rst
