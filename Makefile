@@ -206,13 +206,14 @@ handoff-figures: $(PLATFORM_DONE)
 # TARGETS
 .PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top \
         early-engine early-top signoff-engine signoff-top check-macros check-macros-placed \
-        check-slvt-placed check-scan-placed handoff-figures ci signoff clean
+        check-slvt-placed check-scan-placed handoff-figures pictures ci signoff clean
 
 platform: $(PLATFORM_DONE)
 synth-engine: $(ENGINE_NETLIST)
 synth-top: $(TOP_NETLIST)
 synth: synth-engine synth-top
 equiv-engine: $(ENGINE_EQUIV)/passed
+pictures: runs/sqrd_engine.png runs/sqrd_top.png runs/sqrd_top_west.png
 
 # Each step runs even after another failed, so that one run reports them all.
 CI_STEPS := function-engine function-top synth-engine synth-top early-top \

@@ -212,22 +212,14 @@ $(ENGINE_DIR)/abstract/sqrd_engine.lef: $(ENGINE_DIR)/keys/7_abstract.key
 	done
 
 # PICTURE
-# The router draws no pictures, so the image comes from openroad on the DEF.
-$(ENGINE_DIR)/reports/%.png: $(ENGINE_DIR)/%.def $(ENGINE_FLOW)/image.tcl
-	rm -f $@
-	IMAGE_DEF=$(abspath $<) IMAGE_OUT=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit $(ENGINE_FLOW)/image.tcl > $(ENGINE_DIR)/logs/image.log 2>&1
-	@test -s $@ || { tail -n 20 $(ENGINE_DIR)/logs/image.log; exit 1; }
+# The router draws no pictures, so KLayout draws the image from the DEF.
+$(ENGINE_DIR)/reports/%.png: $(ENGINE_DIR)/%.def $(ENGINE_FLOW)/image.py
+	IMAGE_DEF=$< IMAGE_OUT=$@ klayout -zz -r $(ENGINE_FLOW)/image.py > $(ENGINE_DIR)/logs/image_$*.log 2>&1 \
+	  || { tail -n 20 $(ENGINE_DIR)/logs/image_$*.log; exit 1; }
 
-# A small picture of the routed partition is kept under runs/.
-runs/sqrd_engine.png: export TECH_LEF := $(ENGINE_PLATFORM)/lef/asap7_tech_1x_201209.lef
-runs/sqrd_engine.png: export SC_LEF := $(foreach vt,R L SL,$(ENGINE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-runs/sqrd_engine.png: export ADDITIONAL_LEFS := $(ENGINE_PLATFORM)/lef/fakeram_256x64.lef
-runs/sqrd_engine.png: $(ENGINE_DIR)/6_final.def $(ENGINE_FLOW)/image.tcl
-	rm -f $@
-	IMAGE_DEF=$(abspath $<) IMAGE_OUT=$(abspath $@) IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit $(ENGINE_FLOW)/image.tcl > $(ENGINE_DIR)/logs/image_runs.log 2>&1
-	@test -s $@ || { tail -n 20 $(ENGINE_DIR)/logs/image_runs.log; exit 1; }
+# The picture of the routed partition is also kept under runs/.
+runs/sqrd_engine.png: $(ENGINE_DIR)/reports/6_final.png
+	cp $< $@
 
 # TARGETS
 .PHONY: engine-force engine-floorplan engine-place engine-check-floorplan engine-cts engine-route \

@@ -215,15 +215,17 @@ $(TOP_BUILD)/reports/3_ir.rpt: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/pins.tcl $(
 	cat $@
 
 # PICTURES
-# The router draws no pictures, so the images come from openroad on the DEF:
-# the whole die with the M7 straps and bands, and the west end in detail.
-top_picture = PICTURE_DEF=$(TOP_BUILD)/$(1).def PICTURE=$(2) PICTURE_LAYERS="$(3)" PICTURE_ZOOM=$(4) \
-  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl \
-  > $(TOP_BUILD)/logs/picture_$(1).log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/picture_$(1).log; exit 1; }
-
-$(TOP_BUILD)/reports/%.png: $(TOP_BUILD)/%.odb $(TOP_FLOW)/picture.tcl
-	$(call top_picture,$*,$@,M7,0)
-	$(call top_picture,$*,$(TOP_BUILD)/reports/$*_west.png,M1 M7,1)
+# The router draws no pictures, so KLayout draws them from the DEF: the whole
+# die and a detail of the west end of the spine. The partitions are drawn from
+# the partition's own DEF, because its abstract is one blockage.
+TOP_PARTITION_DEF ?= build/sqrd_engine/6_final.def
+$(TOP_BUILD)/reports/%.png $(TOP_BUILD)/reports/%_west.png: $(TOP_BUILD)/%.odb $(TOP_PARTITION_DEF) \
+                                                            $(TOP_FLOW)/picture.py
+	PICTURE_DEF=$(TOP_BUILD)/$*.def PICTURE=$(TOP_BUILD)/reports/$*.png \
+	  PICTURE_WEST=$(TOP_BUILD)/reports/$*_west.png PICTURE_PARTITION_DEF=$(TOP_PARTITION_DEF) \
+	  PICTURE_MACRO_LEF=$(TOP_PLATFORM)/lef/fakeram_256x64.lef \
+	  klayout -zz -r $(TOP_FLOW)/picture.py > $(TOP_BUILD)/logs/picture_$*.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/picture_$*.log; exit 1; }
 
 # TARGETS
 .PHONY: top-force top-floorplan top-place top-check top-ir top-cts top-route top-final top-picture \
@@ -249,6 +251,8 @@ $(TOP_BUILD)/reports/report-%: top-force
 	REPORT_STAGE=$* $(call top_run,$(TOP_FLOW)/report.tcl,report_$*)
 	tail -n 12 $(TOP_BUILD)/logs/report_$*.log
 
-# The die picture is also kept under runs/.
+# The pictures of the routed top are also kept under runs/.
 runs/sqrd_top.png: $(TOP_BUILD)/reports/6_final.png
+	cp $< $@
+runs/sqrd_top_west.png: $(TOP_BUILD)/reports/6_final_west.png
 	cp $< $@
