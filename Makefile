@@ -177,6 +177,7 @@ check-scan-placed: engine-place
 -include tools/checks.mk
 -include tools/flat.mk
 -include tools/equivalence.mk
+-include flow/views.mk
 
 # HAND-OFF FIGURES
 # The layout, supply, scan and clock figures of doc/integration.rst.

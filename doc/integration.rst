@@ -581,7 +581,105 @@ make_signoff_1:
 Views
 -----
 
-.. views section follows
+The block is handed over as two levels, the partition ``sqrd_engine`` and the
+top ``sqrd_top`` with its eight partition instances. ``make views`` writes every
+view of both levels from their final databases into ``build/views/sqrd_engine``
+and ``build/views/sqrd_top``. Nothing there is committed, and the command
+rebuilds the views whenever a final database or the partition's abstract
+changes. Times in the Liberty, SDC and SPEF views follow the ASAP7 libraries
+(ps and fF in Liberty and SDC, ns and pF in SPEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files (NAME is ``sqrd_engine`` or ``sqrd_top``)
+     - Written by
+   * - layout
+     - ``NAME.gds``
+     - a copy of the final GDS. The top's already holds the eight
+       partitions, merged by the flow.
+   * - abstract
+     - ``NAME.lef``
+     - the partition's abstract step (the same file the top was built on), and
+       ``write_abstract_lef`` on the top's final database
+   * - timing model
+     - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
+     - the partition's abstract step, and ``write_timing_model`` on the top's
+       final database, one session a corner, with the top reading each
+       partition through its own Liberty view
+   * - netlist
+     - ``NAME.v``, and ``NAME_pg.v`` with supply pins
+     - ``write_verilog`` on the final database
+   * - parasitics
+     - ``NAME_slow.spef`` (maximum RC), ``NAME_fast.spef`` (minimum RC)
+     - ``extract_parasitics`` in OpenROAD on the final DEF
+   * - constraints
+     - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - ``write_sdc`` after the committed SDC of the mode is read with the
+       clock tree marked as built
+
+Both timing models are written from the functional constraints with the
+``set_driving_cell`` lines left out, because the model would otherwise count
+the clock port's driver into every arc.
+
+The top's LEF leaves the 48 M7 bands reserved for the modem's fabric free of
+obstruction. In the database they are routing blockages, which the abstract
+would otherwise report as obstructions over the very tracks they keep for the
+fabric, so they are dropped in the session that writes the LEF. Elsewhere
+the LEF obstructs the top's own shapes on every layer, grown until
+neighbouring shapes merge.
+
+The SDC views are standard SDC and need neither this repository nor the
+sign-off installation. The committed constraints count port budgets from the
+register nearest the mean clock arrival, through a procedure of the sign-off
+installation. In the written files each budget is resolved to a fixed
+``-reference_pin`` with the clocks propagated, and clocks, uncertainties,
+derates, exceptions, case analysis, drivers and loads appear as plain
+commands. The driving cell carries no library name, so each corner takes
+``BUFx4_ASAP7_75t_R`` from its own library. ``make views`` checks every
+written SDC in an interpreter that knows only SDC commands, and fails on a
+helper procedure, a ``source`` line, a variable or a file name.
+
+What the views rest on:
+
+* ASAP7 has a single set of extraction rules. The slow and fast SPEF files
+  therefore come from one extraction and differ only in their date line, and the difference
+  between the corners lies in the cells alone. At both levels they are
+  identical to sign-off's own extraction apart from the date line.
+* The SPEF views are extracted by OpenROAD from the final DEF, with the
+  platform's via resistance, as sign-off extracts them. The router's own
+  extraction of the same layout reads about 10% more wire capacitance and
+  cost the partition 5.5 ps of setup against sign-off, so it is not used for
+  hand-off.
+* ``fakeram_256x64`` has a typical view only. Every corner of both levels
+  times the macro from that view, with a 0.90/1.10 cell derate on it, so all
+  slow and fast figures that include a store access are estimates. The
+  partition's SDC views carry the derate. The top's do not, because the
+  macros lie inside the partition. A flat run of the whole hierarchy must
+  set it again, as our flat check does.
+* In shift mode ``scan_en`` is held at 1 by case analysis. OpenSTA then
+  passes no rising edge through the ``ICGx1_ASAP7_75t_R`` clock gates, so a
+  register behind a gate goes untimed in any OpenSTA session run on the
+  shift SDC. This also takes those registers out of the mean clock arrival
+  that the shift budgets were resolved against. Sign-off times those
+  registers, and its shift figures are the ones to use. The functional SDC is
+  not affected.
+* The partition's Liberty views carry its wires since the abstract step
+  extracts in the timing mode (record "Partition timing views written with the
+  wires").
+
+``make check-views`` reads the views back in OpenSTA from ``build/views``
+alone, each level on its own and the hierarchy flat, and compares the worst
+setup (slow corner) and hold (fast corner) with sign-off and with the flat
+check. The run record "Hand-off views read back" gives the figures and the
+differences that remain.
+
+The views were read back in timer sessions of their own (runs/views_readback.rst).
+In ``shift`` mode OpenSTA disables the rising edge through a clock gate whose
+enable is held at 1, so an OpenSTA session on the shift SDC leaves the
+registers behind the gates untimed. Sign-off's shift figures are the ones that
+count.
 
 Limits of the sign-off
 ----------------------

@@ -1,0 +1,146 @@
+VIEWS_DIR     ?= build/views
+VIEWS_FLOW    := flow/views
+VIEWS_THREADS ?= 1
+VIEWS_LOGS    := $(VIEWS_DIR)/logs
+ENGINE_VIEWS  := $(VIEWS_DIR)/sqrd_engine
+TOP_VIEWS     := $(VIEWS_DIR)/sqrd_top
+VIEWS_MODES   := func shift
+VIEWS_CORNERS := slow fast typical
+
+VIEWS_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# $(call views_run,SCRIPT,LOG)
+views_run = $(call run_layout,$(VIEWS_THREADS),$(1),$(VIEWS_LOGS)/$(2).log) > /dev/null \
+            || { tail -n 40 $(VIEWS_LOGS)/$(2).log; exit 1; }
+
+# The router's extractor reads about a tenth more wire capacitance than
+# sign-off's from the same rules, which cost the partition 5.5 ps of setup
+# against sign-off. The SPEF views are therefore extracted by OpenROAD from the
+# final DEF, as sign-off extracts them, and the SDC views are resolved in
+# OpenSTA there too.
+# $(call views_timer,SCRIPT,LOG)
+views_timer = openroad -no_init -no_splash -exit $(1) > $(VIEWS_LOGS)/$(2).log 2>&1 \
+              || { tail -n 40 $(VIEWS_LOGS)/$(2).log; exit 1; }
+
+ENGINE_VIEW_FILES := $(addprefix $(ENGINE_VIEWS)/sqrd_engine,.gds .lef .v _pg.v _slow.spef _fast.spef \
+                       $(foreach mode,$(VIEWS_MODES),.$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
+TOP_VIEW_FILES    := $(addprefix $(TOP_VIEWS)/sqrd_top,.gds .lef .v _pg.v _slow.spef _fast.spef \
+                       $(foreach mode,$(VIEWS_MODES),.$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
+
+$(ENGINE_VIEWS) $(TOP_VIEWS) $(VIEWS_LOGS):
+	mkdir -p $@
+
+$(VIEWS_DIR)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
+
+# PARTITION
+# The GDS, LEF and Liberty views are the ones that the partition's flow wrote.
+$(ENGINE_VIEWS)/sqrd_engine.gds: $(ENGINE_DIR)/6_final.gds | $(ENGINE_VIEWS)
+	cp $< $@
+
+$(ENGINE_VIEWS)/sqrd_engine.lef: $(ENGINE_DIR)/abstract/sqrd_engine.lef | $(ENGINE_VIEWS)
+	cp $< $@
+
+$(ENGINE_VIEWS)/sqrd_engine_%.lib: $(ENGINE_DIR)/abstract/sqrd_engine.lef | $(ENGINE_VIEWS)
+	cp $(ENGINE_DIR)/abstract/sqrd_engine_$*.lib $@
+
+$(ENGINE_VIEWS)/sqrd_engine.v $(ENGINE_VIEWS)/sqrd_engine_pg.v &: $(ENGINE_DIR)/6_final.odb $(VIEWS_FLOW)/layout.tcl \
+                                                                 | $(ENGINE_VIEWS) $(VIEWS_LOGS)
+	VIEWS_DB=$< VIEWS_PREFIX=$(ENGINE_VIEWS)/sqrd_engine $(call views_run,$(VIEWS_FLOW)/layout.tcl,sqrd_engine_layout)
+
+$(ENGINE_VIEWS)/sqrd_engine_slow.spef $(ENGINE_VIEWS)/sqrd_engine_fast.spef &: $(ENGINE_DIR)/6_final.odb \
+                                                 $(VIEWS_FLOW)/spef.tcl | $(ENGINE_VIEWS) $(VIEWS_LOGS)
+	VIEWS_DEF=$(ENGINE_DIR)/6_final.def VIEWS_PREFIX=$(ENGINE_VIEWS)/sqrd_engine VIEWS_LEFS="$(VIEWS_LEFS)" \
+	  $(call views_timer,$(VIEWS_FLOW)/spef.tcl,sqrd_engine_spef)
+
+$(ENGINE_VIEWS)/%: export SLOW_LIB_FILES := $(call engine_libs,SS)
+$(ENGINE_VIEWS)/%: export FAST_LIB_FILES := $(call engine_libs,FF)
+$(ENGINE_VIEWS)/sqrd_engine.%.sdc: constraints/sqrd_engine.%.sdc $(ENGINE_VIEWS)/sqrd_engine_slow.spef \
+                                   $(VIEWS_FLOW)/sdc.tcl $(VIEWS_FLOW)/sdc_check.tcl
+	VIEWS_DEF=$(ENGINE_DIR)/6_final.def VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_SPEF=$(ENGINE_VIEWS)/sqrd_engine_slow.spef \
+	  VIEWS_SDC=$< VIEWS_SDC_OUT=$@ $(call views_timer,$(VIEWS_FLOW)/sdc.tcl,sqrd_engine_sdc_$*)
+	tclsh $(VIEWS_FLOW)/sdc_check.tcl $@ || { rm -f $@; exit 1; }
+
+# TOP
+$(TOP_VIEWS)/sqrd_top.gds: $(TOP_BUILD)/6_final.gds | $(TOP_VIEWS)
+	cp $< $@
+
+$(TOP_VIEWS)/sqrd_top.v $(TOP_VIEWS)/sqrd_top_pg.v $(TOP_VIEWS)/sqrd_top.lef &: $(TOP_BUILD)/6_final.odb \
+                                                     $(VIEWS_FLOW)/layout.tcl | $(TOP_VIEWS) $(VIEWS_LOGS)
+	VIEWS_DB=$< VIEWS_PREFIX=$(TOP_VIEWS)/sqrd_top VIEWS_LEF=$(TOP_VIEWS)/sqrd_top.lef VIEWS_OPEN_LAYERS=M7 \
+	  $(call views_run,$(VIEWS_FLOW)/layout.tcl,sqrd_top_layout)
+
+$(TOP_VIEWS)/sqrd_top_slow.spef $(TOP_VIEWS)/sqrd_top_fast.spef &: $(TOP_BUILD)/6_final.odb $(ENGINE_VIEWS)/sqrd_engine.lef \
+                                   $(ENGINE_VIEWS)/sqrd_engine_slow.lib $(VIEWS_FLOW)/spef.tcl | $(TOP_VIEWS) $(VIEWS_LOGS)
+	VIEWS_DEF=$(TOP_BUILD)/6_final.def VIEWS_PREFIX=$(TOP_VIEWS)/sqrd_top VIEWS_LEFS="$(VIEWS_LEFS) $(ENGINE_VIEWS)/sqrd_engine.lef" \
+	  $(call views_timer,$(VIEWS_FLOW)/spef.tcl,sqrd_top_spef)
+
+# The top reads each partition through the partition's Liberty views.
+$(TOP_VIEWS)/%: export SLOW_LIB_FILES    := $(call top_cell_libs,SS) $(ENGINE_VIEWS)/sqrd_engine_slow.lib
+$(TOP_VIEWS)/%: export FAST_LIB_FILES    := $(call top_cell_libs,FF) $(ENGINE_VIEWS)/sqrd_engine_fast.lib
+$(TOP_VIEWS)/%: export TYPICAL_LIB_FILES := $(call top_cell_libs,TT) $(ENGINE_VIEWS)/sqrd_engine_typical.lib
+
+$(TOP_VIEWS)/sqrd_top.%.sdc: constraints/sqrd_top.%.sdc $(TOP_VIEWS)/sqrd_top_slow.spef $(ENGINE_VIEWS)/sqrd_engine.lef \
+                             $(ENGINE_VIEWS)/sqrd_engine_slow.lib $(ENGINE_VIEWS)/sqrd_engine_fast.lib \
+                             $(VIEWS_FLOW)/sdc.tcl $(VIEWS_FLOW)/sdc_check.tcl
+	VIEWS_DEF=$(TOP_BUILD)/6_final.def VIEWS_LEFS="$(VIEWS_LEFS) $(ENGINE_VIEWS)/sqrd_engine.lef" \
+	  VIEWS_SPEF=$(TOP_VIEWS)/sqrd_top_slow.spef VIEWS_SDC=$< VIEWS_SDC_OUT=$@ \
+	  $(call views_timer,$(VIEWS_FLOW)/sdc.tcl,sqrd_top_sdc_$*)
+	tclsh $(VIEWS_FLOW)/sdc_check.tcl $@ || { rm -f $@; exit 1; }
+
+# One session a corner, as for the partition's views.
+$(TOP_VIEWS)/sqrd_top_%.lib: constraints/sqrd_top.func.sdc $(TOP_VIEWS)/sqrd_top_slow.spef \
+                             $(ENGINE_VIEWS)/sqrd_engine_%.lib $(VIEWS_FLOW)/liberty.tcl | $(VIEWS_LOGS)
+	VIEWS_DB=$(TOP_BUILD)/6_final.odb VIEWS_SPEF=$(TOP_VIEWS)/sqrd_top_slow.spef VIEWS_SDC=$< \
+	  VIEWS_CORNER=$* VIEWS_VIEW_SDC=$(VIEWS_LOGS)/sqrd_top.view.$*.sdc VIEWS_LIB=$@ \
+	  $(call views_run,$(VIEWS_FLOW)/liberty.tcl,sqrd_top_liberty_$*)
+
+# READ-BACK
+# Each level is timed in OpenSTA from its own views alone, the top through
+# the partition's Liberty views, and the hierarchy flat with the partitions'
+# netlist and SPEF.
+READBACK_DIR      := $(VIEWS_DIR)/readback
+READBACK_SESSIONS := $(foreach level,engine top flat,$(foreach mode,$(VIEWS_MODES),$(level)_$(mode)_slow $(level)_$(mode)_fast))
+VIEWS_ENGINE_REPORT ?= build/signoff/sqrd_engine/report.json
+VIEWS_TOP_REPORT    ?= build/signoff/sqrd_top/report.json
+VIEWS_TOLERANCE_NS  := 0.002
+
+readback_corner = $(if $(filter %_slow,$(1)),SS,FF)
+readback_mode   = $(word 2,$(subst _, ,$(1)))
+readback_run    = rm -f $(READBACK_DIR)/$(2).result && READBACK_LEVEL=$(1) READBACK_MODE=$(call readback_mode,$(2)) \
+                  READBACK_CORNER=$(lastword $(subst _, ,$(2))) READBACK_VIEWS=$(VIEWS_DIR) READBACK_OUT=$(READBACK_DIR) \
+                  READBACK_LIBS="$(3)" sta -no_init -no_splash -exit $(VIEWS_FLOW)/readback.tcl \
+                  > $(READBACK_DIR)/$(2).log 2>&1 || { tail -n 20 $(READBACK_DIR)/$(2).log; exit 1; }
+
+$(READBACK_DIR):
+	mkdir -p $@
+
+$(READBACK_DIR)/engine_%.result: $(ENGINE_VIEW_FILES) $(VIEWS_FLOW)/readback.tcl | $(READBACK_DIR)
+	$(call readback_run,engine,engine_$*,$(call engine_libs,$(call readback_corner,$*)))
+
+$(READBACK_DIR)/top_%.result: $(TOP_VIEW_FILES) $(ENGINE_VIEW_FILES) $(VIEWS_FLOW)/readback.tcl | $(READBACK_DIR)
+	$(call readback_run,top,top_$*,$(call top_cell_libs,$(call readback_corner,$*)) \
+	  $(ENGINE_VIEWS)/sqrd_engine_$(lastword $(subst _, ,$*)).lib)
+
+$(READBACK_DIR)/flat_%.result: $(TOP_VIEW_FILES) $(ENGINE_VIEW_FILES) $(VIEWS_FLOW)/readback.tcl | $(READBACK_DIR)
+	$(call readback_run,flat,flat_$*,$(call engine_libs,$(call readback_corner,$*)))
+
+# The comparison fails on a figure that is missing, unparsed or more than
+# 2 ps from sign-off's or the flat check's.
+check-views: $(addprefix $(READBACK_DIR)/,$(addsuffix .result,$(READBACK_SESSIONS))) $(VIEWS_FLOW)/compare.tcl
+	for sdc in $(filter %.sdc,$(ENGINE_VIEW_FILES) $(TOP_VIEW_FILES)); do \
+	  tclsh $(VIEWS_FLOW)/sdc_check.tcl $$sdc || exit 1; \
+	done
+	tclsh $(VIEWS_FLOW)/compare.tcl $(READBACK_DIR) $(VIEWS_ENGINE_REPORT) $(VIEWS_TOP_REPORT) $(FLAT_DIR) \
+	  $(VIEWS_TOLERANCE_NS) | tee $(READBACK_DIR)/compare.txt
+
+# TARGETS
+.PHONY: views views-engine views-top views-clean check-views
+
+views-engine: $(ENGINE_VIEW_FILES)
+views-top: $(TOP_VIEW_FILES)
+views: views-engine views-top
+	@cd $(VIEWS_DIR) && ls -l sqrd_engine sqrd_top
+views-clean:
+	rm -rf $(VIEWS_DIR)
