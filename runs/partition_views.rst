@@ -164,3 +164,35 @@ Not covered
 * The typical view was written the same way but is not compared, since no
   check times the typical corner flat.
 * ``scan_en`` in shift mode is a constant and has no path on either side.
+
+Sign-off of the rebuilt top
+---------------------------
+
+The first sign-off of the rebuilt top (top3) failed on two checks that both
+came from the partition's own report. The partition's final stage had run
+again for the new extraction mode, which wrote its GDS anew (same layout, new
+date), so ``levels`` found no partition run that had judged that GDS, and the
+top's power left the partitions out (7.7 mW against 356.3 mW recorded).
+After the partition's sign-off ran again (engine4, SIGNOFF PASS, 29 passed,
+lock, goals and record judged), the top passed as well:
+
+.. code-block:: text
+
+    SIGNOFF PASS sqrd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sqrd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (ns)
+     - Hold (ns)
+   * - partition, engine4
+     - +0.0255
+     - +0.0127
+   * - top on the old views, top2
+     - +0.068
+     - +0.011
+   * - top rebuilt on the new views, top4
+     - +0.0557
+     - +0.0085

@@ -21,3 +21,6 @@ flat_views_new,2026-12-23,b7a3f88,hierarchy,flat timing PASS; views within 3 ps;
 top_route_views,2026-12-23,b7a3f88,sqrd_top,final (flow report),0.0426,0.000,0.0128,0,,,runs/partition_views.rst
 flat_views_rebuilt,2026-12-23,b7a3f88,hierarchy,flat timing PASS; views within 3 ps,0.0068,0.000,0.0088,,,,runs/partition_views.rst
 top_signoff_top3,2026-12-23,c2149be+,sqrd_top,sign-off FAIL (levels; record: partition report older than its GDS),0.0557,0.000,0.0085,0,0,3471.8,runs/partition_views.rst
+engine_signoff_4,2026-12-23,c5510f9+,sqrd_engine,SIGNOFF PASS (lock; goals; record judged),0.0255,0.000,0.0127,0,0,5568.7,runs/partition_views.rst
+top_signoff_top4,2026-12-23,5d459b8,sqrd_top,SIGNOFF PASS (lock; goals; record judged),0.0557,0.000,0.0085,0,0,3471.8,runs/partition_views.rst
+views_readback_1,2026-12-23,6429248,both levels,views read back; 7 of 12 figures within 2 ps,,,,,,,runs/views_readback.rst
