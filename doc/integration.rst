@@ -10,9 +10,10 @@ enter on the west edge in ``est_clk``, results leave on the east edge in
 bands kept for the modem's fabric. Ports, beat formats and behaviour are
 given in the Interface document.
 
-The figures come from the layouts and reports of the clean-checkout
-sign-off of commit 050a4df (run make_signoff_1 in the runs table, record
-"Sign-off from a clean checkout"), where both levels gave SIGNOFF PASS.
+The figures come from the layouts and reports of release 1.0, the
+clean-checkout sign-off of commit 6429248 (run release_1 in the runs table,
+runs/release_1_0.rst), where both levels gave SIGNOFF PASS with the release
+bars. Figures that an earlier run gave are marked with that run.
 The figures that are read from the layout or from timing are printed by
 ``make handoff-figures`` (``scripts/handoff_figures.py`` and
 ``scripts/handoff_figures.tcl``), and we rerun it whenever the top is
@@ -251,7 +252,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The insertion delays were measured by ``scripts/handoff_figures.tcl`` on the
-layouts of make_signoff_1. It times the hierarchy flat, with the top netlist
+layouts of release_1. It times the hierarchy flat, with the top netlist
 and the eight partition netlists and their parasitics from the router's
 extraction, so the partitions' own trees are counted sink by sink. A sink is
 a flop or an SRAM clock pin. The figures are from the clock pin of the
@@ -271,27 +272,27 @@ the latest.
    * - ``core_clk``
      - SS
      - 50,127
-     - 493.3
-     - 623.9
-     - 130.6
+     - 495.5
+     - 591.3
+     - 95.8
    * - ``core_clk``
      - FF
      - 50,127
-     - 280.0
-     - 353.6
-     - 73.6
+     - 280.2
+     - 335.9
+     - 55.8
    * - ``est_clk``
      - SS
      - 1,608
-     - 193.6
-     - 219.6
-     - 26.0
+     - 192.1
+     - 218.8
+     - 26.6
    * - ``est_clk``
      - FF
      - 1,608
-     - 100.5
-     - 115.9
-     - 15.4
+     - 97.5
+     - 113.4
+     - 15.9
 
 The ``core_clk`` sinks by group:
 
@@ -302,32 +303,32 @@ The ``core_clk`` sinks by group:
      - SS (ps)
      - FF (ps)
    * - the top's flops (4,031)
-     - 493.3 to 546.5
-     - 280.0 to 315.0
+     - 531.1 to 591.3
+     - 300.6 to 335.9
    * - the partitions' flops (46,064)
-     - 549.9 to 623.9
-     - 302.6 to 353.6
+     - 495.5 to 569.2
+     - 280.2 to 328.2
    * - SRAM clock pins (32)
-     - 558.4 to 605.1
-     - 307.2 to 345.9
+     - 503.9 to 550.4
+     - 284.8 to 320.5
 
-The earliest sink is a scatter stage of column 3 at SS and a gather stage of
-column 0 at FF, and the latest is the egress of ``u_engine7`` at both
-corners. In a separate session on the same layouts we read the top through
-the partition's timing view instead (the top netlist with each partition's
-insertion from its Liberty). The latest ``core_clk`` arrival was then
-625.6 ps at SS and 355.0 ps at FF, within 2 ps of the flat figures.
+The earliest sinks lie inside the partitions (``u_engine5``) and the latest
+is a scatter stage of column 2 at both corners. The top's tree starts the
+partitions' clock pins early by the insertion that their timing views give,
+so the partitions' registers are clocked slightly ahead of the top's. The
+views give that insertion within 3 ps of flat timing at every partition port
+(``make check-flat`` in release_1, runs/partition_views.rst).
 
 Skew
 ~~~~
 
-Sign-off (make_signoff_1) reads a clock skew of 29.1 ps over the top's own
-registers, and a port skew of 7.8 ps for the registers on port paths
-against their mean arrival. The clock slew at the registers is 28.2 ps.
+Sign-off (release_1) reads a clock skew of 32.2 ps over the top's own
+registers, and a port skew of 8.5 ps for the registers on port paths
+against their mean arrival. The clock slew at the registers is 30.5 ps.
 Between the top's flops and the partitions' flops the spread is larger
 (table above), and flat timing of the whole hierarchy meets with it: setup
-+0.2 ps at SS and hold +1.4 ps at FF in ``func`` (``make check-flat`` in
-make_signoff_1).
++6.8 ps at SS and hold +8.8 ps at FF in ``func`` (``make check-flat`` in
+release_1).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -405,18 +406,18 @@ clock pins earlier than those registers by the mean insertion below.
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 522.9
-     - 382.0
-     - 300.6
+     - 560.4
+     - 408.1
+     - 320.7
    * - ``est_clk``
-     - 206.9
-     - 143.1
-     - 107.9
+     - 205.6
+     - 141.3
+     - 105.7
 
-These are sign-off's mean arrivals over the top's registers
-(make_signoff_1). The flat session of ``scripts/handoff_figures.tcl`` on the
-same layouts gives 520.2 and 296.6 ps for ``core_clk`` and 207.2 and
-108.0 ps for ``est_clk`` at SS and FF.
+These are sign-off's mean arrivals over the top's registers (release_1).
+The flat session of ``scripts/handoff_figures.tcl`` on the same layouts gives
+555.2 and 315.3 ps for ``core_clk`` and 206.8 and 106.2 ps for ``est_clk`` at
+SS and FF, without the derate.
 
 Resets
 ------
@@ -501,12 +502,12 @@ one shift cycle. The SRAMs are not on any chain.
 Chains 0 to 3 run through the matching chain of ``u_engine0`` to
 ``u_engine7``, and chains 4 and 5 hold the top's own flops. The lengths were
 counted by ``scripts/scan_chains.py`` on the final netlists of
-make_signoff_1. One pattern takes 11,520 shift cycles, or 115.2 us at
+release_1. One pattern takes 11,520 shift cycles, or 115.2 us at
 100 MHz. The plan (Top level, section Scan) explains why the chains are not
 balanced and what we recommend.
 
-The shift simulation through all six chains passed in make_signoff_1, and
-sign-off timed the ``shift`` mode (setup +0.347 ns at SS, hold +0.011 ns at
+The shift simulation through all six chains passed in release_1, and
+sign-off timed the ``shift`` mode (setup +0.365 ns at SS, hold +0.008 ns at
 FF). No test patterns have been generated, capture has not been simulated,
 and there is no fault coverage figure.
 
@@ -554,7 +555,7 @@ Note that on a kit that no longer ships ``fakeram_256x128`` the script stops
 with an error, and it must be changed then.
 
 Two results show the change, the second one measured by two runs, all in
-make_signoff_1:
+release_1:
 
 .. list-table::
    :header-rows: 1
@@ -684,7 +685,7 @@ count.
 Limits of the sign-off
 ----------------------
 
-Both levels gave SIGNOFF PASS in make_signoff_1, with these limits:
+Both levels gave SIGNOFF PASS in release_1, with these limits:
 
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device. At the top the partitions were traced
