@@ -1,7 +1,7 @@
 name,figure,value
 sqrd_engine,bench_decompositions_per_us,275
 sqrd_engine,bench_lanes,2
-sqrd_engine,bench_latency_cycles,118
+sqrd_engine,bench_latency_cycles,117
 sqrd_engine,bench_tone_cycles,32
 sqrd_engine,bench_tone_cycles_block8,32
 sqrd_engine,cell_area_um2,5568.71
@@ -18,20 +18,20 @@ sqrd_engine,timed_endpoints,29755
 sqrd_engine,wire_length_um,230670
 sqrd_top,bench_decompositions_per_us,275
 sqrd_top,bench_lanes,2
-sqrd_top,bench_latency_cycles,118
+sqrd_top,bench_latency_cycles,117
 sqrd_top,bench_tone_cycles,32
 sqrd_top,bench_tone_cycles_block8,32
-sqrd_top,cell_area_um2,3486.31
+sqrd_top,cell_area_um2,3471.76
 sqrd_top,core_area_um2,168496
 sqrd_top,die_area_um2,170400
 sqrd_top,excepted_endpoints,12196
 sqrd_top,exceptions,27
-sqrd_top,hold_slack_ns,0.011361
+sqrd_top,hold_slack_ns,0.008476
 sqrd_top,max_delays_ns,0.909
 sqrd_top,period_ns,0.909
-sqrd_top,power_mw,356.261
-sqrd_top,setup_slack_ns,0.068188
+sqrd_top,power_mw,356.224
+sqrd_top,setup_slack_ns,0.055703
 sqrd_top,synth_cells,13416
 sqrd_top,timed_endpoints,31994
 sqrd_top,tone_lane_cycles,64
-sqrd_top,wire_length_um,308349
+sqrd_top,wire_length_um,306820
