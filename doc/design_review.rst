@@ -6,7 +6,8 @@ requirements and working concrete cases through it. A second round of cases
 came later, also from reading, with nothing run. Each row below gives the
 failing case as found, its severity, what we changed, and the test or run that
 now covers it. Cases 1 to 6 are from the first round, 7 to 10 from the second,
-and the rest from writing the specification.
+11 to 13 from writing the specification, and the rest from closing and
+handing off the layouts. Rows 14 to 16 are open and wait for a review.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,31 @@ and the rest from writing the specification.
      - Each outcome is now stated in the interface document and checked by
        the bench.
      - bench runs ``framing`` and ``random``
+   * - 14
+     - The partition's timing views were written without the wires, so they
+       gave the partition's outputs up to 194 ps too early and its inputs too
+       much hold margin, and the top's clock tree was balanced against them.
+     - serious
+     - The views are written from the extracted database with the wires, the
+       top was rebuilt on them, and flat timing compares every partition
+       port with the views.
+     - ``make check-flat``, runs/partition_views.rst
+   * - 15
+     - The top's scan chains 0 to 3 run through all eight partitions, 11,520
+       flops each, while chains 4 and 5 hold 1,608 and 4,031. A pattern takes
+       115.2 us to shift at 100 MHz.
+     - minor, open
+     - Ending chains 0 to 3 at the row boundary gives ten chains of at most
+       5,760 flops and halves the shift time, but adds four scan inputs and
+       four outputs, which changes the interface. Not made.
+     - the plan, Top level, section Scan
+   * - 16
+     - A running norm is downdated and never recomputed from its working
+       column. On ill-conditioned tones it falls below the true norm or to
+       zero, and q then has the wrong length (largest entry of Q^H Q - I up
+       to 31, 13 of 20,000 uniform tones clamp a norm).
+     - serious, open
+     - The arithmetic follows the reference model bit for bit, and the RTL is
+       frozen. Taking the pivot norm from its working column removed every
+       clamp in a trial on the model. Left for a later change.
+     - ``model/accuracy.py``, the interface, section Accuracy
