@@ -177,5 +177,6 @@ handing off the layouts. Rows 14 to 16 are open and wait for a review.
      - serious, open
      - The arithmetic follows the reference model bit for bit, and the RTL is
        frozen. Taking the pivot norm from its working column removed every
-       clamp in a trial on the model. Left for a later change.
+       clamp in a scratch trial on a copy of the model, which is not
+       committed. Left for a later change.
      - ``model/accuracy.py``, the interface, section Accuracy
