@@ -173,10 +173,34 @@ misses its partition's 32-cycle slot.
 Survivors that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant draw leaves survivors that the prover does not settle within its
-time limit. We checked each against the cycle table of the partition and the
-structure of the top. The ones below cannot change an output of the top, so
-no test can catch them.
+The mutant draw leaves seven survivors that the prover does not settle within
+its time limit. Each is rebuilt as a copy of the RTL with the one change
+(``tests/survivors``) and checked against the design at the partition ports
+with ``scripts/prove_survivor.py``. A partition proof also covers the three
+mutants drawn in the top, because the top sees the partition only through
+these ports. Two methods are used:
+
+* register match: the registers of the design and the mutant are paired by
+  name and proved equal by induction. A pass holds for every cycle from any
+  common state, so it has no depth.
+* bounded check from reset: design and mutant run side by side from four
+  cycles of reset with free inputs. Every register of the mutant outside a
+  short list that may differ is compared with its twin in the design, so the
+  check fails at the first cycle in which the two part, before any output
+  can. The store macros are modelled by their low 64 words, and an access
+  above them fails the check.
+
+The bounded check needs 180 cycles. After the reset is released, the first
+tone takes two input beats, waits up to 31 cycles for a phase 0 start,
+spends 72 cycles in the table and then passes the egress reads and the output
+register, which puts its last beat on ``out_data`` about 120 cycles after the
+reset. The tone of the other context starts 32 cycles later, so 180 cycles
+cover two complete, overlapping tones. A bounded pass is a proof only to its
+depth.
+
+Each job was limited to 15 minutes and two threads, because a sign-off run
+shared the machine. Only one survivor is proved. The others stay open and
+keep the argument from the cycle table, which no check confirms yet.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +208,7 @@ no test can catch them.
    * - Mutant
      - Place
      - Why no output changes
+     - Result
    * - clock inverted at one register file gate (partition)
      - ``u_regfile``, context 0, column 3, rows 0-1
      - The register then loads on the falling edge of the cycle whose enable
@@ -193,6 +218,9 @@ no test can catch them.
        of the same column is written. The only overlap, at phase 1, is the
        load of column 0 of a new tone while the step 3 normalization of the
        tone before it in that context reads the last-column register.
+     - Unproved. The bounded check found no difference but reached only 27
+       of 180 cycles in 745 s. The register match does not apply, because
+       the mutated register differs by design.
    * - coefficient write enable stuck at 1 (partition)
      - ``u_norm_update.coefficient``, context 0, slot 2
      - The register then takes the scaled value every cycle. Slot 2 is read
@@ -200,6 +228,9 @@ no test can catch them.
        scaled at offset 21, and the norm updater takes no other input until
        offset 32, so it keeps presenting the same product with the same
        reciprocal and the register still holds the right coefficient.
+     - Unproved. The bounded check reached the end of the 64-word store
+       model at cycle 71, in the design and the mutant alike (175 s). No
+       register of the mutant had parted from the design by then.
    * - beat tag loaded every cycle (partition)
      - ``u_ingress.beat_tag``
      - The tag then follows the input register, which loads ``in_data``
@@ -208,11 +239,19 @@ no test can catch them.
        0 or beat 1 of the same tone, because the scatter stage's main register
        changes only when it takes the next beat of the stream, and that beat
        is beat 1. Both beats carry the same tag.
+     - Unproved. The bounded check found the store word written at cycle 42
+       with a different tag (word 11 of bank 0, upper macro). The argument
+       expects this, because only the tag of word 0 is read back, but the
+       check cannot show it while the store must match. With the store
+       allowed to differ, the check reached the end of the 64-word store
+       model at cycle 71 in both (55 s).
    * - bank 1 enable stuck at 1 in idle cycles (partition)
      - ``u_store``, bank 1
      - The macros then read at the egress address in cycles in which no unit
-       uses the bank. Every read result is used only in the cycle after a granted
-       access, so the extra reads are never seen.
+       uses the bank. Every read result is used only in the cycle after a
+       granted access, so the extra reads are never seen.
+     - Unproved. The bounded check found no difference but reached only 45
+       of 180 cycles in 619 s.
    * - ``inner_slot[0]`` inverted (top)
      - ``u_engine6.u_norm_update``
      - The register holds through its own output, so an inverted output makes
@@ -220,12 +259,19 @@ no test can catch them.
        exactly two cycles after each load, when it is right again. Inner
        products end at least two cycles apart in the cycle table, so no load
        comes between.
+     - Unproved. The bounded check found no difference but reached only 71
+       of 180 cycles in 545 s.
    * - saturation bound 8190 instead of 8191 (top)
      - ``u_engine0``, lane 1, ``saturate_entry``
      - The only value that the mutant treats differently is 8191, which
        saturates to 8191.
+     - Proved by register match in 328 s. Every one of the 35137 matched
+       signals is equal, so the mutant is equivalent to the design in every
+       cycle. The bounded check from reset was not needed.
    * - tag bit 3 of age 1 stuck at 1 (top)
      - ``u_engine3.u_scheduler.tone_tag``
      - Ages 1 and 2 tag the write-backs of words 1 to 3. Egress and the
        scheduler read the tag of word 0 alone.
-
+     - Unproved. The bounded check reached the end of the 64-word store
+       model at cycle 71, in the design and the mutant alike (31 s). No
+       register of the mutant had parted from the design by then.
