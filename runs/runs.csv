@@ -26,3 +26,4 @@ top_signoff_top4,2026-12-23,5d459b8,sqrd_top,SIGNOFF PASS (lock; goals; record j
 views_readback_1,2026-12-23,6429248,both levels,views read back; 7 of 12 figures within 2 ps,,,,,,,runs/views_readback.rst
 release_1 engine,2026-12-23,6429248,sqrd_engine,SIGNOFF PASS --release (clean checkout; lock; goals; record judged),0.0255,0.000,0.0127,0,0,5568.7,runs/release_1_0.rst
 release_1 top,2026-12-23,6429248,sqrd_top,SIGNOFF PASS --release (clean checkout; lock; goals; record judged),0.0557,0.000,0.0085,0,0,3471.8,runs/release_1_0.rst
+survivor_proofs_1,2026-12-23,76baaae,sqrd_engine,1 of 7 survivors proved (register match); 6 unproved,,,,,,,runs/survivor_proofs.rst
