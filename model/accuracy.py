@@ -185,8 +185,8 @@ def reference_diagonal(matrix, order):
 
 
 # MEASUREMENT
-def measure(tone, out_scale):
-    result, steps, _ = trace(tone)
+def measure(tone, out_scale, norms):
+    result, steps, _ = trace(tone, norms)
     beats = model.detector_beats(result, out_scale)
     q, r, order = decode(beats, out_scale)
     check_result(result, q, r, order, out_scale)
@@ -209,6 +209,16 @@ def measure(tone, out_scale):
             "condition": np.linalg.cond(matrix), "values": values,
             "drift": last["norm"] - sum(part * part for part in last["pivot"]),
             "last_norm": reference[-1] ** 2, "length_error": length_part >= direction_part}
+
+
+def measure_all(uniform, extra, out_scale, norms):
+    records = []
+    for source, tones in (("uniform", uniform), ("extra", extra)):
+        for index, tone in enumerate(tones):
+            record = measure(tone, out_scale, norms)
+            record.update(source=source, index=index, tone=tone, bin=bin_of(record["condition"]))
+            records.append(record)
+    return records
 
 
 def statistics(values):
@@ -242,8 +252,9 @@ def table_rows(records):
 
 
 def format_table(rows, args, uniform_count, extra_count):
+    variant = "" if args.norms == "downdate" else f", norms {args.norms}"
     lines = [f"uniform 12-bit tones: {uniform_count} (seed {args.seed}), "
-             f"near-dependent tones: {extra_count} (seed {args.extra_seed}), scale {args.scale}"]
+             f"near-dependent tones: {extra_count} (seed {args.extra_seed}), scale {args.scale}{variant}"]
     header = f"{'condition':<10}{'uniform':>8}{'extra':>7}{'order':>7}"
     for key, _ in METRICS:
         header += f"  {key + ' median':>20}{'99%':>9}{'worst':>9}"
@@ -278,7 +289,7 @@ def format_causes(records):
 
 
 # INTERMEDIATE VALUES OF ONE TONE
-def trace(tone):
+def trace(tone, norms):
     """Runs the model with its unit operations wrapped, and returns what each step saw."""
     h = [[(int(tone[c][r][0]), int(tone[c][r][1])) for r in range(4)] for c in range(4)]
     steps = []
@@ -319,19 +330,19 @@ def trace(tone):
         for name, wrapper in (("rsqrt", rsqrt), ("normalize", normalize), ("inner_product", inner_product),
                               ("update_entry", update_entry), ("update_norm", update_norm)):
             setattr(model, name, wrapper)
-        traced = model.decompose(h)
+        traced = model.decompose(h, norms)
     finally:
         for name, original in originals.items():
             setattr(model, name, original)
 
-    if traced != model.decompose(h):
+    if traced != model.decompose(h, norms):
         raise AccuracyError("the traced decomposition differs from the plain one")
     return traced, steps, events
 
 
-def describe(label, record, out_scale):
+def describe(label, record, out_scale, norms):
     tone = record["tone"]
-    result, steps, events = trace(tone)
+    result, steps, events = trace(tone, norms)
     matrix = matrix_of(tone)
     reference = reference_diagonal(matrix, result.order)
     beats = model.estimate_beats([[tuple(int(v) for v in entry) for entry in column] for column in tone])
@@ -339,6 +350,7 @@ def describe(label, record, out_scale):
     gram = q.conj().T @ q - np.eye(4)
     off_diagonal = gram - np.diag(np.diag(gram))
     orthogonality, residual, diagonal = record["values"]
+    norm_title = "downdated n" if norms == "downdate" else "pivot n"
 
     lines = [f"{label}: {record['source']} tone {record['index']}, condition {record['condition']:.3g}",
              f"  estimate beats {beats[0]:048x} {beats[1]:048x}",
@@ -350,7 +362,7 @@ def describe(label, record, out_scale):
              f"diagonal {diagonal:.3g}",
              f"  saturated inner products {events['product_saturated']}, "
              f"saturated column entries {events['entry_saturated']}",
-             f"  {'step':>4}{'pivot':>6}{'downdated n':>13}{'column norm':>13}{'double':>14}"
+             f"  {'step':>4}{'pivot':>6}{norm_title:>13}{'column norm':>13}{'double':>14}"
              f"{'rsqrt err':>11}{'|q|^2':>8}{'q sat':>7}{'max |v|':>8}"]
     for step, seen in enumerate(steps):
         mantissa, exponent, saturated = seen["rsqrt"]
@@ -369,6 +381,40 @@ def describe(label, record, out_scale):
     return "\n".join(lines)
 
 
+# COMPARISON
+def compare(records, baseline, args):
+    """Lines of the comparison against twice the baseline, and the count of misses and clamped tones."""
+    lines = [f"{args.norms} against {args.against}: a figure passes when it is at most twice that of "
+             f"{args.against}",
+             f"{'condition':<10}{'measure':<15}{'99%':>9}{'limit':>9}{'':>6}{'worst':>9}{'limit':>9}"]
+    misses = 0
+    figures = 0
+    for (name, members), (_, others) in zip(groups_of(records), groups_of(baseline)):
+        for metric, (key, _) in enumerate(METRICS):
+            _, percentile, worst = statistics([record["values"][metric] for record in members])
+            _, other_percentile, other_worst = statistics([record["values"][metric] for record in others])
+            line = f"{name:<10}{key:<15}"
+            for value, limit in ((percentile, 2 * other_percentile), (worst, 2 * other_worst)):
+                verdict = "PASS" if value <= limit else "MISS"
+                misses += verdict == "MISS"
+                figures += 1
+                line += f"{value:>9.2e}{limit:>9.2e}{verdict:>6}"
+            lines.append(line.rstrip())
+
+    lines.append("")
+    lines.append(f"{'tones with norm_clamp':<24}{args.norms:>12}{args.against:>12}")
+    clamped = 0
+    for source, title in (("uniform", "uniform"), ("extra", "near-dependent")):
+        count = sum(record["result"].norm_clamp for record in records if record["source"] == source)
+        other = sum(record["result"].norm_clamp for record in baseline if record["source"] == source)
+        clamped += count
+        lines.append(f"{title:<24}{count:>12}{other:>12}")
+    verdict = "PASS" if misses == 0 and clamped == 0 else "FAIL"
+    lines.append(f"comparison {verdict}: {misses} of {figures} figures miss, "
+                 f"{clamped} tones of {args.norms} clamp a norm")
+    return lines, misses + clamped
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tones", type=int, default=20000, help="uniform 12-bit tones")
@@ -378,6 +424,10 @@ def main():
     parser.add_argument("--extra-seed", type=int, default=2)
     parser.add_argument("--scale", type=int, default=0, choices=range(4), help="output scale of R")
     parser.add_argument("--worst", type=int, default=3, help="tones to detail for each measure")
+    parser.add_argument("--norms", default="downdate", choices=model.NORM_VARIANTS,
+                        help="norm variant of the model")
+    parser.add_argument("--against", choices=model.NORM_VARIANTS,
+                        help="variant whose figures, doubled, bound those of --norms")
     parser.add_argument("--out", type=Path, help="CSV table")
     args = parser.parse_args()
 
@@ -388,12 +438,7 @@ def main():
         conditions = np.linalg.cond(matrix_of(uniform))
         extra = extra_tones(conditions, args.fill, args.extra_seed)
 
-        records = []
-        for source, tones in (("uniform", uniform), ("extra", extra)):
-            for index, tone in enumerate(tones):
-                record = measure(tone, args.scale)
-                record.update(source=source, index=index, tone=tone, bin=bin_of(record["condition"]))
-                records.append(record)
+        records = measure_all(uniform, extra, args.scale, args.norms)
         rows = table_rows(records)
         table = format_table(rows, args, len(uniform), len(extra))
         causes = format_causes(records)
@@ -402,7 +447,12 @@ def main():
         for metric, (key, _) in enumerate(METRICS):
             ranked = sorted(records, key=lambda record: record["values"][metric], reverse=True)
             for rank, record in enumerate(ranked[:args.worst], 1):
-                details.append(describe(f"{key} worst {rank}", record, args.scale))
+                details.append(describe(f"{key} worst {rank}", record, args.scale, args.norms))
+
+        comparison, faults = [], 0
+        if args.against:
+            baseline = measure_all(uniform, extra, args.scale, args.against)
+            comparison, faults = compare(records, baseline, args)
 
         if args.out:
             with args.out.open("w", newline="") as handle:
@@ -417,11 +467,19 @@ def main():
     print()
     print(causes)
     print()
-    print("worst tones: downdated n is the running norm given to the reciprocal square root, column norm the")
+    if args.norms == "downdate":
+        print("worst tones: downdated n is the running norm given to the reciprocal square root, column norm the")
+    else:
+        print("worst tones: pivot n is the norm given to the reciprocal square root, column norm the")
     print("exact squared norm of the 14-bit working column, double the squared r_ii of double-precision QR")
     print("in the model's order, q sat the parts of q at the 14-bit limit")
     print()
     print("\n\n".join(details))
+    if comparison:
+        print()
+        print("\n".join(comparison))
+    if faults:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
+import argparse
 import random
+import shutil
 import sys
 from pathlib import Path
 
@@ -110,7 +112,9 @@ def clamp_search(rng, wanted):
         tone = random_tone(rng, 12)
         factor = rng.choice(((1, 0), (-1, 0), (0, 1), (0, -1)))
         tone[rng.randrange(1, 4)] = multiply(tone[0], *factor)
-        if model.decompose(tone).norm_clamp:
+        # Search with the release arithmetic whatever the variant, so every
+        # variant gets the same tones and a variant that never clamps cannot stall.
+        if model.decompose(tone, norms="downdate").norm_clamp:
             found.append(("rank three, norm clamped", tone))
     return found
 
@@ -129,6 +133,12 @@ def random_cases(rng):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--norms", default="downdate", choices=model.NORM_VARIANTS,
+                        help="norm variant of the model that gives the results")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder of the vector files")
+    args = parser.parse_args()
+
     rng = random.Random(SEED)
     cases = directed(rng) + clamp_search(rng, 6) + random_cases(rng)
 
@@ -139,18 +149,21 @@ def main():
         kind_lines.append(f"{index} {kind}")
         for beat in model.estimate_beats(tone):
             tone_lines.append(f"{beat:048x}")
-        result = model.decompose(tone)
+        result = model.decompose(tone, norms=args.norms)
         flags = model.flag_bits(result) << 200
         for out_scale in range(4):
             for beat in model.detector_beats(result, out_scale):
                 result_lines[out_scale].append(f"{beat | flags:052x}")
 
-    CASES.mkdir(parents=True, exist_ok=True)
-    (CASES / "tones.hex").write_text("\n".join(tone_lines) + "\n")
-    (CASES / "tones.txt").write_text("\n".join(kind_lines) + "\n")
+    out = args.out
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "tones.hex").write_text("\n".join(tone_lines) + "\n")
+    (out / "tones.txt").write_text("\n".join(kind_lines) + "\n")
     for out_scale in range(4):
-        (CASES / f"results_s{out_scale}.hex").write_text("\n".join(result_lines[out_scale]) + "\n")
-    print(f"{len(cases)} tones written to {CASES}")
+        (out / f"results_s{out_scale}.hex").write_text("\n".join(result_lines[out_scale]) + "\n")
+    if out.resolve() != CASES:
+        shutil.copyfile(CASES / "README.rst", out / "README.rst")
+    print(f"{len(cases)} tones written to {out} (norms {args.norms})")
 
 
 if __name__ == "__main__":

@@ -131,6 +131,10 @@ def column_norm(column):
     return sum(r * r + i * i for r, i in column)
 
 
+def saturated_norm(column):
+    return min(column_norm(column), (1 << NORM_BITS) - 1)
+
+
 def output_q(value):
     return saturate(round_shift(value, Q_FRACTION - 10), OUT_BITS)
 
@@ -151,39 +155,64 @@ class Result:
     norm_tie: bool = False
 
 
-def decompose(h):
+NORM_VARIANTS = ("downdate", "pivot", "refresh", "exact", "reference")
+
+
+def decompose(h, norms="downdate"):
     """h[column][row] = (I, Q) with signed 12-bit parts."""
+    if norms not in NORM_VARIANTS:
+        raise ValueError(f"unknown norm variant {norms!r}, expected one of {', '.join(NORM_VARIANTS)}")
     columns = [[tuple(entry) for entry in column] for column in h]
-    norms = [column_norm(column) for column in columns]
+    running = [column_norm(column) for column in columns]
     remaining = list(range(COLUMNS))
     by_column = {}
     result = Result()
 
     for step in range(COLUMNS):
-        smallest = min(norms[c] for c in remaining)
-        candidates = [c for c in remaining if norms[c] == smallest]
+        if norms == "exact":
+            for column in remaining:
+                running[column] = saturated_norm(columns[column])
+        smallest = min(running[c] for c in remaining)
+        candidates = [c for c in remaining if running[c] == smallest]
         pivot_index = candidates[0]
         if len(candidates) > 1:
             result.norm_tie = True
         remaining.remove(pivot_index)
         result.order.append(pivot_index)
 
+        # pivot norm
         pivot = columns[pivot_index]
-        mantissa, exponent, saturated = rsqrt(norms[pivot_index])
+        if norms == "downdate":
+            pivot_norm = running[pivot_index]
+        elif norms == "reference":
+            pivot_norm = column_norm(pivot)
+            # The reciprocal's table covers 26 bits only, so a wider norm would
+            # silently index the wrong segment.
+            if pivot_norm >> NORM_BITS:
+                raise ValueError(f"reference pivot norm {pivot_norm} exceeds {NORM_BITS} bits")
+        else:
+            pivot_norm = saturated_norm(pivot)
+        mantissa, exponent, saturated = rsqrt(pivot_norm)
         result.rsqrt_sat |= saturated
 
         normalized = [(normalize(r, mantissa, exponent), normalize(i, mantissa, exponent))
                       for r, i in pivot]
         result.q.append(normalized)
-        result.diagonal.append(scale(norms[pivot_index], mantissa, exponent))
+        result.diagonal.append(scale(pivot_norm, mantissa, exponent))
 
+        # Refresh skips the downdate when one column remains, because the next
+        # selection has no choice to make and a clamp there would mean nothing.
+        downdating = norms != "exact" and not (norms == "refresh" and len(remaining) == 1)
         for column in remaining:
             product = inner_product(pivot, columns[column])
             coefficient = (scale(product[0], mantissa, exponent),
                            scale(product[1], mantissa, exponent))
             by_column[(step, column)] = coefficient
-            norms[column], clamped = update_norm(norms[column], coefficient)
-            result.norm_clamp |= clamped
+            if norms == "refresh":
+                running[column] = saturated_norm(columns[column])
+            if downdating:
+                running[column], clamped = update_norm(running[column], coefficient)
+                result.norm_clamp |= clamped
             columns[column] = [update_entry(entry, coefficient, pivot_entry)
                                for entry, pivot_entry in zip(columns[column], normalized)]
 
