@@ -179,6 +179,10 @@ check-scan-placed: engine-place
 -include tools/equivalence.mk
 -include flow/views.mk
 
+# ECO
+# Release 1.1 of the partition, built beside the release 1.0 databases.
+include flow/eco.mk
+
 # HAND-OFF FIGURES
 # The layout, supply, scan and clock figures of doc/integration.rst.
 HANDOFF_DIR     ?= build/handoff
@@ -219,7 +223,8 @@ pictures: runs/sqrd_engine.png runs/sqrd_top.png runs/sqrd_top_west.png
 # Each step runs even after another failed, so that one run reports them all.
 CI_STEPS := function-engine function-top synth-engine synth-top early-top \
             engine-place equiv-engine early-engine engine-check-floorplan check-macros-placed \
-            check-slvt-placed check-fourstate check-recursion check-scan-placed check-equiv-registers
+            check-slvt-placed check-fourstate check-recursion check-scan-placed check-equiv-registers \
+            function-engine-eco eco-engine-place
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -237,8 +242,8 @@ SIGNOFF_CHECKS += check-macros
 
 signoff:
 	$(MAKE) --no-print-directory synth $(LAYOUT_TARGETS)
-	$(MAKE) --no-print-directory -k signoff-engine signoff-top $(SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory -k signoff-engine signoff-top $(SIGNOFF_CHECKS) $(ECO_SIGNOFF)
 
 clean:
 	rm -rf build/platform build/synth_engine build/synth_top build/equiv_engine \
-	       build/sqrd_engine build/sqrd_top build/signoff
+	       build/sqrd_engine build/sqrd_top build/signoff build/eco

@@ -123,6 +123,13 @@ $(ENGINE_STAGE_DIRS):
 	mkdir -p $@
 
 # FLOORPLAN
+# ENGINE_FLOORPLAN_SOURCE names the floorplan folder of an earlier build (die,
+# core, macro places and pins). An ECO sets it, so that the outline and the
+# pins are copied from there and cannot move with the new netlist.
+ENGINE_FLOORPLAN_SOURCE ?=
+ENGINE_FLOORPLAN_FILES  := floorplan.json floorplan.tcl pins.tcl
+
+ifeq ($(ENGINE_FLOORPLAN_SOURCE),)
 $(eval $(call engine_key,1_plan,scripts/engine_floorplan.py scripts/engine_pins.py $(ENGINE_NETLIST) $(PLATFORM_DONE),$(engine_settings_floorplan)))
 $(ENGINE_DIR)/floorplan/pins.tcl: $(ENGINE_DIR)/keys/1_plan.key
 	python3 scripts/engine_floorplan.py --netlist $(ENGINE_NETLIST) --platform $(ENGINE_PLATFORM) \
@@ -135,7 +142,20 @@ $(ENGINE_DIR)/floorplan/pins.tcl: $(ENGINE_DIR)/keys/1_plan.key
 	  --strap-pitch $(PDN_M5_PITCH) --strap-offset $(PDN_M5_OFFSET) --out $@ \
 	  | tee -a $(ENGINE_DIR)/reports/1_plan.txt
 
-$(eval $(call engine_key,2_1_floorplan,$(ENGINE_FLOW)/floorplan.tcl $(ENGINE_DIR)/floorplan/pins.tcl,$(engine_settings_floorplan)))
+ENGINE_PLAN_OUTPUTS := $(ENGINE_DIR)/floorplan/pins.tcl
+else
+$(eval $(call engine_key,1_plan,$(addprefix $(ENGINE_FLOORPLAN_SOURCE)/,$(ENGINE_FLOORPLAN_FILES)) $(ENGINE_NETLIST) $(PLATFORM_DONE),))
+$(ENGINE_DIR)/floorplan/pins.tcl: $(ENGINE_DIR)/keys/1_plan.key
+	cp $(addprefix $(ENGINE_FLOORPLAN_SOURCE)/,$(ENGINE_FLOORPLAN_FILES)) $(ENGINE_DIR)/floorplan/
+	echo "floorplan copied from $(ENGINE_FLOORPLAN_SOURCE)" | tee $(ENGINE_DIR)/reports/1_plan.txt
+
+# No setting of this build describes a copied outline, so the next key sums it.
+ENGINE_PLAN_OUTPUTS := $(ENGINE_DIR)/floorplan/pins.tcl $(ENGINE_DIR)/floorplan/floorplan.tcl
+$(ENGINE_DIR)/floorplan/floorplan.tcl: $(ENGINE_DIR)/floorplan/pins.tcl
+	@test -f $@
+endif
+
+$(eval $(call engine_key,2_1_floorplan,$(ENGINE_FLOW)/floorplan.tcl $(ENGINE_PLAN_OUTPUTS),$(engine_settings_floorplan)))
 $(ENGINE_DIR)/2_1_floorplan.odb: $(ENGINE_DIR)/keys/2_1_floorplan.key
 	$(call engine_run,$(ENGINE_FLOW)/floorplan.tcl,2_1_floorplan)
 
