@@ -103,6 +103,8 @@ synthesis (8 x 33,896 + 13,416) against the 230,000 first estimated, and
 
 .. include:: plan/engine.rst
 
+.. include:: plan/engine_norms.rst
+
 .. include:: plan/top.rst
 
 .. include:: plan/floorplan_engine.rst

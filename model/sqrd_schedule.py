@@ -146,10 +146,102 @@ def check(table):
     return errors, recursion
 
 
+# RELEASE 1.1: NORMS FROM THE WORKING COLUMNS, THREE TONES IN FLIGHT
+CONTEXTS_1_1 = 3
+SPAN_1_1 = CONTEXTS_1_1 * PERIOD   # the next tone of a context starts 96 cycles later
+SELECT_1_1 = 1                     # one-cycle selector
+COLUMN_NORM = 6                    # update (first half) to its running norm
+RECORDS_1_1 = 4
+TABLE_1_1 = {"load": [0, 1, 2, 3], "selection": [1, 27, 53, 74],
+             "inner": [[5, 7, 9], [29, 31], [55]], "normalize": [11, 33, 59, 89],
+             "update": [[17, 19, 21], [45, 47], [67]], "write_back": [16, 38, 68, 94]}
+
+
+def check_1_1(table):
+    """Rules of the 1.1 table: the reciprocal is issued by the selection and forwarded on arrival."""
+    errors = []
+    sel, inner, norm, upd, wb, load = (table[key] for key in
+                                       ("selection", "inner", "normalize", "update", "write_back", "load"))
+
+    def require(condition, text):
+        if not condition:
+            errors.append(text)
+
+    def distinct(events, modulus, unit):
+        seen = {}
+        for cycle, name in events:
+            require(cycle % modulus not in seen, f"{unit}: {name} and {seen.get(cycle % modulus)} share a slot")
+            seen[cycle % modulus] = name
+        return seen
+
+    rsqrt = [s + SELECT_1_1 for s in sel]
+    arrives = [r + RSQRT for r in rsqrt]
+
+    # resources
+    require(len(distinct(lane_cycles(table), PERIOD, "lanes")) == PERIOD, "lanes: idle cycles in steady state")
+    distinct([(s, f"SEL{i}") for i, s in enumerate(sel)], PERIOD, "selector")
+    distinct([(r, f"RS{i}") for i, r in enumerate(rsqrt)], PERIOD, "reciprocal")
+    updater = [(a, f"DG{i}") for i, a in enumerate(arrives)]
+    for step in range(3):
+        for slot in range(3 - step):
+            updater.append((inner[step][slot] + 1 + PRODUCT, f"SC{step}.{slot}"))
+    distinct(updater, PERIOD, "norm updater")
+    writes = [(upd[step][slot] + COLUMN_NORM - 1, f"CN{step}.{slot}") for step in range(3) for slot in range(3 - step)]
+    for cycle, name in writes:
+        require(cycle % PERIOD != 0, f"{name} meets the starting norms at phase 0")
+    port = [(c, f"LD{k}") for k, c in enumerate(load)] + [(c, f"WB{i}") for i, c in enumerate(wb)]
+    distinct(port, FRAME, "store port")
+
+    # dependencies inside a tone
+    for step in range(4):
+        m = 3 - step
+        require(norm[step] >= arrives[step], f"NM{step} before its reciprocal")
+        if step == 0:
+            require(norm[0] >= max(load) + STORE_READ and sel[0] >= 1, "step 0 before the load")
+        else:
+            columns_ready = max(upd[step - 1][s] + 1 + LANE for s in range(m + 1)) - 1
+            require(sel[step] >= max(upd[step - 1][s] + COLUMN_NORM for s in range(m + 1)),
+                    f"SEL{step} before the column norms")
+            for cycle in [inner[step][s] for s in range(m)] + [norm[step]]:
+                require(cycle >= columns_ready, f"step {step} reads a column before it is updated")
+        for slot in range(m):
+            ip = inner[step][slot]
+            scale = ip + 1 + PRODUCT
+            require(ip >= sel[step] + SELECT_1_1, f"IP{step}.{slot} before its pivot")
+            require(ip + 1 <= norm[step] + LANE - 1, f"IP{step}.{slot} reads the pivot after NM{step} wrote it")
+            require(scale >= arrives[step] + HELD, f"SC{step}.{slot} before its reciprocal")
+            require(upd[step][slot] >= scale + SCALE, f"UP{step}.{slot} before its coefficient")
+            require(upd[step][slot] >= norm[step] + LANE, f"UP{step}.{slot} before q{step}")
+            if slot:
+                require(ip >= inner[step][slot - 1] + 2, f"IP{step}.{slot} overlaps the slot before")
+            if step < 3:
+                require(scale <= arrives[step + 1] - 1, f"SC{step}.{slot} after the next reciprocal")
+            if step < 2 and slot < 2 - step:
+                require(upd[step][slot] + 1 < inner[step + 1][slot] + 1 + PRODUCT + 2,
+                        f"SC{step + 1}.{slot} replaces a coefficient before UP{step}.{slot}")
+        if step < 3:
+            require(norm[step] + 1 <= arrives[step + 1] - 1, f"NM{step} after the next reciprocal")
+        for half in range(2):
+            require(wb[step] >= norm[step] + half + LANE, f"WB{step} before q{step}")
+
+    # the next tone of the same context, one span later
+    require(min(load) + STORE_READ + SPAN_1_1 > max(wb[3], norm[3] + LANE), "next tone's load overwrites a column")
+    require(sel[3] + SELECT_1_1 < SPAN_1_1, "next tone's starting norms replace running norms in use")
+    require(norm[3] + 1 < arrives[0] + SPAN_1_1, "NM3 after the next tone's reciprocal")
+
+    # recursion: first column norm of a step to the next selection's result
+    recursion = []
+    for step in range(3):
+        first = min(upd[step][s] + COLUMN_NORM - 1 for s in range(3 - step))
+        recursion.append(sel[step + 1] + SELECT_1_1 - first)
+    require(max(recursion) <= RECURSION_LIMIT, f"recursion {max(recursion)} cycles")
+    return errors, recursion
+
+
 # STREAM
-def simulate(tones, block, out_ready_pattern=None):
+def simulate(tones, block, out_ready_pattern=None, table=None, records=3):
     """Tones offered back to back; returns start cycles and (tone, cycle, block end) at the output."""
-    table = table_of_module()
+    table = table or table_of_module()
     port_use = {}
     for k, c in enumerate(table["load"]):
         port_use.setdefault(c % FRAME, []).append("load")
@@ -160,7 +252,7 @@ def simulate(tones, block, out_ready_pattern=None):
     ingress = []            # tones with words left to write
     written = {}            # tone -> words written
     pending = [None, None]  # bank -> tone whose norms wait
-    records_free = 3
+    records_free = records
     next_start = 0
     starts = {}
     in_flight = []          # (tone, start cycle)
@@ -174,7 +266,7 @@ def simulate(tones, block, out_ready_pattern=None):
         bank_busy = [False, False]
         for tone, start in in_flight:
             offset = cycle - start
-            if 0 <= offset and offset % FRAME in port_use and offset < FRAME + PERIOD:
+            if 0 <= offset and offset % FRAME in port_use and offset <= max(table["write_back"]):
                 if offset in table["load"] or offset in table["write_back"]:
                     bank_busy[tone % 2] = True
 
@@ -234,10 +326,18 @@ def steady_interval(starts):
 
 
 def main():
-    errors, recursion = check(table_of_module())
-    print(f"recursion per step: {recursion} cycles (limit {RECURSION_LIMIT})")
+    release = sys.argv[1] if len(sys.argv) > 1 else "1.0"
+    if release == "1.0":
+        table, records = table_of_module(), 3
+        errors, recursion = check(table)
+    elif release == "1.1":
+        table, records = TABLE_1_1, RECORDS_1_1
+        errors, recursion = check_1_1(table)
+    else:
+        sys.exit(f"unknown release {release}, expected 1.0 or 1.1")
+    print(f"release {release}: recursion per step: {recursion} cycles (limit {RECURSION_LIMIT})")
     for tones_per_block in (8, 512):
-        starts, done = simulate(1024, tones_per_block)
+        starts, done = simulate(1024, tones_per_block, table=table, records=records)
         interval = steady_interval(starts)
         outputs = [c for _, c, _ in done]
         in_order = [t for t, _, _ in done] == list(range(len(done)))
