@@ -18,6 +18,11 @@ start = "build/sqrd_engine/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the top keeps its release 1.0 layout, whose wires end on the partition's released pins and whose rows of partitions are spaced for its released outline"
 
+[[allow]]
+what = "constant_output"
+names = ["sts_norm_clamp"]
+reason = "norms are taken from the working columns and cannot fall below zero, so release 1.1 never reports a clamp; the port stays for the top and the interface"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sqrd_engine.func.sdc"]
