@@ -83,7 +83,8 @@ Top ports
    * - ``sts_norm_clamp``
      - out
      - ``core_clk``
-     - pulse: a partition clamped an updated norm to zero
+     - pulse: a partition clamped an updated norm to zero (release 1.0;
+       low in release 1.1)
    * - ``sts_rsqrt_sat``
      - out
      - ``core_clk``
@@ -232,6 +233,7 @@ in tone order. Beats of different tones never interleave.
      - ``block_end``: the tone is the last of its block
    * - 251
      - ``norm_clamp``: an updated norm of this tone was clamped to zero
+       (release 1.0; always 0 in release 1.1)
    * - 250
      - ``rsqrt_sat``: this tone took the reciprocal square root of zero
    * - 249
@@ -370,8 +372,10 @@ partition's slot comes out 32 cycles late, so this limit catches it.
 Accuracy
 --------
 
-Q and R match the reference model bit for bit, so their accuracy is that of
-the model's arithmetic. We measure it against a double-precision sorted QR of
+This section describes release 1.0, whose arithmetic is the model's default
+(``norms="downdate"``). Release 1.1 is given in its own section below. Q and
+R match the reference model bit for bit, so their accuracy is that of the
+model's arithmetic. We measure it against a double-precision sorted QR of
 the same tone with ``python3 model/accuracy.py --scale 2``, which draws the
 uniform tones with seed 1 and the near-dependent tones with seed 2 and runs in
 about 25 s on one thread. Q is read from the detector beats as the entry
@@ -706,3 +710,148 @@ must take an input beat at least every second cycle while it has room, and
 its output buffer must hold a whole tone (three beats). Every output of the
 partition is driven from a flop, with no logic path from an input port,
 because each side of a partition port has only half of the cycle.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the partition's norms and nothing else at the ports. Q, R
+and the flags match the reference model with ``norms="exact"`` bit for bit
+(``decompose(h, norms="exact")``; the vectors are written by
+``python3 model/gen_vectors.py --norms exact``). Every norm is the squared
+norm of the column's working entries at that step, saturated to 26 bits:
+selection, the reciprocal square root and r_ii all use it, and no norm is
+downdated. The other arithmetic is that of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+   * - ``norm_clamp`` (bit 251, ``out_data[202]``, ``sts_norm_clamp``)
+     - always 0, because a norm taken from a column cannot be negative
+   * - ``rsqrt_sat``
+     - the pivot's working column is zero in every entry, either in the
+       estimate or after the updates of earlier steps; q is then zero and
+       r_ii and the pivot's row of R are zero
+   * - ``norm_tie``
+     - two remaining columns have equal squared norms of their working
+       entries
+   * - schedule
+     - three tones in flight on each partition, a tone every 32 cycles
+   * - latency limit
+     - beat 0 of every tone is valid at most 248 ``core_clk`` cycles
+       (225.4 ns) after its beat 0 was transferred, with back-to-back tones
+       and ``det_ready`` held high
+
+A tone now spends 95 cycles in the partition instead of 72, so every latency
+is 23 to 24 cycles longer. The throughput is unchanged. The figures below come
+from the testbench on the release 1.1 RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Measured to
+     - Tones
+     - Least
+     - Median
+     - Most
+   * - ``workload``
+     - transfer
+     - 701
+     - 141 (128.2 ns)
+     - 217 (197.5 ns)
+     - 220 (199.8 ns)
+   * - ``block8``
+     - transfer
+     - 640
+     - 133 (121.1 ns)
+     - 221 (200.6 ns)
+     - 230 (208.9 ns)
+   * - ``backpressure``
+     - transfer
+     - 701
+     - 139 (126.2 ns)
+     - 368 (334.7 ns)
+     - 675 (613.5 ns)
+
+The limit of 248 cycles keeps release 1.0's margin above the slowest tone,
+and a tone that misses its partition's slot (32 cycles late) still exceeds
+it.
+
+The accuracy is measured as for release 1.0, with
+``python3 model/accuracy.py --scale 2 --norms exact --against reference``.
+No tone of either set clamps a norm, and every 99th percentile and worst
+figure lies within twice that of ``reference``, which differs from release
+1.0 only in taking each pivot norm exactly from its working column
+(runs/accuracy_variants.rst).
+
+.. list-table:: Release 1.1 at scale 2
+   :header-rows: 1
+
+   * - Condition number
+     - Orthogonality, median
+     - 99th percentile
+     - Worst
+     - Residual, 99th percentile
+     - Worst
+     - Diagonal error, 99th percentile
+     - Worst
+   * - below 10
+     - 1.2e-3
+     - 2.0e-3
+     - 3.4e-3
+     - 1.5e-3
+     - 1.9e-3
+     - 2.1e-3
+     - 4.4e-3
+   * - 10 to 100
+     - 1.6e-3
+     - 7.9e-3
+     - 0.020
+     - 1.5e-3
+     - 1.8e-3
+     - 9.4e-3
+     - 0.025
+   * - 100 to 1e3
+     - 0.012
+     - 0.068
+     - 0.10
+     - 1.6e-3
+     - 2.0e-3
+     - 0.062
+     - 0.15
+   * - 1e3 to 1e4
+     - 0.18
+     - 0.67
+     - 0.79
+     - 1.7e-3
+     - 2.0e-3
+     - 0.88
+     - 2.0
+   * - above 1e4
+     - 0.47
+     - 0.94
+     - 1.00
+     - 1.7e-3
+     - 1.8e-3
+     - 10
+     - 41
+   * - all uniform tones
+     - 1.2e-3
+     - 6.2e-3
+     - 0.11
+     - 1.5e-3
+     - 1.9e-3
+     - 6.2e-3
+     - 0.061
+
+The largest entry of ``Q^H Q - I`` falls from 31 to 1.0, and on the uniform
+tones from 31 to 0.11. What remains on ill-conditioned tones comes from the
+14-bit integer working columns. In the worst tone (near-dependent tone 890)
+the last working column rounds to zero (r_33^2 is 1.7 LSB^2 in double
+precision), so q_3 is zero and ``rsqrt_sat`` is set. The example tone of the
+Accuracy section takes the order 2, 3, 1, 0 with no flag and diagonal entries
+6,558, 1,781, 5,470 and 116 (in R's format, 2 fraction bits), where release
+1.0 clamped at step 2.
+

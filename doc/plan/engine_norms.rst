@@ -248,16 +248,16 @@ at 103, after normalization of step 3 (89 and 90).
 Area
 ----
 
-Synthesis of the patched RTL gives 37,429 cells and 6,573 flops, against
-33,896 and 5,758 in 1.0 (+3,533 cells, +815 flops). The flops follow from the
+Synthesis of the patched RTL gives 37,482 cells and 6,573 flops, against
+33,896 and 5,758 in 1.0 (+3,586 cells, +815 flops). The flops follow from the
 plan: a third register file context (448), a fourth egress record (about
 390), running norms (104), reciprocal, coefficient and order registers (about
 170) and the column norm unit (90), less the last-column register (112), the
 downdate stages (about 110) and registers that synthesis no longer keeps.
 
 The outline, pins and macro places are frozen, so utilization rises. In the
-re-implemented partition it is 55.1% after placement and 57.0% routed
-(52.1% in 1.0), with 43,284 cells. The plan's 53% was the target that set the
+re-implemented partition it is 55.1% after placement and 57.1% routed
+(52.1% in 1.0), with 43,313 cells. The plan's 53% was the target that set the
 1.0 outline. The floorplan check's window for the placed partition (45.6% to
 53%) therefore applies to 1.0 only, and sign-off's [frozen] check holds 1.1
 to the 1.0 outline, pins and pin order. The partition routes without a
