@@ -18,7 +18,7 @@ ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO_TB_FILES    := $(sort $(shell find tb -type f))
 ECO_BENCH_FILES := $(sort $(shell find eco/tb -type f 2> /dev/null))
 ECO_MODEL       := model/gen_vectors.py model/sqrd_model.py tests/cases/README.rst
-ECO_VECTOR_ARGS ?= --norms exact
+ECO_VECTOR_ARGS ?= --norms exact --large-norms 24
 
 # The file list is read from the patch headers, because the copy does not
 # exist yet when make reads this file. A file is removed by a hunk that leaves
@@ -183,9 +183,23 @@ function-engine-eco: eco-src
 
 ECO_SIGNOFF := signoff-engine-eco signoff-top-eco
 
+# The top keeps its release 1.0 layout. Sign-off's [frozen] check will not
+# compare a layout with an identical start, so this compares the ECO top's
+# DEF and netlist with the release's, byte for byte.
+ECO_FROZEN_START ?= $(ECO_START_TOP)
+
+check-top-frozen: eco-top-final
+	@for file in 6_final.def 6_final.v; do \
+	  if cmp -s $(ECO_FROZEN_START)/$$file $(ECO_TOP_BUILD)/$$file; then \
+	    echo "top frozen: $$file equals release 1.0"; \
+	  else \
+	    echo "top frozen FAIL: $(ECO_TOP_BUILD)/$$file differs from $(ECO_FROZEN_START)/$$file"; exit 1; \
+	  fi; \
+	done
+
 # TARGETS
 .PHONY: eco-src eco-synth-engine eco-engine-place eco-engine-final eco-engine-abstract eco-top-final \
-        eco-top-stages signoff-engine-eco signoff-top-eco function-engine-eco eco-clean
+        eco-top-stages signoff-engine-eco signoff-top-eco function-engine-eco check-top-frozen eco-clean
 
 eco-src: $(ECO_SRC)/.complete
 eco-clean:

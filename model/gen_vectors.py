@@ -119,6 +119,23 @@ def clamp_search(rng, wanted):
     return found
 
 
+def large_norm_cases(count):
+    """A full-scale column orthogonal to three small ones keeps a squared norm above 2^24 at every step."""
+    cases = []
+    for index in range(count):
+        part = FULL - index
+        sign = -1 if index % 2 else 1
+        large = [(sign * part, part), (sign * part, part), (sign * part, part), (sign * part, part)]
+        small = 1 + index % 7
+        others = [[(small, 0), (-small, 0), (0, 0), (0, 0)],
+                  [(0, 0), (0, 0), (0, small), (0, -small)],
+                  [(small, small), (small, small), (-small, -small), (-small, -small)]]
+        position = index % 4
+        tone = others[:position] + [large] + others[position:]
+        cases.append(("large norm kept through every step", tone))
+    return cases
+
+
 def random_cases(rng):
     cases = []
     for bits in (2, 4, 7, 10, 12):
@@ -137,10 +154,12 @@ def main():
     parser.add_argument("--norms", default="downdate", choices=model.NORM_VARIANTS,
                         help="norm variant of the model that gives the results")
     parser.add_argument("--out", type=Path, default=CASES, help="folder of the vector files")
+    parser.add_argument("--large-norms", type=int, default=0,
+                        help="directed tones with a column norm above 2^24 at every step")
     args = parser.parse_args()
 
     rng = random.Random(SEED)
-    cases = directed(rng) + clamp_search(rng, 6) + random_cases(rng)
+    cases = directed(rng) + clamp_search(rng, 6) + random_cases(rng) + large_norm_cases(args.large_norms)
 
     tone_lines = []
     kind_lines = []

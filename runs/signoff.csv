@@ -16,6 +16,23 @@ sqrd_engine,setup_slack_ns,0.025529
 sqrd_engine,synth_cells,33896
 sqrd_engine,timed_endpoints,29755
 sqrd_engine,wire_length_um,230670
+sqrd_engine_eco,bench_decompositions_per_us,275
+sqrd_engine_eco,bench_lanes,2
+sqrd_engine_eco,bench_latency_cycles,141
+sqrd_engine_eco,bench_tone_cycles,32
+sqrd_engine_eco,bench_tone_cycles_block8,32
+sqrd_engine_eco,cell_area_um2,6375.82
+sqrd_engine_eco,core_area_um2,16185.9
+sqrd_engine_eco,die_area_um2,16848.4
+sqrd_engine_eco,excepted_endpoints,0
+sqrd_engine_eco,exceptions,1
+sqrd_engine_eco,hold_slack_ns,0.013331
+sqrd_engine_eco,period_ns,0.909
+sqrd_engine_eco,power_mw,45.5585
+sqrd_engine_eco,setup_slack_ns,0.021247
+sqrd_engine_eco,synth_cells,37482
+sqrd_engine_eco,timed_endpoints,33857
+sqrd_engine_eco,wire_length_um,254066
 sqrd_top,bench_decompositions_per_us,275
 sqrd_top,bench_lanes,2
 sqrd_top,bench_latency_cycles,117

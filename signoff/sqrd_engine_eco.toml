@@ -90,6 +90,7 @@ files = ["build/eco/src/tb/models/ICGx1_ASAP7_75t_R.sv", "build/eco/src/tb/sqrd_
 timescale = "1ns/1ps"
 plusargs = [
   "+test=workload +cases=build/eco/src/tests/cases",
+  "+test=scales +seed=1 +cases=build/eco/src/tests/cases",
   "+test=source +seed=1 +cases=build/eco/src/tests/cases",
   "+test=source +seed=2 +cases=build/eco/src/tests/cases",
   "+test=beat_wait +seed=1 +cases=build/eco/src/tests/cases",
