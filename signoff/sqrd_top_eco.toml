@@ -9,11 +9,13 @@ synth = "build/synth_top/sqrd_top.v"
 def = "build/eco/sqrd_top/6_final.def"
 gds = "build/eco/sqrd_top/6_final.gds"
 
-# The released database is read from its DEF, because the sign-off tools
-# cannot read the router's .odb files.
+# The top's layout is the release's own, and [frozen] refuses a start DEF
+# whose content is the final layout's. It therefore compares the netlist
+# only, and make check-top-frozen compares the DEF (placement, pins and
+# outline) byte for byte.
 [frozen]
-start = "build/sqrd_top/6_final.def"
-keep = ["netlist", "placement", "pins", "outline", "ports"]
+start = "build/sqrd_top/6_final.v"
+keep = ["netlist", "ports"]
 reason = "only the partition changes in release 1.1, and the top keeps its release 1.0 netlist and layout, timed again through the new partition views"
 
 [[mode]]
