@@ -84,3 +84,55 @@ check-slvt:
         check-scan check-scan-engine check-scan-top check-slvt
 
 SIGNOFF_CHECKS += check-fourstate check-fourstate-netlist check-recursion check-scan check-slvt
+
+# RELEASE 1.1
+# The recipes above run again in a make of their own on the patched copy of
+# the RTL and probes, its vectors and the ECO's layouts. The layouts are made
+# by the ECO's sign-off targets, and a check here reads them as they are.
+ECO_CHECKS_DIR           ?= $(ECO_DIR)/checks
+ECO_CHECKS_TONES         ?= $(ECO_SRC)/tests/cases/tones.hex
+ECO_ENGINE_FINAL_NETLIST ?= $(ECO_ENGINE_DIR)/6_final.v
+ECO_TOP_FINAL_NETLIST    ?= $(ECO_TOP_BUILD)/6_final.v
+
+ECO_CHECKS_MAKE = $(MAKE) --no-print-directory CHECKS_DIR=$(ECO_CHECKS_DIR) CHECKS_RTL="$(ECO_RTL)" \
+                  CHECKS_TONES=$(ECO_CHECKS_TONES) CHECKS_PROBES=$(ECO_SRC)/tests/probe \
+                  FOURSTATE_ENGINE_NETLIST=$(ECO_ENGINE_FINAL_NETLIST) FOURSTATE_TOP_NETLIST=$(ECO_TOP_FINAL_NETLIST) \
+                  SCAN_ENGINE_NETLIST=$(ECO_ENGINE_FINAL_NETLIST) SCAN_TOP_NETLIST=$(ECO_TOP_FINAL_NETLIST) \
+                  SLVT_ENGINE_DESIGN=$(ECO_ENGINE_DIR)/6_final.def SLVT_TOP_DESIGN=$(ECO_TOP_BUILD)/6_final.def
+
+check-fourstate-eco check-fourstate-netlist-eco check-recursion-eco check-scan-eco: check-%-eco: eco-src
+	$(ECO_CHECKS_MAKE) check-$*
+
+check-slvt-eco:
+	$(ECO_CHECKS_MAKE) check-slvt
+
+.PHONY: check-fourstate-eco check-fourstate-netlist-eco check-recursion-eco check-scan-eco check-slvt-eco
+
+ECO_CHECKS += check-fourstate-eco check-fourstate-netlist-eco check-recursion-eco check-scan-eco check-slvt-eco
+
+# PARTITION TESTBENCH
+# Each run builds the bench of sqrd_engine alone and runs it once. The wrapper
+# passes every plusarg as the real path of a file, so a run's test and seed are
+# given as empty files named after them, and the bench reads the last part of
+# each path.
+ENGINE_BENCH_RTL   ?= $(RTL)
+ENGINE_BENCH_CASES ?= tests/cases
+ENGINE_BENCH_DIR   ?= $(CHECKS_DIR)/engine_bench
+ENGINE_BENCH_RUNS  := workload-1 scales-1 source-1 source-2 beat_wait-1 sink-1 sink-2 sink-3 reset-1 reset-2 \
+                      short_reset-3 framing-1
+
+check-engine-bench:
+	@failed=""; \
+	for run in $(ENGINE_BENCH_RUNS); do \
+	  test=$${run%-*}; seed=$${run##*-}; work=$(ENGINE_BENCH_DIR)/$$run; \
+	  echo "run $$test seed $$seed"; \
+	  mkdir -p $$work/test $$work/seed && touch $$work/test/$$test $$work/seed/$$seed; \
+	  $(CHECKS_SIM) $$work sqrd_engine_tb BENCH \
+	    $(ENGINE_BENCH_RTL) tb/models/ICGx1_ASAP7_75t_R.sv $(CHECKS_MODELS) eco/tb/sqrd_engine_tb.sv \
+	    +test=$$work/test/$$test +seed=$$work/seed/$$seed +cases=$(ENGINE_BENCH_CASES) \
+	    || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "BENCH FAIL: runs$$failed" >&2; exit 1; fi; \
+	echo "BENCH PASS: all $(words $(ENGINE_BENCH_RUNS)) runs of sqrd_engine_tb"
+
+.PHONY: check-engine-bench

@@ -41,4 +41,18 @@ check-equiv-registers-final: $(EQUIV_REGISTERS_FINAL_NETLIST)
 
 SIGNOFF_CHECKS += check-equiv-registers check-equiv-registers-final
 
-.PHONY: check-equiv-registers check-equiv-registers-final
+# RELEASE 1.1
+# The ECO's synthesized and final netlists against the patched RTL, with the
+# register record of the ECO's own synthesis. The make of the ECO's partition
+# is used whole, because a make that sets only the netlist would rebuild the
+# released partition from it when asked for a file of that build.
+check-equiv-registers-eco: eco-src
+	$(ECO_ENGINE_MAKE) check-equiv-registers EQUIV_REGISTERS_WORK=$(ECO_DIR)/equiv_registers
+
+check-equiv-registers-final-eco: eco-src
+	$(ECO_ENGINE_MAKE) check-equiv-registers-final EQUIV_REGISTERS_FINAL_NETLIST=$(ECO_ENGINE_FINAL_NETLIST) \
+	  EQUIV_REGISTERS_FINAL_WORK=$(ECO_DIR)/equiv_registers_final
+
+ECO_CHECKS += check-equiv-registers-eco check-equiv-registers-final-eco
+
+.PHONY: check-equiv-registers check-equiv-registers-final check-equiv-registers-eco check-equiv-registers-final-eco

@@ -1,9 +1,29 @@
 # FLAT TIMING
+# Release 1.1 reads each level as its own sign-off run wrote it, the netlist
+# from the final DEF and the SPEF of sign-off's extraction at each corner,
+# because the router's SPEF carries about a tenth more wire capacitance. A
+# run that did not read the level's present DEF, or has not finished, fails
+# the check. Release 1.0 keeps the router's netlists and SPEF that it was
+# signed off with (FLAT_PARASITICS = router).
 FLAT_DIR            ?= build/flat
+FLAT_PARASITICS     ?= router
+FLAT_ENGINE_SIGNOFF ?= build/signoff/sqrd_engine
+FLAT_TOP_SIGNOFF    ?= build/signoff/sqrd_top
+FLAT_ENGINE_DEF     ?= $(ENGINE_DIR)/6_final.def
+FLAT_TOP_DEF        ?= $(TOP_BUILD)/6_final.def
+ifeq ($(FLAT_PARASITICS),signoff)
+FLAT_ENGINE_NETLIST ?= $(FLAT_ENGINE_SIGNOFF)/layout/final.v
+FLAT_TOP_NETLIST    ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
+flat_spef            = FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SIGNOFF)/parasitics/$${corner^^}.spef \
+                       FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$${corner^^}.spef
+flat_matches         = python3 scripts/signoff_matches.py $(FLAT_ENGINE_SIGNOFF) $(FLAT_ENGINE_DEF) && \
+                       python3 scripts/signoff_matches.py $(FLAT_TOP_SIGNOFF) $(FLAT_TOP_DEF)
+else
 FLAT_ENGINE_NETLIST ?= $(ENGINE_FINAL_NETLIST)
-FLAT_ENGINE_SPEF    ?= $(ENGINE_DIR)/6_final.spef
 FLAT_TOP_NETLIST    ?= $(TOP_FINAL_NETLIST)
-FLAT_TOP_SPEF       ?= $(TOP_BUILD)/6_final.spef
+flat_spef            = FLAT_ENGINE_SPEF=$(ENGINE_DIR)/6_final.spef FLAT_TOP_SPEF=$(TOP_BUILD)/6_final.spef
+flat_matches         = true
+endif
 FLAT_ENGINE_VIEW    ?= $(ENGINE_DIR)/abstract/sqrd_engine
 FLAT_SDC_DIR        ?= constraints
 FLAT_SESSIONS       := $(foreach level,flat view,$(foreach mode,func shift,$(foreach corner,ss ff,$(level)_$(mode)_$(corner))))
@@ -11,9 +31,7 @@ FLAT_SESSIONS       := $(foreach level,flat view,$(foreach mode,func shift,$(for
 check-flat: export FLAT_PLATFORM       := $(PLATFORM_DIR)
 check-flat: export FLAT_REPORTS        := $(FLAT_DIR)
 check-flat: export FLAT_ENGINE_NETLIST := $(FLAT_ENGINE_NETLIST)
-check-flat: export FLAT_ENGINE_SPEF    := $(FLAT_ENGINE_SPEF)
 check-flat: export FLAT_TOP_NETLIST    := $(FLAT_TOP_NETLIST)
-check-flat: export FLAT_TOP_SPEF       := $(FLAT_TOP_SPEF)
 check-flat: export FLAT_ENGINE_VIEW    := $(FLAT_ENGINE_VIEW)
 
 # The eight sessions run side by side on one thread each: the hierarchy flat,
@@ -23,10 +41,12 @@ check-flat: export FLAT_ENGINE_VIEW    := $(FLAT_ENGINE_VIEW)
 check-flat: $(PLATFORM_DONE)
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/*.out $(FLAT_DIR)/*.summary $(FLAT_DIR)/*_ports.txt
+	$(flat_matches)
 	@jobs=""; \
 	for session in $(FLAT_SESSIONS); do \
 	  level=$${session%%_*}; mode=$${session#*_}; mode=$${mode%_*}; corner=$${session##*_}; \
 	  FLAT_LEVEL=$$level FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/sqrd_top.$$mode.sdc \
+	  $(flat_spef) \
 	    $(call run_layout,1,scripts/flat_timing.tcl,$(FLAT_DIR)/$$session.log) \
 	    > $(FLAT_DIR)/$$session.out 2>&1 & \
 	  jobs="$$jobs $$!:$$session"; \
@@ -42,6 +62,19 @@ check-flat: $(PLATFORM_DONE)
 	  || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
 
-.PHONY: check-flat
+# RELEASE 1.1
+# The ECO's levels from their own sign-off runs, and the top through the
+# ECO partition's views.
+ECO_ENGINE_SIGNOFF ?= build/signoff/sqrd_engine_eco
+ECO_TOP_SIGNOFF    ?= build/signoff/sqrd_top_eco
+
+check-flat-eco:
+	$(MAKE) --no-print-directory check-flat FLAT_DIR=$(ECO_DIR)/flat FLAT_PARASITICS=signoff \
+	  FLAT_ENGINE_SIGNOFF=$(ECO_ENGINE_SIGNOFF) FLAT_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF) \
+	  FLAT_ENGINE_DEF=$(ECO_ENGINE_DIR)/6_final.def FLAT_TOP_DEF=$(ECO_TOP_BUILD)/6_final.def \
+	  FLAT_ENGINE_VIEW=$(ECO_ENGINE_DIR)/abstract/sqrd_engine
+
+.PHONY: check-flat check-flat-eco
 
 SIGNOFF_CHECKS += check-flat
+ECO_CHECKS     += check-flat-eco
