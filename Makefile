@@ -164,6 +164,11 @@ FINAL_NETLISTS  := $(ENGINE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
 check-macros:
 	python3 scripts/check_macros.py $(SYNTH_NETLISTS) $(PLACED_NETLISTS) $(FINAL_NETLISTS)
 
+# The ECO's top keeps the released top's synthesized and placed netlists.
+check-macros-eco:
+	python3 scripts/check_macros.py $(ECO_NETLIST) $(TOP_NETLIST) $(ECO_ENGINE_DIR)/3_place.v $(TOP_PLACED_NETLIST) \
+	  $(ECO_ENGINE_FINAL_NETLIST) $(ECO_TOP_FINAL_NETLIST)
+
 check-macros-placed: $(SYNTH_NETLISTS) engine-place
 	python3 scripts/check_macros.py $(SYNTH_NETLISTS) $(ENGINE_PLACED_NETLIST)
 
@@ -210,7 +215,7 @@ handoff-figures: $(PLATFORM_DONE)
 
 # TARGETS
 .PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top \
-        early-engine early-top signoff-engine signoff-top check-macros check-macros-placed \
+        early-engine early-top signoff-engine signoff-top check-macros check-macros-eco check-macros-placed \
         check-slvt-placed check-scan-placed handoff-figures pictures ci signoff clean
 
 platform: $(PLATFORM_DONE)
@@ -239,10 +244,13 @@ ci:
 	[ $$failed -eq 0 ]
 
 SIGNOFF_CHECKS += check-macros
+ECO_CHECKS     += check-macros-eco
 
+# Goals are made in the order given. The flat checks read the sign-off runs'
+# netlists and parasitics, so each list of checks follows the runs it reads.
 signoff:
 	$(MAKE) --no-print-directory synth $(LAYOUT_TARGETS)
-	$(MAKE) --no-print-directory -k signoff-engine signoff-top $(SIGNOFF_CHECKS) $(ECO_SIGNOFF)
+	$(MAKE) --no-print-directory -k signoff-engine signoff-top $(SIGNOFF_CHECKS) $(ECO_SIGNOFF) $(ECO_CHECKS)
 
 clean:
 	rm -rf build/platform build/synth_engine build/synth_top build/equiv_engine \
