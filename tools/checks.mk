@@ -136,3 +136,12 @@ check-engine-bench:
 	echo "BENCH PASS: all $(words $(ENGINE_BENCH_RUNS)) runs of sqrd_engine_tb"
 
 .PHONY: check-engine-bench
+
+# The bench on release 1.1, its patched RTL and its vectors.
+check-engine-bench-eco: eco-src
+	$(MAKE) --no-print-directory check-engine-bench ENGINE_BENCH_RTL="$(ECO_RTL)" \
+	  ENGINE_BENCH_CASES=$(ECO_SRC)/tests/cases ENGINE_BENCH_DIR=$(ECO_DIR)/checks/engine_bench
+
+ECO_CHECKS += check-engine-bench-eco
+
+.PHONY: check-engine-bench-eco
