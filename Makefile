@@ -229,7 +229,7 @@ pictures: runs/sqrd_engine.png runs/sqrd_top.png runs/sqrd_top_west.png
 CI_STEPS := function-engine function-top synth-engine synth-top early-top \
             engine-place equiv-engine early-engine engine-check-floorplan check-macros-placed \
             check-slvt-placed check-fourstate check-recursion check-scan-placed check-equiv-registers \
-            function-engine-eco eco-engine-place check-engine-bench-eco check-recursion-eco check-equiv-registers-eco
+            function-engine-eco eco-engine-place check-engine-bench-eco check-recursion-eco
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -183,6 +183,16 @@ function-engine-eco: eco-src
 
 ECO_SIGNOFF := signoff-engine-eco signoff-top-eco
 
+# Release 1.1 alone: the released databases it starts from are built, but
+# only the ECO's levels are signed off, then its own checks run, the long
+# register-by-register proofs last.
+signoff-eco:
+	status=0; \
+	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory -k $(filter-out check-equiv-registers%,$(ECO_CHECKS)) || status=1; \
+	$(MAKE) --no-print-directory -k $(filter check-equiv-registers%,$(ECO_CHECKS)) || status=1; \
+	exit $$status
+
 # The top keeps its release 1.0 layout. Sign-off's [frozen] check will not
 # compare a layout with an identical start, so this compares the ECO top's
 # DEF and netlist with the release's, byte for byte.
@@ -197,9 +207,11 @@ check-top-frozen: eco-top-final
 	  fi; \
 	done
 
+ECO_CHECKS += check-top-frozen
+
 # TARGETS
 .PHONY: eco-src eco-synth-engine eco-engine-place eco-engine-final eco-engine-abstract eco-top-final \
-        eco-top-stages signoff-engine-eco signoff-top-eco function-engine-eco check-top-frozen eco-clean
+        eco-top-stages signoff-engine-eco signoff-top-eco signoff-eco function-engine-eco check-top-frozen eco-clean
 
 eco-src: $(ECO_SRC)/.complete
 eco-clean:

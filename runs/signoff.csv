@@ -21,18 +21,18 @@ sqrd_engine_eco,bench_lanes,2
 sqrd_engine_eco,bench_latency_cycles,141
 sqrd_engine_eco,bench_tone_cycles,32
 sqrd_engine_eco,bench_tone_cycles_block8,32
-sqrd_engine_eco,cell_area_um2,6375.82
+sqrd_engine_eco,cell_area_um2,6295.83
 sqrd_engine_eco,core_area_um2,16185.9
 sqrd_engine_eco,die_area_um2,16848.4
 sqrd_engine_eco,excepted_endpoints,0
 sqrd_engine_eco,exceptions,1
-sqrd_engine_eco,hold_slack_ns,0.013331
+sqrd_engine_eco,hold_slack_ns,0.013772
 sqrd_engine_eco,period_ns,0.909
-sqrd_engine_eco,power_mw,45.5585
-sqrd_engine_eco,setup_slack_ns,0.021247
-sqrd_engine_eco,synth_cells,37482
+sqrd_engine_eco,power_mw,45.2045
+sqrd_engine_eco,setup_slack_ns,0.019898
+sqrd_engine_eco,synth_cells,37281
 sqrd_engine_eco,timed_endpoints,33857
-sqrd_engine_eco,wire_length_um,254066
+sqrd_engine_eco,wire_length_um,254568
 sqrd_top,bench_decompositions_per_us,275
 sqrd_top,bench_lanes,2
 sqrd_top,bench_latency_cycles,117
@@ -52,3 +52,22 @@ sqrd_top,synth_cells,13416
 sqrd_top,timed_endpoints,31994
 sqrd_top,tone_lane_cycles,64
 sqrd_top,wire_length_um,306820
+sqrd_top_eco,bench_decompositions_per_us,275
+sqrd_top_eco,bench_lanes,2
+sqrd_top_eco,bench_latency_cycles,141
+sqrd_top_eco,bench_tone_cycles,32
+sqrd_top_eco,bench_tone_cycles_block8,32
+sqrd_top_eco,cell_area_um2,3471.76
+sqrd_top_eco,core_area_um2,168496
+sqrd_top_eco,die_area_um2,170400
+sqrd_top_eco,excepted_endpoints,12196
+sqrd_top_eco,exceptions,27
+sqrd_top_eco,hold_slack_ns,0.008476
+sqrd_top_eco,max_delays_ns,0.909
+sqrd_top_eco,period_ns,0.909
+sqrd_top_eco,power_mw,369.187
+sqrd_top_eco,setup_slack_ns,0.055703
+sqrd_top_eco,synth_cells,13416
+sqrd_top_eco,timed_endpoints,31994
+sqrd_top_eco,tone_lane_cycles,64
+sqrd_top_eco,wire_length_um,306820

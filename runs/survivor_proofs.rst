@@ -88,3 +88,42 @@ Still open:
   bounded check must use the full 256-word model.
 * the register match and the bounded check use a model of the clock gate
   cell and of the store macro from the testbench, not the cells themselves.
+
+The beat tag survivor and the partition bench
+---------------------------------------------
+
+The bench of the partition alone (``eco/tb/sqrd_engine_tb.sv``, run by CI as
+``make check-engine-bench-eco`` and as an extra bench of the partition's
+release 1.1 sign-off) catches ``beat_tag_enable``. The tag of a tone comes
+from beat 0, which waits in the beat register while the partition is full.
+The run ``beat_wait`` fills the partition with detector stalls of 200 to 400
+cycles, holds beat 1 back, and drives random data on ``in_data`` while
+``in_valid`` is low, as any valid/ready source may. With the patch applied to
+a scratch copy of the RTL, three runs fail, for example::
+
+    BENCH FAIL beat_wait: tone 14 (vector 928, scale 3, start 0, end 0) beat 2:
+    expected 401bff603700401902cfd2028fe8007fba052ffd036042047053, seen
+    401bfd80da0120640b1f470a1fa101bee6149ff60d710711d14e at cycle 1062
+
+Without the patch all twelve runs pass, on release 1.0 and on release 1.1.
+Over eight seeds the run caught the mutant every time, and none of eight
+without the random data under the waiting beat. The top never drives such
+data, so the top-level bench cannot catch it.
+
+Release 1.1 survivors
+---------------------
+
+The partition's sign-off of release 1.1 drew three survivors on the patched
+RTL (96.7% of all and 85% of control mutants caught by the top-level bench).
+Two are 1.0's ``coefficient_enable`` and ``bank_enable`` in unchanged logic.
+The third is in the new column norm unit: ``u_column_norm.norm_valid`` stuck
+at 1. A norm is then written in every cycle, from whatever lane result came
+last, to the column that result belongs to. By the cycle table (the plan,
+section Column norms) such a write lands on a remaining column only between
+a selection and that column's next update, which writes the true norm before
+the next selection reads it, or on a pivot, whose norm is not read again, or
+on a context whose next tone's starting norms replace it at phase 0. So the
+mutant changes no output. This is an argument from the table and was not
+proved by a tool. A fourth survivor of the first draw, bit 24 of a running
+norm lost while it is held, is caught since the vectors of release 1.1 carry
+24 tones that keep a column norm above 2^24 through every step.
