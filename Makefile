@@ -223,7 +223,7 @@ synth-engine: $(ENGINE_NETLIST)
 synth-top: $(TOP_NETLIST)
 synth: synth-engine synth-top
 equiv-engine: $(ENGINE_EQUIV)/passed
-pictures: runs/sqrd_engine.png runs/sqrd_top.png runs/sqrd_top_west.png
+pictures: runs/sqrd_engine.png runs/sqrd_top.png runs/sqrd_top_west.png runs/sqrd_engine_1_1.png
 
 # Each step runs even after another failed, so that one run reports them all.
 CI_STEPS := function-engine function-top synth-engine synth-top early-top \

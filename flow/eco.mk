@@ -209,6 +209,11 @@ check-top-frozen: eco-top-final
 
 ECO_CHECKS += check-top-frozen
 
+# PICTURE
+runs/sqrd_engine_1_1.png: eco-src
+	$(ECO_ENGINE_MAKE) $(ECO_ENGINE_DIR)/reports/6_final.png
+	cp $(ECO_ENGINE_DIR)/reports/6_final.png $@
+
 # TARGETS
 .PHONY: eco-src eco-synth-engine eco-engine-place eco-engine-final eco-engine-abstract eco-top-final \
         eco-top-stages signoff-engine-eco signoff-top-eco signoff-eco function-engine-eco check-top-frozen eco-clean
