@@ -9,7 +9,8 @@ now covers it. Cases 1 to 6 are from the first round, 7 to 10 from the second,
 11 to 13 from writing the specification, and the rest from closing and
 handing off the layouts. Rows 17 to 24 come from the review of the release
 1.1 change, made on the changed plan before its RTL by reading and working
-cases through it. Rows 15 and 19 are open.
+cases through it, and row 25 from the bench of the partition alone. Rows
+15, 19 and 25 are open.
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +251,13 @@ cases through it. Rows 15 and 19 are open.
      - Corrected: 6, 4 and 3 cycles for steps 0 to 2, counted to the
        selection's result.
      - ``make check-recursion`` on the ECO
+   * - 25
+     - The partition's ``sts_busy`` falls for one cycle while a lone tone
+       moves from the beat register to its waiting register, although the
+       interface calls it high while the partition holds a tone. Found by
+       the bench of the partition alone, in 1.0 and 1.1.
+     - minor, open
+     - Not changed in 1.1. The bench tolerates exactly one cycle, counts the
+       drops and fails a drop of two cycles.
+     - ``make check-engine-bench-eco``
+

@@ -27,3 +27,10 @@ views_readback_1,2026-12-23,6429248,both levels,views read back; 7 of 12 figures
 release_1 engine,2026-12-23,6429248,sqrd_engine,SIGNOFF PASS --release (clean checkout; lock; goals; record judged),0.0255,0.000,0.0127,0,0,5568.7,runs/release_1_0.rst
 release_1 top,2026-12-23,6429248,sqrd_top,SIGNOFF PASS --release (clean checkout; lock; goals; record judged),0.0557,0.000,0.0085,0,0,3471.8,runs/release_1_0.rst
 survivor_proofs_1,2026-12-23,76baaae,sqrd_engine,1 of 7 survivors proved (register match); 6 unproved,,,,,,,runs/survivor_proofs.rst
+accuracy_variants_1,2026-12-23,b514df3+,model,5 norm variants measured; only exact meets both targets,,,,,,,runs/accuracy_variants.rst
+eco_engine_1,2026-12-23,c481e75,sqrd_engine_eco,SIGNOFF FAIL (rtl register names; constant sts_norm_clamp; no record row),0.0212,0.000,0.0133,0,0,6375.8,runs/release_1_1.rst
+eco_engine_2,2026-12-23,a2fdcb5,sqrd_engine_eco,SIGNOFF PASS (record written; 4 mutant survivors),0.0212,0.000,0.0133,0,0,6375.8,runs/release_1_1.rst
+eco_engine_3,2026-12-23,c7d0ddc,sqrd_engine_eco,SIGNOFF PASS (record written; frozen kept ports pins outline),0.0199,0.000,0.0138,0,0,6295.8,runs/release_1_1.rst
+rec_top_eco,2026-12-23,c7d0ddc,sqrd_top_eco,checks that give figures passed; record written,0.0557,0.000,0.0085,0,,3471.8,runs/release_1_1.rst
+equiv_registers_eco,2026-12-23,c7d0ddc,sqrd_engine_eco,register proof INCONCLUSIVE: 312 of 6573 undecided after 2400 s,,,,,,,runs/release_1_1.rst
+flat_signoff_1,2026-12-23,b514df3+,both levels,flat on sign-off's extraction: 1.0 setup +10.1 ps; views differ 10.6 ps,,,,,,,runs/flat_signoff_parasitics.rst
