@@ -119,6 +119,11 @@ from = ["scan_en"]
 modes = ["func"]
 reason = "scan enable is held at 0 in functional mode"
 
+[[crossing]]
+scheme = "static"
+from = ["u_engine*.sts_norm_clamp"]
+reason = "release 1.1's partition drives sts_norm_clamp low (its norms cannot fall below zero), so its view has no arc on the pin and the status stage samples a constant"
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
