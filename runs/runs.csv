@@ -34,3 +34,6 @@ eco_engine_3,2026-12-23,c7d0ddc,sqrd_engine_eco,SIGNOFF PASS (record written; fr
 rec_top_eco,2026-12-23,c7d0ddc,sqrd_top_eco,checks that give figures passed; record written,0.0557,0.000,0.0085,0,,3471.8,runs/release_1_1.rst
 equiv_registers_eco,2026-12-23,c7d0ddc,sqrd_engine_eco,register proof INCONCLUSIVE: 312 of 6573 undecided after 2400 s,,,,,,,runs/release_1_1.rst
 flat_signoff_1,2026-12-23,b514df3+,both levels,flat on sign-off's extraction: 1.0 setup +10.1 ps; views differ 10.6 ps,,,,,,,runs/flat_signoff_parasitics.rst
+release_1_1 engine,2026-12-23,caf08d9,sqrd_engine_eco,SIGNOFF PASS --release (clean checkout; lock; goal; record judged),0.0199,0.000,0.0138,0,0,6295.8,runs/release_1_1.rst
+release_1_1 top,2026-12-23,6b75619,sqrd_top_eco,SIGNOFF PASS --release (clean checkout; lock; goals; record; levels; frozen judged),0.0557,0.000,0.0085,0,0,3471.8,runs/release_1_1.rst
+release_1_1 flat,2026-12-23,6b75619,both levels,check-flat-eco FAIL: views 10.1 ps from flat at in_ready (tolerance 10); flat +11.1/+9.1 ps,,,,,,,runs/release_1_1.rst
