@@ -145,9 +145,10 @@ Own checks of the same run:
        partition's ``in_ready`` 10.1 ps more pessimistic than flat timing,
        over the tolerance of 10 ps (16 ports, both modes)
    * - ``check-equiv-registers-eco``, ``-final-eco``
-     - still running when this record was written; the same proof on the
-       working tree (run equiv_registers_eco, identical netlist) ended
-       INCONCLUSIVE with 312 of 6,573 registers undecided after 2,400 s
+     - FAIL: the synthesized netlist's proof ended INCONCLUSIVE after
+       2,400 s with 312 of 6,573 registers undecided, as on the working tree
+       (run equiv_registers_eco); the final netlist's proof was still
+       running when this record was written
 
 The view comparison misses because the partition's Liberty views are written
 from the router's extraction (about a tenth more wire capacitance), while
