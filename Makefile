@@ -187,6 +187,7 @@ check-scan-placed: engine-place
 # ECO
 # Release 1.1 of the partition, built beside the release 1.0 databases.
 include flow/eco.mk
+include flow/release_1_2.mk
 
 # HAND-OFF FIGURES
 # The layout, supply, scan and clock figures of doc/integration.rst.

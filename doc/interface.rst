@@ -97,7 +97,8 @@ Top ports
      - out
      - ``core_clk``
      - level: a tone, or a beat 0 waiting for its beat 1, is held anywhere
-       between the parser and the output
+       between the parser and the output (five cycles behind, section
+       Release 1.2)
    * - ``scan_en``
      - in
      -
@@ -673,7 +674,8 @@ input and output beats follow the same handshake rules as the top's streams.
      - one-cycle pulses at the event
    * - ``sts_busy``
      - out
-     - level: the partition holds a tone
+     - level: the partition holds a tone or a beat 0 (two cycles behind,
+       section Release 1.2)
    * - ``scan_en``
      - in
      - scan shift enable
@@ -855,3 +857,48 @@ Accuracy section takes the order 2, 3, 1, 0 with no flag and diagonal entries
 6,558, 1,781, 5,470 and 116 (in R's format, 2 fraction bits), where release
 1.0 clamped at step 2.
 
+
+Release 1.2
+-----------
+
+Release 1.2 changes only ``sts_busy``, which now stays high over the whole
+passage of a tone. Q, R, the flags, the schedule and the latency are those of
+release 1.1. In releases 1.0 and 1.1 a partition's ``sts_busy`` fell for one
+cycle while a lone tone moved from its beat register to its waiting register,
+and it was low while a beat 0 whose columns were written waited for its
+beat 1.
+
+We count cycles of ``core_clk`` and call a cycle that ends with
+``in_valid`` and ``in_ready`` (or ``out_valid`` and ``out_ready``) high a
+transfer. A partition holds a tone from the cycle after the transfer of its
+beat 0 to the cycle of the transfer of its last result beat. Its
+``sts_busy`` is that state registered twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``sts_busy`` of a partition
+   * - beat 0 of a tone transferred in cycle n
+     - high from cycle n + 2
+   * - beat 0 written, beat 1 not yet taken
+     - high
+   * - beat register, waiting register, contexts, egress record, output
+       register and queue
+     - high in every cycle, and across every hand-over between them
+   * - last result beat transferred in cycle m, no other tone or beat 0 held
+     - high up to cycle m + 1, low from cycle m + 2
+   * - ``core_rst_n`` low in cycle r
+     - low from cycle r + 2 while the reset lasts, and after it until the
+       next beat 0 (the held tones are dropped)
+
+The top's ``sts_busy`` is the OR of its sources, each delayed to five
+cycles: in cycle k + 5 it shows whether in cycle k the parser held a beat 0
+or had an output, a scatter or gather stage held a beat, or a partition's
+``sts_busy`` was high. A tone is therefore shown without a gap from a few
+cycles after its beat 0 leaves the parser until seven cycles after its last
+detector beat is transferred, as long as ``core_rst_n`` stays high. The
+column chain is cleared by the core reset, so ``sts_busy`` is low from at most
+8 cycles after ``core_rst_n`` falls until the next tone is parsed. An
+estimator reset alone clears only what the parser holds, and tones in the
+partitions finish and keep ``sts_busy`` high until they are sent.
