@@ -896,8 +896,11 @@ The top's ``sts_busy`` is the OR of its sources, each delayed to five
 cycles: in cycle k + 5 it shows whether in cycle k the parser held a beat 0
 or had an output, a scatter or gather stage held a beat, or a partition's
 ``sts_busy`` was high. A tone is therefore shown without a gap from a few
-cycles after its beat 0 leaves the parser until seven cycles after its last
-detector beat is transferred, as long as ``core_rst_n`` stays high. The
+cycles after its beat 0 leaves the parser, and at the latest 40 ``core_clk``
+cycles after its beat 1 is transferred on ``est_*``, until five cycles after
+its last detector beat is transferred, as long as ``core_rst_n`` stays high.
+Once the block is empty, ``sts_busy`` falls at most seven cycles after the
+last detector beat. The
 column chain is cleared by the core reset, so ``sts_busy`` is low from at most
 8 cycles after ``core_rst_n`` falls until the next tone is parsed. An
 estimator reset alone clears only what the parser holds, and tones in the

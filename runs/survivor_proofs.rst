@@ -127,3 +127,81 @@ mutant changes no output. This is an argument from the table and was not
 proved by a tool. A fourth survivor of the first draw, bit 24 of a running
 norm lost while it is held, is caught since the vectors of release 1.1 carry
 24 tones that keep a column norm above 2^24 through every step.
+
+Column norm valid stuck at 1, proved
+------------------------------------
+
+The survivor ``u_column_norm.norm_valid`` stuck at 1 changes no output of the
+partition, in release 1.1 and in release 1.2. We proved it with
+``scripts/prove_norm_valid.sh`` and the files in ``tests/survivors/norm_valid``::
+
+    scripts/prove_norm_valid.sh build/release_1_2/src build/bench_1_2/prove_1_2
+    scripts/prove_norm_valid.sh build/eco/src build/bench_1_2/prove_1_1
+
+``norm_valid`` drives the write enable of the running norms in the select
+unit and the scheduler's ``norm_update_valid``. The mutant writes a norm in
+every cycle to the context and column of the last lane result. The proof has
+three parts:
+
+* The scheduler reads ``norm_update_valid`` only in its recursion assertion.
+  With the assertions left out, synthesis finds no reader of the port and
+  removes the recursion counters.
+* In the whole partition, a monitor added to a copy of the select unit marks
+  a running norm dirty when the mutant writes it and the design does not,
+  until its next load or true update. It asserts that every selection reads
+  no dirty norm among the remaining columns and the pivot. The running norms,
+  the store read data and the record busy flags are cut free, so the pivots
+  and the store traffic take any value, and the inputs of the partition are
+  free in every cycle. Property directed reachability proved it on the
+  remaining 430 cells in 202 s (185 s on release 1.1).
+* The select unit and its mutant side by side, on shared free inputs, under
+  that guarantee: every valid selection result, the order, the other columns,
+  the pivot norms and the remaining masks are equal, and every clean norm is
+  equal. k-induction of depth 3 proved it in 5 s.
+
+What the proof assumes:
+
+* both designs start from the same state in a cycle in which the partition's
+  internal reset is low, and the comparison starts there;
+* ``scan_en`` is low;
+* the units that take the selection results use them only with
+  ``result_valid`` (the egress under its ``selecting`` term, ``sts_norm_tie``
+  with ``result_valid``), and the reciprocal square root is a pipeline whose
+  outputs are used only with its own valid. We read this from the RTL. A
+  two-copy proof of the reciprocal pipeline did not finish in 15 minutes;
+* the recursion assertion is left out of the copies, because the front end
+  cannot read it, and it drives no logic.
+
+Each part failed once on a bad input. When the monitor marks every written
+norm dirty, the partition proof gives a counterexample at step 60. Without
+the guarantee the select unit's results differ from the mutant's (base case).
+``pending_valid``, which the scheduler does read, is found to have a reader.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.2
+     - Release 1.1
+   * - scheduler reads ``norm_update_valid``
+     - no
+     - no
+   * - partition reads no dirty norm
+     - proved, 202 s
+     - proved, 185 s
+   * - the same, monitor faulted
+     - counterexample, step 60
+     - counterexample, step 60
+   * - select unit equal to its mutant
+     - proved, 5 s
+     - proved, 5 s
+   * - the same, without the guarantee
+     - counterexample
+     - counterexample
+
+The partition bench, which runs with the simulator's assertions on, also
+catches the mutant, but only through the recursion assertion. The counter
+of a context restarts on the stuck ``norm_valid`` after its last selection
+and passes 16 cycles, so all twelve runs fail (3,032 to 30,225 assertion failures a run). In all
+twelve runs every result and status check of the bench passed. A check that
+runs with assertions off sees no difference, as the proof says.
