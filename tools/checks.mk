@@ -118,6 +118,7 @@ ECO_CHECKS += check-fourstate-eco check-fourstate-netlist-eco check-recursion-ec
 ENGINE_BENCH_RTL   ?= $(RTL)
 ENGINE_BENCH_CASES ?= tests/cases
 ENGINE_BENCH_DIR   ?= $(CHECKS_DIR)/engine_bench
+ENGINE_BENCH_FILE  ?= eco/tb/sqrd_engine_tb.sv
 ENGINE_BENCH_RUNS  := workload-1 scales-1 source-1 source-2 beat_wait-1 sink-1 sink-2 sink-3 reset-1 reset-2 \
                       short_reset-3 framing-1
 
@@ -128,7 +129,7 @@ check-engine-bench:
 	  echo "run $$test seed $$seed"; \
 	  mkdir -p $$work/test $$work/seed && touch $$work/test/$$test $$work/seed/$$seed; \
 	  $(CHECKS_SIM) $$work sqrd_engine_tb BENCH \
-	    $(ENGINE_BENCH_RTL) tb/models/ICGx1_ASAP7_75t_R.sv $(CHECKS_MODELS) eco/tb/sqrd_engine_tb.sv \
+	    $(ENGINE_BENCH_RTL) tb/models/ICGx1_ASAP7_75t_R.sv $(CHECKS_MODELS) $(ENGINE_BENCH_FILE) \
 	    +test=$$work/test/$$test +seed=$$work/seed/$$seed +cases=$(ENGINE_BENCH_CASES) \
 	    || failed="$$failed $$run"; \
 	done; \
@@ -145,3 +146,53 @@ check-engine-bench-eco: eco-src
 ECO_CHECKS += check-engine-bench-eco
 
 .PHONY: check-engine-bench-eco
+
+# RELEASE 1.2
+# The strict sts_busy benches of release 1.2. The partition bench also runs on
+# release 1.1's RTL, which must fail it, so that target is in no check list.
+R12_CHECKS_DIR ?= $(R12_DIR)/checks
+
+check-engine-bench-1_2: r12-src
+	$(MAKE) --no-print-directory check-engine-bench ENGINE_BENCH_RTL="$(R12_RTL)" \
+	  ENGINE_BENCH_FILE=$(R12_SRC)/tb/sqrd_engine_tb.sv ENGINE_BENCH_CASES=$(R12_SRC)/tests/cases \
+	  ENGINE_BENCH_DIR=$(R12_CHECKS_DIR)/engine_bench
+
+check-engine-bench-strict-1_1: r12-src
+	$(MAKE) --no-print-directory check-engine-bench ENGINE_BENCH_RTL="$(ECO_RTL)" \
+	  ENGINE_BENCH_FILE=$(R12_SRC)/tb/sqrd_engine_tb.sv ENGINE_BENCH_CASES=$(ECO_SRC)/tests/cases \
+	  ENGINE_BENCH_DIR=$(R12_CHECKS_DIR)/engine_bench_strict_1_1
+
+R12_CHECKS += check-engine-bench-1_2
+
+# A few runs of the top's bench, named and passed as in the partition bench.
+TOP_BENCH_RTL   ?= $(R12_RTL)
+TOP_BENCH_CASES ?= $(R12_SRC)/tests/cases
+TOP_BENCH_FILE  ?= $(R12_SRC)/tb/sqrd_top_tb.sv
+TOP_BENCH_DIR   ?= $(R12_CHECKS_DIR)/top_bench
+TOP_BENCH_RUNS  := workload-1 random-1 reset_core-1
+
+check-top-bench:
+	@failed=""; \
+	for run in $(TOP_BENCH_RUNS); do \
+	  test=$${run%-*}; seed=$${run##*-}; work=$(TOP_BENCH_DIR)/$$run; \
+	  echo "run $$test seed $$seed"; \
+	  mkdir -p $$work/test $$work/seed && touch $$work/test/$$test $$work/seed/$$seed; \
+	  $(CHECKS_SIM) $$work sqrd_top_tb BENCH \
+	    $(TOP_BENCH_RTL) tb/models/ICGx1_ASAP7_75t_R.sv $(CHECKS_MODELS) $(TOP_BENCH_FILE) \
+	    +test=$$work/test/$$test +seed=$$work/seed/$$seed +cases=$(TOP_BENCH_CASES) \
+	    || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "BENCH FAIL: runs$$failed" >&2; exit 1; fi; \
+	echo "BENCH PASS: all $(words $(TOP_BENCH_RUNS)) runs of sqrd_top_tb"
+
+check-top-bench-1_2: r12-src
+	$(MAKE) --no-print-directory check-top-bench
+
+check-top-bench-strict-1_1: r12-src
+	$(MAKE) --no-print-directory check-top-bench TOP_BENCH_RTL="$(ECO_RTL)" \
+	  TOP_BENCH_CASES=$(ECO_SRC)/tests/cases TOP_BENCH_DIR=$(R12_CHECKS_DIR)/top_bench_strict_1_1
+
+R12_CHECKS += check-top-bench-1_2
+
+.PHONY: check-engine-bench-1_2 check-engine-bench-strict-1_1 check-top-bench check-top-bench-1_2 \
+        check-top-bench-strict-1_1
