@@ -215,7 +215,7 @@ handoff-figures: $(PLATFORM_DONE)
 	done
 
 # TARGETS
-.PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top \
+.PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top signoff-1_0 signoff-1_2 check-macros-1_2 \
         early-engine early-top signoff-engine signoff-top check-macros check-macros-eco check-macros-placed \
         check-slvt-placed check-scan-placed handoff-figures pictures ci signoff clean
 
@@ -244,14 +244,53 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+check-macros-1_2:
+	python3 scripts/check_macros.py $(R12_NETLIST) $(TOP_NETLIST) $(R12_ENGINE_DIR)/6_final.v $(R12_TOP_BUILD)/6_final.v
+
 SIGNOFF_CHECKS += check-macros
 ECO_CHECKS     += check-macros-eco
+R12_CHECKS     += check-macros-1_2
+
+# The own checks run one by one after the sign-off runs that they read, and
+# scripts/check_pending.py compares their results with the open rows of
+# signoff/pending. The register-by-register proofs come last in each list.
+OWN_RESULTS := build/own_checks.tsv
+own_order    = $(filter-out check-equiv-registers%,$(1)) $(filter check-equiv-registers%,$(1))
+own_checks   = for check in $(call own_order,$(1)); do \
+                 if $(MAKE) --no-print-directory $$check; then result=PASS; else result=FAIL; fi; \
+                 echo "$$check $$result" >> $(OWN_RESULTS); \
+               done
+own_verdict  = python3 scripts/check_pending.py $(OWN_RESULTS) $(if $(filter --release,$(SIGNOFF_FLAGS)),--release) $(1)
 
 # Goals are made in the order given. The flat checks read the sign-off runs'
 # netlists and parasitics, so each list of checks follows the runs it reads.
 signoff:
 	$(MAKE) --no-print-directory synth $(LAYOUT_TARGETS)
-	$(MAKE) --no-print-directory -k signoff-engine signoff-top $(SIGNOFF_CHECKS) $(ECO_SIGNOFF) $(ECO_CHECKS)
+	@mkdir -p build && rm -f $(OWN_RESULTS); status=0; \
+	$(MAKE) --no-print-directory -k signoff-engine signoff-top || status=1; \
+	$(call own_checks,$(SIGNOFF_CHECKS)); \
+	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF) || status=1; \
+	$(call own_checks,$(ECO_CHECKS)); \
+	$(MAKE) --no-print-directory -k $(R12_SIGNOFF) || status=1; \
+	$(call own_checks,$(R12_CHECKS)); \
+	$(call own_verdict,) || status=1; \
+	exit $$status
+
+# One release alone, with the open rows of the other releases left aside.
+signoff-1_0:
+	$(MAKE) --no-print-directory synth $(LAYOUT_TARGETS)
+	@mkdir -p build && rm -f $(OWN_RESULTS); status=0; \
+	$(MAKE) --no-print-directory -k signoff-engine signoff-top || status=1; \
+	$(call own_checks,$(SIGNOFF_CHECKS)); \
+	$(call own_verdict,--subset) || status=1; \
+	exit $$status
+
+signoff-1_2:
+	@mkdir -p build && rm -f $(OWN_RESULTS); status=0; \
+	$(MAKE) --no-print-directory -k $(R12_SIGNOFF) || status=1; \
+	$(call own_checks,$(R12_CHECKS)); \
+	$(call own_verdict,--subset) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/platform build/synth_engine build/synth_top build/equiv_engine \

@@ -187,10 +187,10 @@ ECO_SIGNOFF := signoff-engine-eco signoff-top-eco
 # only the ECO's levels are signed off, then its own checks run, the long
 # register-by-register proofs last.
 signoff-eco:
-	status=0; \
+	@mkdir -p build && rm -f $(OWN_RESULTS); status=0; \
 	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory -k $(filter-out check-equiv-registers%,$(ECO_CHECKS)) || status=1; \
-	$(MAKE) --no-print-directory -k $(filter check-equiv-registers%,$(ECO_CHECKS)) || status=1; \
+	$(call own_checks,$(ECO_CHECKS)); \
+	$(call own_verdict,--subset) || status=1; \
 	exit $$status
 
 # The top keeps its release 1.0 layout. Sign-off's [frozen] check will not

@@ -38,5 +38,15 @@ r12-synth-engine: r12-src
 .PHONY: r12-src r12-synth-engine
 r12-src: $(R12_SRC)/.complete
 
+# SIGN-OFF
+# The partition's views are written from this run's parasitics, so the top's
+# sign-off follows it.
+signoff-engine-1_2: r12-engine-final
+	signoff run signoff/sqrd_engine_1_2.toml $(SIGNOFF_FLAGS)
+
+R12_SIGNOFF := signoff-engine-1_2 signoff-top-1_2
+
+.PHONY: signoff-engine-1_2
+
 # The partition's ECO stages and the top's stages stand in their own files.
 -include flow/engine_1_2.mk flow/top_1_2.mk
