@@ -196,3 +196,20 @@ R12_CHECKS += check-top-bench-1_2
 
 .PHONY: check-engine-bench-1_2 check-engine-bench-strict-1_1 check-top-bench check-top-bench-1_2 \
         check-top-bench-strict-1_1
+
+# Release 1.2 reruns release 1.1's checks on its patched copy and its layouts.
+R12_CHECKS_MAKE = $(MAKE) --no-print-directory CHECKS_DIR=$(R12_CHECKS_DIR) CHECKS_RTL="$(R12_RTL)" \
+                  CHECKS_TONES=$(R12_SRC)/tests/cases/tones.hex CHECKS_PROBES=$(R12_SRC)/tests/probe \
+                  FOURSTATE_ENGINE_NETLIST=$(R12_ENGINE_DIR)/6_final.v FOURSTATE_TOP_NETLIST=$(R12_TOP_BUILD)/6_final.v \
+                  SCAN_ENGINE_NETLIST=$(R12_ENGINE_DIR)/6_final.v SCAN_TOP_NETLIST=$(R12_TOP_BUILD)/6_final.v \
+                  SLVT_ENGINE_DESIGN=$(R12_ENGINE_DIR)/6_final.def SLVT_TOP_DESIGN=$(R12_TOP_BUILD)/6_final.def
+
+check-fourstate-1_2 check-fourstate-netlist-1_2 check-recursion-1_2 check-scan-1_2: check-%-1_2: r12-src
+	$(R12_CHECKS_MAKE) check-$*
+
+check-slvt-1_2:
+	$(R12_CHECKS_MAKE) check-slvt
+
+.PHONY: check-fourstate-1_2 check-fourstate-netlist-1_2 check-recursion-1_2 check-scan-1_2 check-slvt-1_2
+
+R12_CHECKS += check-fourstate-1_2 check-fourstate-netlist-1_2 check-recursion-1_2 check-scan-1_2 check-slvt-1_2
