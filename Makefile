@@ -191,33 +191,50 @@ include flow/release_1_2.mk
 
 # HAND-OFF FIGURES
 # The layout, supply, scan and clock figures of doc/integration.rst.
-HANDOFF_DIR     ?= build/handoff
-HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_DIR            ?= build/handoff
+HANDOFF_SIGNOFF        ?= build/signoff
+HANDOFF_ENGINE_REPORT  ?= $(HANDOFF_SIGNOFF)/sqrd_engine/report.json
+HANDOFF_TOP_REPORT     ?= $(HANDOFF_SIGNOFF)/sqrd_top/report.json
+HANDOFF_TOP_DIR        ?= $(TOP_BUILD)
+HANDOFF_TOP_NETLIST    ?= $(TOP_FINAL_NETLIST)
+HANDOFF_TOP_SPEF       ?= $(TOP_BUILD)/6_final.spef
+HANDOFF_ENGINE_NETLIST ?= $(ENGINE_FINAL_NETLIST)
+HANDOFF_ENGINE_SPEF    ?= $(ENGINE_DIR)/6_final.spef
 
 handoff-figures: export HANDOFF_PLATFORM       := $(PLATFORM_DIR)
-handoff-figures: export HANDOFF_TOP_NETLIST    := $(TOP_FINAL_NETLIST)
-handoff-figures: export HANDOFF_TOP_SPEF       := $(TOP_BUILD)/6_final.spef
-handoff-figures: export HANDOFF_ENGINE_NETLIST := $(ENGINE_FINAL_NETLIST)
-handoff-figures: export HANDOFF_ENGINE_SPEF    := $(ENGINE_DIR)/6_final.spef
+handoff-figures: export HANDOFF_TOP_NETLIST    := $(HANDOFF_TOP_NETLIST)
+handoff-figures: export HANDOFF_TOP_SPEF       := $(HANDOFF_TOP_SPEF)
+handoff-figures: export HANDOFF_ENGINE_NETLIST := $(HANDOFF_ENGINE_NETLIST)
+handoff-figures: export HANDOFF_ENGINE_SPEF    := $(HANDOFF_ENGINE_SPEF)
 handoff-figures: export HANDOFF_SDC            := constraints/sqrd_top.func.sdc
 handoff-figures: $(PLATFORM_DONE)
 	@mkdir -p $(HANDOFF_DIR)
-	python3 scripts/scan_chains.py $(TOP_FINAL_NETLIST) $(ENGINE_FINAL_NETLIST) --top sqrd_top --chains 6 \
+	python3 scripts/scan_chains.py $(HANDOFF_TOP_NETLIST) $(HANDOFF_ENGINE_NETLIST) --top sqrd_top --chains 6 \
 	  --out $(HANDOFF_DIR)/chains.txt > /dev/null
-	python3 scripts/handoff_figures.py --def $(TOP_BUILD)/6_final.def --floorplan $(TOP_BUILD)/floorplan.json \
+	python3 scripts/handoff_figures.py --def $(HANDOFF_TOP_DIR)/6_final.def --floorplan $(TOP_BUILD)/floorplan.json \
 	  --sources $(TOP_BUILD)/power_sources.toml --chains $(HANDOFF_DIR)/chains.txt --shift-ns 10 \
-	  --signoff-engine $(HANDOFF_SIGNOFF)/sqrd_engine/report.json \
-	  --signoff-top $(HANDOFF_SIGNOFF)/sqrd_top/report.json --ir-budget 3
+	  --signoff-engine $(HANDOFF_ENGINE_REPORT) --signoff-top $(HANDOFF_TOP_REPORT) --ir-budget 3
 	@for corner in ss ff; do \
 	  HANDOFF_CORNER=$$corner $(call run_layout,1,scripts/handoff_figures.tcl,$(HANDOFF_DIR)/$$corner.log) \
 	    > $(HANDOFF_DIR)/$$corner.out 2>&1 || { tail -n 20 $(HANDOFF_DIR)/$$corner.out; exit 1; }; \
 	  grep '^handoff' $(HANDOFF_DIR)/$$corner.out; \
 	done
 
+# Release 1.2: its final netlists and sign-off runs, with the parasitics that
+# sign-off extracted at each level.
+handoff-figures-1_2:
+	$(MAKE) --no-print-directory handoff-figures HANDOFF_DIR=$(R12_DIR)/handoff \
+	  HANDOFF_ENGINE_REPORT=build/signoff/sqrd_engine_1_2/report.json \
+	  HANDOFF_TOP_REPORT=build/signoff/sqrd_top_1_2/report.json HANDOFF_TOP_DIR=$(R12_TOP_BUILD) \
+	  HANDOFF_TOP_NETLIST=build/signoff/sqrd_top_1_2/layout/final.v \
+	  HANDOFF_TOP_SPEF=build/signoff/sqrd_top_1_2/parasitics/SS.spef \
+	  HANDOFF_ENGINE_NETLIST=build/signoff/sqrd_engine_1_2/layout/final.v \
+	  HANDOFF_ENGINE_SPEF=build/signoff/sqrd_engine_1_2/parasitics/SS.spef
+
 # TARGETS
 .PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top signoff-1_0 signoff-1_2 check-macros-1_2 \
         early-engine early-top signoff-engine signoff-top check-macros check-macros-eco check-macros-placed \
-        check-slvt-placed check-scan-placed handoff-figures pictures ci signoff clean
+        check-slvt-placed check-scan-placed handoff-figures handoff-figures-1_2 pictures ci signoff clean
 
 platform: $(PLATFORM_DONE)
 synth-engine: $(ENGINE_NETLIST)
@@ -227,10 +244,13 @@ equiv-engine: $(ENGINE_EQUIV)/passed
 pictures: runs/sqrd_engine.png runs/sqrd_top.png runs/sqrd_top_west.png runs/sqrd_engine_1_1.png
 
 # Each step runs even after another failed, so that one run reports them all.
-CI_STEPS := function-engine function-top synth-engine synth-top early-top \
-            engine-place equiv-engine early-engine engine-check-floorplan check-macros-placed \
-            check-slvt-placed check-fourstate check-recursion check-scan-placed check-equiv-registers \
-            function-engine-eco eco-engine-place check-engine-bench-eco check-recursion-eco
+# CI checks the newest release: function checks of both levels, the flow
+# through the ECO's placement, the early check, the register proof and the
+# partition bench. The top is release 1.0's in every release, so its early
+# check stays.
+CI_STEPS := function-engine-1_2 function-top-1_2 synth-engine synth-top early-top \
+            eco-engine-final r12-synth-engine r12-engine-patch early-engine-1_2 \
+            check-equiv-registers-1_2 check-engine-bench-1_2 check-recursion-1_2
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -286,6 +306,7 @@ signoff-1_0:
 	exit $$status
 
 signoff-1_2:
+	$(MAKE) --no-print-directory synth $(LAYOUT_TARGETS)
 	@mkdir -p build && rm -f $(OWN_RESULTS); status=0; \
 	$(MAKE) --no-print-directory -k $(R12_SIGNOFF) || status=1; \
 	$(call own_checks,$(R12_CHECKS)); \

@@ -156,7 +156,7 @@ $(R12_ENGINE_DIR)/reports/6_final_eco.png: $(R12_ENGINE_DIR)/6_final.def $(R12_F
 	IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_CELLS="$(R12_ECO_CELLS)" \
 	  klayout -zz -r $(R12_FLOW)/image.py > $(R12_ENGINE_DIR)/logs/image_6_final_eco.log 2>&1 \
 	  || { tail -n 20 $(R12_ENGINE_DIR)/logs/image_6_final_eco.log; exit 1; }
-$(R12_ENGINE_DIR)/reports/2_patch.txt: $(R12_ENGINE_DIR)/2_patch.odb
+$(R12_ENGINE_DIR)/reports/2_patch.txt $(R12_ENGINE_DIR)/2_patch.def: $(R12_ENGINE_DIR)/2_patch.odb
 	@test -f $@
 $(R12_ENGINE_DIR)/reports/4_repair.txt: $(R12_ENGINE_DIR)/4_repair.odb
 	@test -f $@

@@ -41,10 +41,23 @@ r12-src: $(R12_SRC)/.complete
 # SIGN-OFF
 # The partition's views are written from this run's parasitics, so the top's
 # sign-off follows it.
-signoff-engine-1_2: r12-engine-final
+signoff-engine-1_2: eco-engine-final r12-synth-engine r12-engine-final
 	signoff run signoff/sqrd_engine_1_2.toml $(SIGNOFF_FLAGS)
 
 R12_SIGNOFF := signoff-engine-1_2 signoff-top-1_2
+
+# The checks that run in CI, each with a folder of its own. The early check
+# reads the partition after the patch is placed and before it is routed.
+function-engine-1_2: r12-src
+	signoff run signoff/sqrd_engine_1_2.toml --only $(ECO_FUNCTION_CHECKS) --out build/signoff/sqrd_engine_1_2_function
+
+function-top-1_2: r12-src
+	signoff run signoff/sqrd_top_1_2.toml --only $(ECO_FUNCTION_CHECKS) --out build/signoff/sqrd_top_1_2_function
+
+early-engine-1_2: eco-engine-final r12-synth-engine r12-engine-patch $(R12_ENGINE_DIR)/2_patch.def
+	signoff run signoff/sqrd_engine_1_2.toml --early $(R12_ENGINE_DIR)/2_patch.def
+
+.PHONY: function-engine-1_2 function-top-1_2 early-engine-1_2
 
 .PHONY: signoff-engine-1_2
 

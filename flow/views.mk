@@ -144,3 +144,184 @@ views: views-engine views-top
 	@cd $(VIEWS_DIR) && ls -l sqrd_engine sqrd_top
 views-clean:
 	rm -rf $(VIEWS_DIR)
+
+# PARTITION VIEWS FROM SIGN-OFF'S PARASITICS
+# The partition's Liberty views are written from the netlist and SPEF that
+# sign-off wrote from the final DEF, because the router's extraction carries
+# about a tenth more wire capacitance and the top would otherwise be timed on
+# other wires than flat timing reads. PARTITION_VIEWS_BUILD names a
+# partition's build folder and PARTITION_VIEWS_SIGNOFF a sign-off run on its
+# DEF, whole or --only slack.
+R12_VIEWS_DIR           ?= build/release_1_2/views
+PARTITION_VIEWS_BUILD   ?= build/release_1_2/sqrd_engine
+PARTITION_VIEWS_SIGNOFF ?= build/signoff/sqrd_engine_1_2
+PARTITION_VIEWS_DIR     ?= $(R12_VIEWS_DIR)/sqrd_engine
+PARTITION_VIEWS_FLOW    := flow/engine_views
+PARTITION_VIEWS_THREADS ?= 4
+PARTITION_VIEWS_CORNERS := slow fast typical
+PARTITION_VIEW_FILES    := $(PARTITION_VIEWS_DIR)/sqrd_engine.lef \
+                           $(foreach corner,$(PARTITION_VIEWS_CORNERS),$(PARTITION_VIEWS_DIR)/sqrd_engine_$(corner).lib)
+
+$(PARTITION_VIEWS_DIR)/%: export SLOW_LIB_FILES    := $(call engine_libs,SS)
+$(PARTITION_VIEWS_DIR)/%: export FAST_LIB_FILES    := $(call engine_libs,FF)
+$(PARTITION_VIEWS_DIR)/%: export TYPICAL_LIB_FILES := $(call engine_libs,TT)
+$(PARTITION_VIEWS_DIR)/%: export VIEWS_LEFS        := $(VIEWS_LEFS)
+$(PARTITION_VIEWS_DIR)/%: export VIEWS_OUT         := $(PARTITION_VIEWS_DIR)
+$(PARTITION_VIEWS_DIR)/%: export VIEWS_SIGNOFF     := $(PARTITION_VIEWS_SIGNOFF)
+$(PARTITION_VIEWS_DIR)/%: export VIEWS_SDC         := constraints/sqrd_engine.func.sdc
+
+# The partition and sign-off files are summed, not made, so that this stage
+# never starts a partition build or a sign-off run.
+PARTITION_VIEWS_INPUTS := $(addprefix $(PARTITION_VIEWS_BUILD)/,6_final.odb 6_final.def) \
+                          $(addprefix $(PARTITION_VIEWS_SIGNOFF)/,layout/final.v parasitics/SS.spef \
+                            parasitics/FF.spef parasitics/TT.spef) \
+                          $(wildcard $(PARTITION_VIEWS_FLOW)/*.tcl) constraints/sqrd_engine.func.sdc \
+                          $(call engine_libs,SS) $(call engine_libs,FF) $(call engine_libs,TT) $(VIEWS_LEFS)
+
+$(PARTITION_VIEWS_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,$(PARTITION_VIEWS_INPUTS),$(PARTITION_VIEWS_THREADS))
+
+# One session a corner, because with several corners loaded the fast view
+# takes the slow clock-to-output.
+$(PARTITION_VIEW_FILES) &: $(PARTITION_VIEWS_DIR)/inputs.sha256
+	python3 scripts/signoff_matches.py $(PARTITION_VIEWS_SIGNOFF) $(PARTITION_VIEWS_BUILD)/6_final.def
+	mkdir -p $(PARTITION_VIEWS_DIR)/logs
+	rm -f $(PARTITION_VIEW_FILES)
+	VIEWS_DB=$(PARTITION_VIEWS_BUILD)/6_final.odb \
+	  $(call run_layout,$(PARTITION_VIEWS_THREADS),$(PARTITION_VIEWS_FLOW)/lef.tcl,$(PARTITION_VIEWS_DIR)/logs/lef.log) \
+	  > /dev/null || { tail -n 40 $(PARTITION_VIEWS_DIR)/logs/lef.log; exit 1; }
+	for corner in $(PARTITION_VIEWS_CORNERS); do \
+	  VIEWS_CORNER=$$corner \
+	    $(call run_layout,$(PARTITION_VIEWS_THREADS),$(PARTITION_VIEWS_FLOW)/liberty.tcl,$(PARTITION_VIEWS_DIR)/logs/liberty_$$corner.log) \
+	    > /dev/null || { tail -n 40 $(PARTITION_VIEWS_DIR)/logs/liberty_$$corner.log; exit 1; }; \
+	  grep -h '^views:' $(PARTITION_VIEWS_DIR)/logs/liberty_$$corner.log; \
+	done
+
+.PHONY: partition-views
+partition-views: $(PARTITION_VIEW_FILES)
+
+# RELEASE 1.2
+# The hand-off views of release 1.2 come from its builds and from each
+# level's own sign-off run. The SPEF views are the sign-off's parasitics of
+# each corner, the partition's LEF and Liberty views are the stage above, and
+# the top's Liberty views read the top's sign-off SPEF through them. The
+# builds and sign-off folders are summed, not made.
+R12_ENGINE_VIEWS := $(PARTITION_VIEWS_DIR)
+R12_TOP_VIEWS    := $(R12_VIEWS_DIR)/sqrd_top
+R12_VIEWS_LOGS   := $(R12_VIEWS_DIR)/logs
+
+R12_ENGINE_VIEW_FILES := $(addprefix $(R12_ENGINE_VIEWS)/sqrd_engine,.gds .lef .v _pg.v _slow.spef _fast.spef \
+                           $(foreach mode,$(VIEWS_MODES),.$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
+R12_TOP_VIEW_FILES    := $(addprefix $(R12_TOP_VIEWS)/sqrd_top,.gds .lef .v _pg.v _slow.spef _fast.spef \
+                           $(foreach mode,$(VIEWS_MODES),.$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
+
+# $(call r12_views_run,SCRIPT,LOG) and $(call r12_views_timer,SCRIPT,LOG)
+r12_views_run   = $(call run_layout,$(VIEWS_THREADS),$(1),$(R12_VIEWS_LOGS)/$(2).log) > /dev/null \
+                  || { tail -n 40 $(R12_VIEWS_LOGS)/$(2).log; exit 1; }
+r12_views_timer = openroad -no_init -no_splash -exit $(1) > $(R12_VIEWS_LOGS)/$(2).log 2>&1 \
+                  || { tail -n 40 $(R12_VIEWS_LOGS)/$(2).log; exit 1; }
+
+$(R12_ENGINE_VIEWS) $(R12_TOP_VIEWS) $(R12_VIEWS_LOGS):
+	mkdir -p $@
+
+$(R12_VIEWS_LOGS)/sqrd_engine.sha256: FORCE | $(R12_VIEWS_LOGS)
+	$(call stamp,$@,$(addprefix $(PARTITION_VIEWS_BUILD)/,6_final.odb 6_final.def 6_final.gds) \
+	  $(addprefix $(PARTITION_VIEWS_SIGNOFF)/,report.json parasitics/SS.spef parasitics/FF.spef),)
+
+$(R12_VIEWS_LOGS)/sqrd_top.sha256: FORCE | $(R12_VIEWS_LOGS)
+	$(call stamp,$@,$(addprefix $(R12_TOP_BUILD)/,6_final.odb 6_final.def 6_final.gds) \
+	  $(addprefix $(R12_TOP_SIGNOFF)/,report.json parasitics/SS.spef parasitics/FF.spef parasitics/TT.spef),)
+
+$(R12_VIEWS_DIR)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
+
+# PARTITION
+$(R12_ENGINE_VIEWS)/sqrd_engine.gds: $(R12_VIEWS_LOGS)/sqrd_engine.sha256 | $(R12_ENGINE_VIEWS)
+	cp $(PARTITION_VIEWS_BUILD)/6_final.gds $@
+
+$(R12_ENGINE_VIEWS)/sqrd_engine.v $(R12_ENGINE_VIEWS)/sqrd_engine_pg.v &: $(R12_VIEWS_LOGS)/sqrd_engine.sha256 \
+                                                                         $(VIEWS_FLOW)/layout.tcl | $(R12_ENGINE_VIEWS)
+	VIEWS_DB=$(PARTITION_VIEWS_BUILD)/6_final.odb VIEWS_PREFIX=$(R12_ENGINE_VIEWS)/sqrd_engine \
+	  $(call r12_views_run,$(VIEWS_FLOW)/layout.tcl,sqrd_engine_layout)
+
+$(R12_ENGINE_VIEWS)/sqrd_engine_slow.spef $(R12_ENGINE_VIEWS)/sqrd_engine_fast.spef &: $(R12_VIEWS_LOGS)/sqrd_engine.sha256 \
+                                                                                   | $(R12_ENGINE_VIEWS)
+	python3 scripts/signoff_matches.py $(PARTITION_VIEWS_SIGNOFF) $(PARTITION_VIEWS_BUILD)/6_final.def
+	cp $(PARTITION_VIEWS_SIGNOFF)/parasitics/SS.spef $(R12_ENGINE_VIEWS)/sqrd_engine_slow.spef
+	cp $(PARTITION_VIEWS_SIGNOFF)/parasitics/FF.spef $(R12_ENGINE_VIEWS)/sqrd_engine_fast.spef
+
+$(R12_ENGINE_VIEWS)/sqrd_engine.%.sdc: constraints/sqrd_engine.%.sdc $(R12_ENGINE_VIEWS)/sqrd_engine_slow.spef \
+                                       $(VIEWS_FLOW)/sdc.tcl $(VIEWS_FLOW)/sdc_check.tcl
+	VIEWS_DEF=$(PARTITION_VIEWS_BUILD)/6_final.def VIEWS_LEFS="$(VIEWS_LEFS)" \
+	  VIEWS_SPEF=$(R12_ENGINE_VIEWS)/sqrd_engine_slow.spef VIEWS_SDC=$< VIEWS_SDC_OUT=$@ \
+	  $(call r12_views_timer,$(VIEWS_FLOW)/sdc.tcl,sqrd_engine_sdc_$*)
+	tclsh $(VIEWS_FLOW)/sdc_check.tcl $@ || { rm -f $@; exit 1; }
+
+# TOP
+$(R12_TOP_VIEWS)/sqrd_top.gds: $(R12_VIEWS_LOGS)/sqrd_top.sha256 | $(R12_TOP_VIEWS)
+	cp $(R12_TOP_BUILD)/6_final.gds $@
+
+$(R12_TOP_VIEWS)/sqrd_top.v $(R12_TOP_VIEWS)/sqrd_top_pg.v $(R12_TOP_VIEWS)/sqrd_top.lef &: $(R12_VIEWS_LOGS)/sqrd_top.sha256 \
+                                                                     $(VIEWS_FLOW)/layout.tcl | $(R12_TOP_VIEWS)
+	VIEWS_DB=$(R12_TOP_BUILD)/6_final.odb VIEWS_PREFIX=$(R12_TOP_VIEWS)/sqrd_top VIEWS_LEF=$(R12_TOP_VIEWS)/sqrd_top.lef \
+	  VIEWS_OPEN_LAYERS=M7 $(call r12_views_run,$(VIEWS_FLOW)/layout.tcl,sqrd_top_layout)
+
+$(R12_TOP_VIEWS)/sqrd_top_slow.spef $(R12_TOP_VIEWS)/sqrd_top_fast.spef &: $(R12_VIEWS_LOGS)/sqrd_top.sha256 | $(R12_TOP_VIEWS)
+	python3 scripts/signoff_matches.py $(R12_TOP_SIGNOFF) $(R12_TOP_BUILD)/6_final.def
+	cp $(R12_TOP_SIGNOFF)/parasitics/SS.spef $(R12_TOP_VIEWS)/sqrd_top_slow.spef
+	cp $(R12_TOP_SIGNOFF)/parasitics/FF.spef $(R12_TOP_VIEWS)/sqrd_top_fast.spef
+
+$(R12_TOP_VIEWS)/%: export SLOW_LIB_FILES    := $(call top_cell_libs,SS) $(R12_ENGINE_VIEWS)/sqrd_engine_slow.lib
+$(R12_TOP_VIEWS)/%: export FAST_LIB_FILES    := $(call top_cell_libs,FF) $(R12_ENGINE_VIEWS)/sqrd_engine_fast.lib
+$(R12_TOP_VIEWS)/%: export TYPICAL_LIB_FILES := $(call top_cell_libs,TT) $(R12_ENGINE_VIEWS)/sqrd_engine_typical.lib
+
+$(R12_TOP_VIEWS)/sqrd_top.%.sdc: constraints/sqrd_top.%.sdc $(R12_TOP_VIEWS)/sqrd_top_slow.spef \
+                                 $(R12_ENGINE_VIEWS)/sqrd_engine.lef $(R12_ENGINE_VIEWS)/sqrd_engine_slow.lib \
+                                 $(R12_ENGINE_VIEWS)/sqrd_engine_fast.lib $(VIEWS_FLOW)/sdc.tcl $(VIEWS_FLOW)/sdc_check.tcl
+	VIEWS_DEF=$(R12_TOP_BUILD)/6_final.def VIEWS_LEFS="$(VIEWS_LEFS) $(R12_ENGINE_VIEWS)/sqrd_engine.lef" \
+	  VIEWS_SPEF=$(R12_TOP_VIEWS)/sqrd_top_slow.spef VIEWS_SDC=$< VIEWS_SDC_OUT=$@ \
+	  $(call r12_views_timer,$(VIEWS_FLOW)/sdc.tcl,sqrd_top_sdc_$*)
+	tclsh $(VIEWS_FLOW)/sdc_check.tcl $@ || { rm -f $@; exit 1; }
+
+# One session a corner, each with sign-off's SPEF of its corner.
+$(R12_TOP_VIEWS)/sqrd_top_%.lib: constraints/sqrd_top.func.sdc $(R12_VIEWS_LOGS)/sqrd_top.sha256 \
+                                 $(R12_ENGINE_VIEWS)/sqrd_engine_%.lib $(VIEWS_FLOW)/liberty.tcl | $(R12_TOP_VIEWS)
+	VIEWS_DB=$(R12_TOP_BUILD)/6_final.odb \
+	  VIEWS_SPEF=$(R12_TOP_SIGNOFF)/parasitics/$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)).spef \
+	  VIEWS_SDC=$< VIEWS_CORNER=$* VIEWS_VIEW_SDC=$(R12_VIEWS_LOGS)/sqrd_top.view.$*.sdc VIEWS_LIB=$@ \
+	  $(call r12_views_run,$(VIEWS_FLOW)/liberty.tcl,sqrd_top_liberty_$*)
+
+# READ-BACK
+# As for release 1.0, against the two sign-off runs and check-flat-1_2.
+R12_READBACK_DIR := $(R12_VIEWS_DIR)/readback
+
+r12_readback_run = rm -f $(R12_READBACK_DIR)/$(2).result && READBACK_LEVEL=$(1) READBACK_MODE=$(call readback_mode,$(2)) \
+                   READBACK_CORNER=$(lastword $(subst _, ,$(2))) READBACK_VIEWS=$(R12_VIEWS_DIR) READBACK_OUT=$(R12_READBACK_DIR) \
+                   READBACK_LIBS="$(3)" sta -no_init -no_splash -exit $(VIEWS_FLOW)/readback.tcl \
+                   > $(R12_READBACK_DIR)/$(2).log 2>&1 || { tail -n 20 $(R12_READBACK_DIR)/$(2).log; exit 1; }
+
+$(R12_READBACK_DIR):
+	mkdir -p $@
+
+$(R12_READBACK_DIR)/engine_%.result: $(R12_ENGINE_VIEW_FILES) $(VIEWS_FLOW)/readback.tcl | $(R12_READBACK_DIR)
+	$(call r12_readback_run,engine,engine_$*,$(call engine_libs,$(call readback_corner,$*)))
+
+$(R12_READBACK_DIR)/top_%.result: $(R12_TOP_VIEW_FILES) $(R12_ENGINE_VIEW_FILES) $(VIEWS_FLOW)/readback.tcl | $(R12_READBACK_DIR)
+	$(call r12_readback_run,top,top_$*,$(call top_cell_libs,$(call readback_corner,$*)) \
+	  $(R12_ENGINE_VIEWS)/sqrd_engine_$(lastword $(subst _, ,$*)).lib)
+
+$(R12_READBACK_DIR)/flat_%.result: $(R12_TOP_VIEW_FILES) $(R12_ENGINE_VIEW_FILES) $(VIEWS_FLOW)/readback.tcl | $(R12_READBACK_DIR)
+	$(call r12_readback_run,flat,flat_$*,$(call engine_libs,$(call readback_corner,$*)))
+
+check-views-1_2: $(addprefix $(R12_READBACK_DIR)/,$(addsuffix .result,$(READBACK_SESSIONS))) $(VIEWS_FLOW)/compare.tcl
+	for sdc in $(filter %.sdc,$(R12_ENGINE_VIEW_FILES) $(R12_TOP_VIEW_FILES)); do \
+	  tclsh $(VIEWS_FLOW)/sdc_check.tcl $$sdc || exit 1; \
+	done
+	tclsh $(VIEWS_FLOW)/compare.tcl $(R12_READBACK_DIR) $(PARTITION_VIEWS_SIGNOFF)/report.json \
+	  $(R12_TOP_SIGNOFF)/report.json $(R12_FLAT_DIR) $(VIEWS_TOLERANCE_NS) | tee $(R12_READBACK_DIR)/compare.txt
+
+.PHONY: views-1_2 views-engine-1_2 views-top-1_2 check-views-1_2
+
+views-engine-1_2: $(R12_ENGINE_VIEW_FILES)
+views-top-1_2: $(R12_TOP_VIEW_FILES)
+views-1_2: views-engine-1_2 views-top-1_2
+	@cd $(R12_VIEWS_DIR) && ls -l sqrd_engine sqrd_top

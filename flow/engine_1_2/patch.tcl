@@ -434,3 +434,4 @@ close $out
 puts [exec head -3 $reports/2_patch.txt]
 
 write_db $::env(R12_DIR)/2_patch.odb
+write_def $::env(R12_DIR)/2_patch.def
