@@ -78,3 +78,22 @@ check-flat-eco:
 
 SIGNOFF_CHECKS += check-flat
 ECO_CHECKS     += check-flat-eco
+
+# RELEASE 1.2
+# The 1.2 levels from their own sign-off runs, and the top through the
+# partition's views written from sign-off's parasitics, so that both sides
+# of the comparison read the same wires. The partition's build, sign-off run
+# and views follow PARTITION_VIEWS_BUILD, PARTITION_VIEWS_SIGNOFF and
+# PARTITION_VIEWS_DIR (flow/views.mk).
+R12_FLAT_DIR         ?= build/release_1_2/sqrd_top/flat
+R12_FLAT_ENGINE_VIEW ?= $(PARTITION_VIEWS_DIR)/sqrd_engine
+
+check-flat-1_2:
+	$(MAKE) --no-print-directory check-flat FLAT_DIR=$(R12_FLAT_DIR) FLAT_PARASITICS=signoff \
+	  FLAT_ENGINE_SIGNOFF=$(PARTITION_VIEWS_SIGNOFF) FLAT_TOP_SIGNOFF=$(R12_TOP_SIGNOFF) \
+	  FLAT_ENGINE_DEF=$(PARTITION_VIEWS_BUILD)/6_final.def FLAT_TOP_DEF=$(R12_TOP_BUILD)/6_final.def \
+	  FLAT_ENGINE_VIEW=$(R12_FLAT_ENGINE_VIEW)
+
+.PHONY: check-flat-1_2
+
+R12_CHECKS += check-flat-1_2
