@@ -245,12 +245,12 @@ pictures: runs/sqrd_engine.png runs/sqrd_top.png runs/sqrd_top_west.png runs/sqr
 
 # Each step runs even after another failed, so that one run reports them all.
 # CI checks the newest release: function checks of both levels, the flow
-# through the ECO's placement, the early check, the register proof and the
-# partition bench. The top is release 1.0's in every release, so its early
+# through the ECO's placement, the early check, the register proof of the
+# final partition and the partition bench. The top is release 1.0's in every release, so its early
 # check stays.
 CI_STEPS := function-engine-1_2 function-top-1_2 synth-engine synth-top early-top \
             eco-engine-final r12-synth-engine r12-engine-patch early-engine-1_2 \
-            check-equiv-registers-1_2 check-engine-bench-1_2 check-recursion-1_2
+            check-equiv-registers-final-1_2 check-engine-bench-1_2 check-recursion-1_2
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -1,0 +1,226 @@
+Register by register proof of release 1.2
+=========================================
+
+In release 1.1 the register-by-register proof of ``sqrd_engine`` left 312 of
+6,573 registers undecided after 2,400 s. They are the twelve running norms of
+``u_select`` (26 bits each). Their next state is the saturated sum of
+``first_pair`` and the pair sum of the column norm unit, which holds the four
+14-bit squares of the held working column entries.
+
+Cause
+-----
+
+The RTL computes ``pair_sum`` once and adds it to ``first_pair`` in ``total``.
+The netlist does not. Synthesis builds the four squares in radix-4 digits in
+one adder tree, and for several bit ranges it merges ``first_pair`` into that
+tree below the final adder of the pair sum. The nets that equal ``pair_sum``
+exist, but they feed the ``first_pair`` registers, not the running norms. The
+norms read internal nodes of the tree, so the checker has no internal point in
+common with the RTL between the held entries and the norms, and it is left
+with the equivalence of a sum of squares built two different ways.
+
+No name of the column norm unit other than its registers survives synthesis,
+so a cut cannot be placed by name. We tried two cuts at ``pair_sum`` in the
+release 1.1 synthesized netlist, and neither can be proved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Result
+   * - ``pair_sum[28:0]`` as a free input wherever it is read, at the netlist
+       nets whose values match it
+     - not equivalent at ``first_pair[2]`` and the 312 norms. The last gate of
+       bit 2 is merged into the mux of ``first_pair[2]``, so that register reads
+       no cut net
+   * - the same, cut only where ``total`` reads it
+     - not equivalent at the 312 norms, with impossible cut values in the
+       counterexample. The norms still depend on the held entries through tree
+       nodes that are no function of ``pair_sum``
+   * - the same without bits 19 and 26, the two bits whose merge was traced
+     - not equivalent at the 312 norms
+
+Method
+------
+
+The cut is replaced by a copy. In the reference, the adder that forms
+``total`` reads, for bits 28 to 0 of ``pair_sum``, a copy of the netlist's
+own logic behind the netlist nets that compute those bits. The copy is made of
+assignments built from the Liberty functions of the netlist's cells and reads
+the same register outputs. The reference then holds the same squares tree as
+the netlist, and the checker only has to relate the two ways of adding
+``first_pair`` above a shared tree.
+
+The netlist nets are found by simulation. Both register-cut designs are read
+into Yosys, flattened to gates and simulated on 2,048 patterns. Half of them
+are uniform, and in the other half every register word takes its least,
+greatest, zero or all-ones value, because bit 28 of the pair sum is set only
+when all four entries are at their least value. A netlist net is taken when
+its values equal a bit of ``pair_sum`` or its complement. The search only
+chooses the nets; nothing it finds is trusted.
+
+Every claim rests on compare points of the same checker job:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumed or cut
+     - Proved by
+   * - ``total`` reads the copy instead of ``pair_sum[28:0]``
+     - the outputs ``cutd_*`` (RTL ``pair_sum`` bit against the netlist net)
+       and ``cutc_*`` (copy against the same netlist net), one pair per bit.
+       Together they prove the copy equal to the RTL net for every register
+       value, so the reference with the copy is the RTL reference
+   * - ``pair_sum[29]`` is not cut
+     - nothing is assumed. The reference keeps its own bit, a constant zero
+       (the sum of two 28-bit values), which the netlist holds as no net
+   * - registers cut at their names (Register by register proof of the
+       partition against its RTL, section Fix)
+     - unchanged: next state and clock of every register, every output and
+       every macro pin are compare points
+
+The check fails if the checker exits with anything but 0, if fewer compare
+points are compared than the cut gives, if a bit of the cut has no matching
+netlist net, or if a net of the copy has no driver that can be copied (such
+as a macro pin).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - RTL
+     - Registers decided
+     - Undecided
+     - Copied nets
+     - Checker
+     - Whole target
+   * - release 1.1 synthesized (first version of the copy, without ``cutc``)
+     - 1.1
+     - 6,573 of 6,573
+     - 0
+     - 1,875
+     - 375 s
+     -
+   * - release 1.1 routed, stand-in for the 1.2 final netlist
+     - 1.1
+     - 6,573 of 6,573
+     - 0
+     - 1,840
+     - about 200 s
+     - 359 s
+   * - release 1.2 final (the routed 1.1 partition with the ECO patch)
+     - 1.2
+     - 6,574 of 6,574
+     - 0
+     - 1,840
+     - 392 s
+     - 525 s
+   * - release 1.2 synthesized
+     - 1.2
+     - not known
+     - 356 compare points, among them ``cutd`` of bits 10 to 15
+     - 1,824
+     - 2,400 s (budget)
+     - 2,488 s
+
+The release 1.2 final netlist is release 1.1's routed netlist with a patch in
+the ingress. The check was first run on the 1.1 routed netlist against the 1.1
+RTL while the 1.2 netlist was being written, and then on the 1.2 netlist
+itself (``build/release_1_2/sqrd_engine/6_final.v`` of commit 4082115, with
+the 1.2 RTL and the register record of the 1.2 synthesis). The second run
+ended with:
+
+::
+
+  registers cut and compared: 6574
+  RTL registers that synthesis removed: 95
+  cut points proved: 29, read through a copy of 1840 netlist nets
+  pass: 6574 registers' next states and clocks, every output and every macro pin proved
+    equal to the RTL, with 29 cut points proved
+
+The synthesized netlist of release 1.2 stays a listed miss. The checker gave
+no answer within its budget for 356 compare points, the first of them
+``cutd`` of bits 10 to 15. The checker's own lines of these runs are kept in
+``tools/log/equiv_registers_1_2.log``.
+
+The undecided points include the proofs of the RTL pair sum against the
+netlist nets, which the release 1.1 netlists gave within minutes. We did not
+get the full list. Three further attempts on this netlist failed:
+
+* The synthesis stages as hints. The checker left the ladder out, because the
+  cut designs have ports that the stages lack.
+* A single sweep that should list the open points ran out of the wall budget
+  after 2,590 s without a list.
+* ABC's arithmetic equivalence check (``&acec``) on the pair sum alone, 56
+  inputs and 29 outputs, written from the same Yosys models. With Booth
+  support it stopped on an internal assertion, and without it gave no answer
+  in 900 s.
+
+Seen to fail
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and bad input
+     - Result
+   * - final, release 1.1 routed netlist with ``_41962_`` changed from XNOR2 to
+       XOR2. The gate is in the squares tree and reads all 56 held bits, on
+       the path to the norms and to ``first_pair[25]``
+     - not equivalent at ``first_pair[25]`` and the 312 norms (313 points),
+       with ``_41962_`` named as the suspect, exit 2 after 99 s
+   * - synthesized 1.2 netlist with ``_39976_`` changed from XNOR2 to XOR2, a
+       digit gate shared by the pair sum
+     - no netlist net matches 15 bits of ``pair_sum``, exit 2 after 83 s
+   * - synthesized 1.2 netlist as built
+     - no answer within the budget, which the check reports as a failure
+       (exit 2)
+
+Commands
+--------
+
+The targets are ``make check-equiv-registers-1_2`` and
+``make check-equiv-registers-final-1_2`` (``tools/equivalence.mk``). The
+cut is set by ``R12_EQUIV_CUTS``, the final netlist by ``R12_FINAL_NETLIST``.
+The runs above called the partition's make directly, with the netlists marked
+as not to be rebuilt (``-o``), so that no build of release 1.1 or 1.2 was
+touched:
+
+::
+
+  make -o build/release_1_2/synth_engine/sqrd_engine.v RTL="<1.2 RTL>" \
+    ENGINE_SYNTH=build/release_1_2/synth_engine ENGINE_NETLIST=build/release_1_2/synth_engine/sqrd_engine.v \
+    ENGINE_DIR=build/release_1_2/sqrd_engine check-equiv-registers \
+    EQUIV_REGISTERS_WORK=build/release_1_2/equiv_registers \
+    EQUIV_REGISTERS_CUTS="u_column_norm.pair_sum[28:0]@u_column_norm.total"
+  make -o build/release_1_2/sqrd_engine/6_final.v -o build/release_1_2/synth_engine/sqrd_engine.v \
+    RTL="<1.2 RTL>" ENGINE_SYNTH=build/release_1_2/synth_engine \
+    ENGINE_NETLIST=build/release_1_2/synth_engine/sqrd_engine.v ENGINE_DIR=build/release_1_2/sqrd_engine \
+    check-equiv-registers-final EQUIV_REGISTERS_FINAL_NETLIST=build/release_1_2/sqrd_engine/6_final.v \
+    EQUIV_REGISTERS_FINAL_WORK=build/release_1_2/equiv_registers_final \
+    EQUIV_REGISTERS_CUTS="u_column_norm.pair_sum[28:0]@u_column_norm.total"
+  make -o build/eco/sqrd_engine/6_final.v -o build/eco/synth_engine/sqrd_engine.v RTL="<1.1 RTL>" \
+    ENGINE_SYNTH=build/eco/synth_engine ENGINE_NETLIST=build/eco/synth_engine/sqrd_engine.v \
+    ENGINE_DIR=build/eco/sqrd_engine check-equiv-registers-final \
+    EQUIV_REGISTERS_FINAL_NETLIST=build/eco/sqrd_engine/6_final.v \
+    EQUIV_REGISTERS_FINAL_WORK=build/release_1_2/equiv_registers_final \
+    EQUIV_REGISTERS_CUTS="u_column_norm.pair_sum[28:0]@u_column_norm.total"
+
+The stand-in through the target itself is
+``make check-equiv-registers-final-1_2 R12_FINAL_NETLIST=build/eco/sqrd_engine/6_final.v
+'R12_FINAL_MAKE=$(ECO_ENGINE_MAKE)'``. Every checker run used four threads.
+
+What is still open
+------------------
+
+* The synthesized netlist of release 1.2: 356 compare points undecided.
+  The final netlist, which is the one signed off, is decided in full.
+* The copy is chosen by random patterns. A netlist whose pair sum nets differ
+  from the RTL only on patterns that the search does not reach would choose a
+  wrong net, and the check would then fail at ``cutd``, not pass.
+* The reference of the copy is read through the same Liberty function parser
+  as the register cut, but the ``cutc`` outputs prove the copy against the
+  netlist in the checker, so a fault of that parser cannot make the check pass.
