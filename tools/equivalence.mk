@@ -6,6 +6,7 @@
 EQUIV_REGISTERS_THREADS ?= 4
 EQUIV_REGISTERS_WALL    ?= 2400
 EQUIV_REGISTERS_POINTS  ?=
+EQUIV_REGISTERS_CUTS    ?=
 
 define check_registers
 	rm -rf $(2) && mkdir -p $(2)/in
@@ -16,6 +17,11 @@ define check_registers
 	  --libs "$(EQUIV_LIBS)" --clocks core_clk --constants scan_en=0 --remove-ports scan_out \
 	  --record $(ENGINE_SYNTH)/registers.tsv --threads $(EQUIV_REGISTERS_THREADS) \
 	  --wall $(EQUIV_REGISTERS_WALL) $(3)
+	if [ -n "$(strip $(EQUIV_REGISTERS_CUTS))" ]; then \
+	  python3 tools/equivalence_cuts.py --top sqrd_engine --work $(2) --libs "$(EQUIV_LIBS)" --constants scan_en=0 \
+	    $(foreach cut,$(EQUIV_REGISTERS_CUTS),--cut '$(cut)') --out $(2)/cut_map.tsv \
+	  && python3 tools/equivalence_registers.py cut --top sqrd_engine --work $(2) --map $(2)/cut_map.tsv; \
+	fi
 	cd $$(realpath $(2)) && status=0 && { $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1 || status=$$?; }; \
 	  grep -h 'Verdict' check.log || tail -n 15 check.log; echo $$status > status
 	python3 tools/equivalence_registers.py judge --top sqrd_engine --work $(2) \
@@ -55,4 +61,28 @@ check-equiv-registers-final-eco: eco-src
 
 ECO_CHECKS += check-equiv-registers-eco check-equiv-registers-final-eco
 
-.PHONY: check-equiv-registers check-equiv-registers-final check-equiv-registers-eco check-equiv-registers-final-eco
+# RELEASE 1.2
+# The running norms read the column norm unit's pair sum, which synthesis
+# merges into the adder tree of the norm sum. The reference reads a copy of
+# the netlist's own pair sum logic in its place, and that copy is proved
+# against both the netlist and the RTL in the same job. Bit 29 of the pair
+# sum is a constant zero that neither design holds as a net, so it stays.
+# The final netlist of release 1.2 is release 1.1's routed netlist with a
+# patch; R12_FINAL_MAKE='$$(ECO_ENGINE_MAKE)' checks another release's netlist.
+R12_EQUIV_CUTS    ?= u_column_norm.pair_sum[28:0]@u_column_norm.total
+R12_FINAL_NETLIST ?= $(R12_ENGINE_DIR)/6_final.v
+R12_FINAL_MAKE    ?= $(R12_ENGINE_MAKE)
+
+check-equiv-registers-1_2: r12-src
+	$(R12_ENGINE_MAKE) check-equiv-registers EQUIV_REGISTERS_WORK=$(R12_DIR)/equiv_registers \
+	  EQUIV_REGISTERS_CUTS='$(R12_EQUIV_CUTS)'
+
+check-equiv-registers-final-1_2: r12-src
+	test -f $(R12_FINAL_NETLIST) || { echo "no final netlist at $(R12_FINAL_NETLIST)"; exit 1; }
+	$(R12_FINAL_MAKE) check-equiv-registers-final EQUIV_REGISTERS_FINAL_NETLIST=$(R12_FINAL_NETLIST) \
+	  EQUIV_REGISTERS_FINAL_WORK=$(R12_DIR)/equiv_registers_final EQUIV_REGISTERS_CUTS='$(R12_EQUIV_CUTS)'
+
+.PHONY: check-equiv-registers check-equiv-registers-final check-equiv-registers-eco check-equiv-registers-final-eco \
+        check-equiv-registers-1_2 check-equiv-registers-final-1_2
+
+R12_CHECKS += check-equiv-registers-final-1_2 check-equiv-registers-1_2

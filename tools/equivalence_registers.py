@@ -11,6 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from equivalence_job import drop_output_ports  # noqa: E402
 
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
+NUMBER = r"\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+"
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+$")
 
 
@@ -67,6 +68,29 @@ def flip_flops(texts):
                 "clocked_on": fields["clocked_on"],
                 "outputs": outputs,
             }
+    return cells
+
+
+def cell_functions(texts):
+    # output pin functions of every combinational cell
+    cells = {}
+    for text in texts:
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*\{", text):
+            following = re.compile(r"\n\s*cell\s*\(").search(text, match.end())
+            body = text[match.end():following.start() if following else len(text)]
+            if re.search(r"\b(ff|latch|statetable)\s*\(", body):
+                continue
+            outputs = {}
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                group = body[pin.end():pin.end() + 4000]
+                following_pin = re.compile(r"\n\s*pin\s*\(").search(group)
+                group = group[:following_pin.start()] if following_pin else group
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", group)
+                direction = re.search(r"\bdirection\s*:\s*(\w+)", group)
+                if function and direction and direction.group(1) == "output":
+                    outputs[pin.group(1)] = function.group(1).strip()
+            if outputs:
+                cells[match.group(1)] = outputs
     return cells
 
 
@@ -447,6 +471,184 @@ def prepare(args):
     print(f"{len(common)} registers cut in both designs, {len(only_golden)} RTL registers removed by synthesis")
 
 
+# CUT POINTS
+# Synthesis merges the squares of the column norm unit into one adder tree
+# with the running norm's sum, so the RTL's pair_sum has no single net in the
+# netlist's path to the norms. The reference reads, in its place, a copy of
+# the netlist's own logic behind the nets that compute pair_sum elsewhere.
+# Two outputs per point then prove the copy sound: the copy against the
+# netlist net, and the RTL net against the same netlist net.
+
+def cut_output(kind, label, net):
+    return port_name(kind, f"{label}_{net}")
+
+
+def bit_label(name, index):
+    return name if index is None else f"{name}[{index}]"
+
+
+def connect_pin(statement, pin, old, new):
+    pattern = re.compile(rf"(\.{pin}\s*\(\s*){re.escape(old)}(\s*\))")
+    changed, count = pattern.subn(lambda match: f"{match.group(1)}{new} {match.group(2)}", statement)
+    return changed if count == 1 else None
+
+
+def read_through(text, top, name, reader, bits, source):
+    # the one cell that drives the reader takes the source for the cut bits
+    header, end = module_body(text, top)
+    body = statements(text[header.end():end])
+    ranges = wire_ranges(text[header.end():end])
+    if name not in ranges:
+        fail(f"the reference has no net {name}")
+    span = ranges[name]
+    if span is None or not bits or any(index is None for index in bits):
+        fail(f"the cut points of {name} must be bits of a vector")
+    found = []
+    for number, statement in enumerate(body):
+        parsed = instance(statement)
+        if parsed and parsed[3].get("Y", "").strip() == escaped(reader).strip():
+            found += [(number, pin) for pin, net in parsed[3].items()
+                      if pin != "Y" and net.strip() == escaped(name).strip()]
+    if len(found) != 1:
+        fail(f"{len(found)} pins of the cell that drives {reader} read {name} whole, not one")
+    number, pin = found[0]
+    high, low = span
+    parts = [source(index) if index in bits else f"{escaped(name)}[{index}]" for index in range(high, low - 1, -1)]
+    body[number] = connect_pin(body[number], pin, escaped(name).strip(), f"{{ {', '.join(parts)} }}")
+    return header, end, "".join(body)
+
+
+def copy_cone(text, top, sources, functions):
+    # the netlist's cells and assignments behind the source nets, as
+    # assignments on renamed nets that read the same inputs
+    header, end = module_body(text, top)
+    body = text[header.end():end]
+    inputs = {bare(name) for name in re.findall(rf"\binput\s+(?:\[[^\]]*\]\s*)?({IDENTIFIER})\s*;", body)}
+    driver = {}
+    for statement in statements(body):
+        parsed = None if re.match(r"\s*assign\b", statement) else instance(statement)
+        if parsed is not None and bare(parsed[0]) in functions:
+            for pin in functions[bare(parsed[0])]:
+                net = parsed[3].get(pin, "").strip()
+                if net:
+                    driver[bare(net)] = ("cell", parsed, pin)
+            continue
+        assignment = re.fullmatch(rf"\s*assign\s+({IDENTIFIER})\s*=(.*);\s*", statement, re.S)
+        if assignment:
+            driver[bare(assignment.group(1))] = ("assign", assignment.group(2), None)
+
+    def renamed(name):
+        return name if name in inputs else f"cut_copy_{re.sub(r'[^A-Za-z0-9_]', '_', name)}"
+
+    token = re.compile(rf"({NUMBER})|({IDENTIFIER})")
+    declarations = []
+    assignments = []
+    seen = set()
+    stack = list(sources)
+    while stack:
+        net = stack.pop()
+        if net in seen or net in inputs:
+            continue
+        seen.add(net)
+        if net not in driver:
+            fail(f"net {net} of a cut has no driver that can be copied")
+        kind, what, pin = driver[net]
+        if kind == "cell":
+            cell, _, name, connections = what
+            tree = parse_function(functions[bare(cell)][pin])
+            for used in pins_of(tree):
+                if not connections.get(used, "").strip():
+                    fail(f"cell {bare(name)} leaves pin {used} open")
+                stack.append(bare(connections[used].strip()))
+            nets = {used: escaped(renamed(bare(connection.strip()))) for used, connection in connections.items()
+                    if connection.strip()}
+            expression = to_verilog(tree, nets)
+        else:
+            stack += [bare(match.group(2)) for match in token.finditer(what) if match.group(2)]
+            expression = token.sub(lambda match: match.group(0) if match.group(1)
+                                   else escaped(renamed(bare(match.group(2)))).rstrip() + " ", what).strip()
+        declarations.append(f"  wire {escaped(renamed(net))};\n")
+        assignments.append(f"  assign {escaped(renamed(net))} = {expression};\n")
+    return renamed, "".join(declarations), "".join(assignments), len(seen)
+
+
+def cut(args):
+    work = args.work.resolve()
+    inputs = work / "in"
+    if not args.map.is_file():
+        fail(f"no cut map at {args.map}")
+    rows = [tuple(line.split("\t")) for line in args.map.read_text().splitlines()
+            if line.strip() and not line.startswith("#")]
+    if any(len(row) != 4 or row[3] not in ("same", "inverted") for row in rows):
+        fail(f"a line of {args.map} is not a cut point, its reader, a netlist net and its polarity")
+    if not rows:
+        fail(f"{args.map} lists no cut point")
+
+    # the first netlist net of each point is its source
+    chosen = {}
+    for label, reader, net, polarity in rows:
+        chosen.setdefault(label, (reader, net, polarity))
+    points = {}
+    for label, (reader, net, polarity) in chosen.items():
+        match = re.fullmatch(r"(.+)\[(\d+)\]", label)
+        if match is None or "@" not in reader:
+            fail(f"cut point {label} is not a bit read as NET@READER")
+        name, index = match.group(1), int(match.group(2))
+        if reader.split("@")[0] != name:
+            fail(f"cut point {label} is read as {reader}")
+        points.setdefault((name, reader.split("@")[1]), {})[index] = (label, net, polarity)
+    outputs = [cut_output(kind, label, net) for label, (_, net, _) in chosen.items() for kind in ("cutd", "cutc")]
+
+    reference_path = inputs / "reference_cut.v"
+    netlist_path = inputs / "netlist_cut.v"
+    reference = reference_path.read_text()
+    netlist = netlist_path.read_text()
+    taken = set(re.findall(r"[A-Za-z_][A-Za-z0-9_$]*", reference + netlist))
+    clash = [name for name in outputs if name in taken]
+    if clash or len(set(outputs)) != len(outputs) or "cut_copy_" in reference or "cut_point_" in reference:
+        fail(f"cut point names that clash with names of the designs or with each other: {clash[:4]}")
+
+    # the copy, and the reader that takes it in the reference
+    functions = cell_functions(read_liberty(lib) for lib in sorted(inputs.glob("*.lib")))
+    renamed, declarations, assignments, count = copy_cone(
+        netlist, args.top, [net for _, net, _ in chosen.values()], functions)
+    point = {label: port_name("cut_point", label) for label in chosen}
+    compared = []
+    for label, (_, net, polarity) in chosen.items():
+        inverted = "~" if polarity == "inverted" else ""
+        declarations += f"  wire {point[label]};\n"
+        assignments += f"  assign {point[label]} = {inverted}{escaped(renamed(net)).rstrip()};\n"
+        compared.append((label, net, inverted))
+    text = reference
+    for (name, reader), bits in points.items():
+        header, end, body = read_through(text, args.top, name, reader, bits,
+                                         lambda index, bits=bits: point[bits[index][0]])
+        text = text[:header.end()] + body + text[end:]
+    header, end = module_body(text, args.top)
+    body = text[header.end():end]
+    reference = text
+    golden = ""
+    for label, net, _ in compared:
+        name, index = re.fullmatch(r"(.+)\[(\d+)\]", label).groups()
+        golden += (f"  assign {cut_output('cutd', label, net)} = {escaped(name)}[{index}];\n"
+                   f"  assign {cut_output('cutc', label, net)} = {point[label]};\n")
+    reference_path.write_text(with_ports(reference, header, end, declarations + body + assignments + golden, [], outputs))
+    header, end = module_body(netlist, args.top)
+    candidate = "".join(
+        f"  assign {cut_output(kind, label, net)} = {inverted}{escaped(net)};\n"
+        for label, net, inverted in compared for kind in ("cutd", "cutc"))
+    netlist_path.write_text(with_ports(netlist, header, end, netlist[header.end():end] + candidate, [], outputs))
+
+    expected = json.loads((work / "expected.json").read_text())
+    expected["cuts"] = len(chosen)
+    expected["copied"] = count
+    expected["outputs"] += len(outputs)
+    (work / "expected.json").write_text(json.dumps(expected) + "\n")
+    (work / "cuts.tsv").write_text("".join(f"{label}\t{reader}\t{net}\t{polarity}\n"
+                                           for label, (reader, net, polarity) in chosen.items()))
+    print(f"{len(chosen)} cut points, {count} netlist nets copied into the reference")
+
+
 # VERDICT
 # Only an equivalent verdict over every cut register passes.
 
@@ -474,6 +676,13 @@ def judge(args):
               for kind, what in (("d", "next state"), ("k", "clock"))}
     if len(registers) != expected["registers"]:
         problems.append("the register list does not match the job")
+    cuts = [line.split("\t") for line in (work / "cuts.tsv").read_text().splitlines()] \
+        if (work / "cuts.tsv").is_file() else []
+    if len(cuts) != expected.get("cuts", 0):
+        problems.append("the cut point list does not match the job")
+    for label, _, net, _ in cuts:
+        points[cut_output("cutd", label, net)] = (label, f"RTL net against netlist net {net}")
+        points[cut_output("cutc", label, net)] = (label, f"copy against netlist net {net}")
 
     if report.get("verdict") != "EQUIVALENT" or report.get("exit_code") != 0:
         problems.append(f"verdict {report.get('verdict')} (exit {report.get('exit_code')}): {report.get('why', '')}")
@@ -501,6 +710,8 @@ def judge(args):
     open_points = Counter()
     summary = [f"registers cut and compared: {expected['registers']}",
                f"RTL registers that synthesis removed: {expected['removed']}"]
+    if cuts:
+        summary.append(f"cut points proved: {len(cuts)}, read through a copy of {expected['copied']} netlist nets")
     if args.points:
         if not args.points.is_file():
             fail(f"no points file at {args.points}")
@@ -521,12 +732,12 @@ def judge(args):
         print("\n".join(f"fail: {problem}" for problem in problems))
         sys.exit(1)
     print(f"pass: {expected['registers']} registers' next states and clocks, every output and every "
-          f"macro pin proved equal to the RTL")
+          f"macro pin proved equal to the RTL" + (f", with {len(cuts)} cut points proved" if cuts else ""))
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=("prepare", "judge"))
+    parser.add_argument("step", choices=("prepare", "cut", "judge"))
     parser.add_argument("--top", required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--netlist", type=Path)
@@ -536,6 +747,7 @@ def main():
     parser.add_argument("--remove-ports", default="")
     parser.add_argument("--record", type=Path)
     parser.add_argument("--points", type=Path)
+    parser.add_argument("--map", type=Path)
     parser.add_argument("--status", default="")
     parser.add_argument("--no-control-rule", dest="control_rule", action="store_false")
     parser.add_argument("--threads", type=int, default=4)
@@ -545,6 +757,8 @@ def main():
         if args.netlist is None or not args.netlist.is_file():
             fail(f"no netlist at {args.netlist}")
         prepare(args)
+    elif args.step == "cut":
+        cut(args)
     else:
         judge(args)
 
