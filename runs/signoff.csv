@@ -16,6 +16,23 @@ sqrd_engine,setup_slack_ns,0.025529
 sqrd_engine,synth_cells,33896
 sqrd_engine,timed_endpoints,29755
 sqrd_engine,wire_length_um,230670
+sqrd_engine_1_2,bench_decompositions_per_us,275
+sqrd_engine_1_2,bench_lanes,2
+sqrd_engine_1_2,bench_latency_cycles,141
+sqrd_engine_1_2,bench_tone_cycles,32
+sqrd_engine_1_2,bench_tone_cycles_block8,32
+sqrd_engine_1_2,cell_area_um2,6300.24
+sqrd_engine_1_2,core_area_um2,16185.9
+sqrd_engine_1_2,die_area_um2,16848.4
+sqrd_engine_1_2,excepted_endpoints,0
+sqrd_engine_1_2,exceptions,1
+sqrd_engine_1_2,hold_slack_ns,0.013772
+sqrd_engine_1_2,period_ns,0.909
+sqrd_engine_1_2,power_mw,45.2148
+sqrd_engine_1_2,setup_slack_ns,0.019907
+sqrd_engine_1_2,synth_cells,37654
+sqrd_engine_1_2,timed_endpoints,33862
+sqrd_engine_1_2,wire_length_um,254929
 sqrd_engine_eco,bench_decompositions_per_us,275
 sqrd_engine_eco,bench_lanes,2
 sqrd_engine_eco,bench_latency_cycles,141
@@ -52,6 +69,25 @@ sqrd_top,synth_cells,13416
 sqrd_top,timed_endpoints,31994
 sqrd_top,tone_lane_cycles,64
 sqrd_top,wire_length_um,306820
+sqrd_top_1_2,bench_decompositions_per_us,275
+sqrd_top_1_2,bench_lanes,2
+sqrd_top_1_2,bench_latency_cycles,141
+sqrd_top_1_2,bench_tone_cycles,32
+sqrd_top_1_2,bench_tone_cycles_block8,32
+sqrd_top_1_2,cell_area_um2,3471.76
+sqrd_top_1_2,core_area_um2,168496
+sqrd_top_1_2,die_area_um2,170400
+sqrd_top_1_2,excepted_endpoints,12196
+sqrd_top_1_2,exceptions,27
+sqrd_top_1_2,hold_slack_ns,0.008476
+sqrd_top_1_2,max_delays_ns,0.909
+sqrd_top_1_2,period_ns,0.909
+sqrd_top_1_2,power_mw,369.267
+sqrd_top_1_2,setup_slack_ns,0.055703
+sqrd_top_1_2,synth_cells,13416
+sqrd_top_1_2,timed_endpoints,31994
+sqrd_top_1_2,tone_lane_cycles,64
+sqrd_top_1_2,wire_length_um,306820
 sqrd_top_eco,bench_decompositions_per_us,275
 sqrd_top_eco,bench_lanes,2
 sqrd_top_eco,bench_latency_cycles,141
@@ -71,20 +107,3 @@ sqrd_top_eco,synth_cells,13416
 sqrd_top_eco,timed_endpoints,31994
 sqrd_top_eco,tone_lane_cycles,64
 sqrd_top_eco,wire_length_um,306820
-sqrd_engine_1_2,bench_decompositions_per_us,275
-sqrd_engine_1_2,bench_lanes,2
-sqrd_engine_1_2,bench_latency_cycles,141
-sqrd_engine_1_2,bench_tone_cycles,32
-sqrd_engine_1_2,bench_tone_cycles_block8,32
-sqrd_engine_1_2,cell_area_um2,6300.24
-sqrd_engine_1_2,core_area_um2,16185.9
-sqrd_engine_1_2,die_area_um2,16848.4
-sqrd_engine_1_2,excepted_endpoints,0
-sqrd_engine_1_2,exceptions,1
-sqrd_engine_1_2,hold_slack_ns,0.013772
-sqrd_engine_1_2,period_ns,0.909
-sqrd_engine_1_2,power_mw,45.2148
-sqrd_engine_1_2,setup_slack_ns,0.019907
-sqrd_engine_1_2,synth_cells,37654
-sqrd_engine_1_2,timed_endpoints,33862
-sqrd_engine_1_2,wire_length_um,254929
