@@ -10,7 +10,7 @@ now covers it. Cases 1 to 6 are from the first round, 7 to 10 from the second,
 handing off the layouts. Rows 17 to 24 come from the review of the release
 1.1 change, made on the changed plan before its RTL by reading and working
 cases through it, and row 25 from the bench of the partition alone. Rows
-15, 19 and 25 are open.
+15 and 19 are open, and release 1.2 closes row 25.
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +256,10 @@ cases through it, and row 25 from the bench of the partition alone. Rows
        moves from the beat register to its waiting register, although the
        interface calls it high while the partition holds a tone. Found by
        the bench of the partition alone, in 1.0 and 1.1.
-     - minor, open
-     - Not changed in 1.1. The bench tolerates exactly one cycle, counts the
-       drops and fails a drop of two cycles.
-     - ``make check-engine-bench-eco``
+     - minor, closed in 1.2
+     - Not changed in 1.1. Release 1.2 holds ``sts_busy`` while a beat 0
+       waits for its beat 1 and in the cycle between the beat register and
+       the waiting register, and the benches check it cycle by cycle (1.1
+       fails them).
+     - ``make check-engine-bench-1_2``, ``make check-top-bench-1_2``
 

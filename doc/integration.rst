@@ -10,14 +10,66 @@ enter on the west edge in ``est_clk``, results leave on the east edge in
 bands kept for the modem's fabric. Ports, beat formats and behaviour are
 given in the Interface document.
 
-The figures come from the layouts and reports of release 1.0, the
-clean-checkout sign-off of commit 6429248 (run release_1 in the runs table,
-runs/release_1_0.rst), where both levels gave SIGNOFF PASS with the release
-bars. Figures that an earlier run gave are marked with that run.
+This note describes release 1.2. Its partition is an ECO of release 1.1's,
+and its top keeps the layout of release 1.0 byte for byte, timed again
+through the new partition views. The outline, pins, fabric bands, supply
+mesh, bumps and the top's own scan chains are therefore those of release 1.0.
+The figures come from the sign-off runs of release 1.2 (``sqrd_engine_1_2``
+and ``sqrd_top_1_2`` in the runs table, runs/release_1_2.rst) and from
+``make handoff-figures-1_2`` on the same layouts, unless a figure names
+another run.
 The figures that are read from the layout or from timing are printed by
-``make handoff-figures`` (``scripts/handoff_figures.py`` and
-``scripts/handoff_figures.tcl``), and we rerun it whenever the top is
+``make handoff-figures-1_2`` (``scripts/handoff_figures.py`` and
+``scripts/handoff_figures.tcl``), and we rerun it whenever a level is
 rebuilt. Coordinates are in um from the lower left corner of the die.
+
+Operation
+---------
+
+Each partition takes a tone every 32 cycles of ``core_clk`` and works on
+three tones at once, one in each of three contexts, on its two lanes. A tone
+spends 95 cycles in the partition. The eight partitions together give 275
+decompositions per microsecond, against the 183 that the modem needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+   * - latency, beat 0 of a tone in to beat 0 of its result out
+     - 141 to 230 cycles back to back (limit 248, 225.4 ns), 139 to 675
+       cycles with ``det_ready`` low at random
+   * - ``sts_norm_clamp``
+     - always 0, because every norm is taken from its working column (the
+       pin stays for the interface)
+   * - ``sts_busy``
+     - high without a gap while a tone is anywhere in the block, five cycles
+       behind the block's state (the interface, section Release 1.2)
+   * - power on the workload, TT
+     - 45.2 mW a partition (28.4 mW of it in the four SRAMs), 369.3 mW
+       the block
+   * - recursion, norm to the next selection of the same tone
+     - 6 cycles (bound 16)
+
+The latency figures are the bench's (runs ``workload``, ``block8`` and
+``backpressure``), measured from the transfer of beat 0 on ``est_*`` to the
+transfer of beat 0 on ``det_*``. The power is sign-off's on the workload run
+(700 tones back to back) at the typical corner.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 takes every norm from the partition's working column instead of
+downdating it, which removes the loss of orthogonality of release 1.0 on
+ill-conditioned tones. No two-tone schedule exists for that, so each
+partition interleaves three tones, every tone is 23 to 24 cycles later and
+the latency limit is 248 cycles instead of 224. ``sts_norm_clamp`` can no
+longer be raised. Release 1.2 keeps ``sts_busy`` high over the whole passage
+of a tone, where earlier releases let a partition's flag fall for a cycle.
+The partition's outline, pins and the top's layout are unchanged, so the
+block drops into the same place of the modem. The partition's timing views
+are written from sign-off's parasitics instead of the router's extraction,
+and its power rose from 43.6 to 45.2 mW.
 
 Outline
 -------
@@ -583,12 +635,14 @@ Views
 -----
 
 The block is handed over as two levels, the partition ``sqrd_engine`` and the
-top ``sqrd_top`` with its eight partition instances. ``make views`` writes every
-view of both levels from their final databases into ``build/views/sqrd_engine``
-and ``build/views/sqrd_top``. Nothing there is committed, and the command
-rebuilds the views whenever a final database or the partition's abstract
-changes. Times in the Liberty, SDC and SPEF views follow the ASAP7 libraries
-(ps and fF in Liberty and SDC, ns and pF in SPEF).
+top ``sqrd_top`` with its eight partition instances. ``make views-1_2`` writes
+every view of release 1.2 from the final databases and the two sign-off runs
+into ``build/release_1_2/views/sqrd_engine`` and
+``build/release_1_2/views/sqrd_top`` (``make views`` does the same for
+release 1.0 under ``build/views``). Nothing there is committed, and the
+command rebuilds a view whenever a final database or a sign-off run changes.
+Times in the Liberty, SDC and SPEF views follow the ASAP7 libraries (ps and
+fF in Liberty and SDC, ns and pF in SPEF).
 
 .. list-table::
    :header-rows: 1
@@ -602,23 +656,32 @@ changes. Times in the Liberty, SDC and SPEF views follow the ASAP7 libraries
        partitions, merged by the flow.
    * - abstract
      - ``NAME.lef``
-     - the partition's abstract step (the same file the top was built on), and
-       ``write_abstract_lef`` on the top's final database
+     - ``write_abstract_lef`` on each level's final database (the
+       partition's is the file the top was built on, unchanged since 1.0)
    * - timing model
      - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
-     - the partition's abstract step, and ``write_timing_model`` on the top's
-       final database, one session a corner, with the top reading each
-       partition through its own Liberty view
+     - ``write_timing_model``, one session a corner, on sign-off's netlist
+       and sign-off's SPEF of that corner (SS, FF, TT). The top's reads each
+       partition through the partition's view of the same corner.
    * - netlist
      - ``NAME.v``, and ``NAME_pg.v`` with supply pins
      - ``write_verilog`` on the final database
    * - parasitics
      - ``NAME_slow.spef`` (maximum RC), ``NAME_fast.spef`` (minimum RC)
-     - ``extract_parasitics`` in OpenROAD on the final DEF
+     - copies of the SPEF that sign-off extracted from the final DEF and
+       timed the level with
    * - constraints
      - ``NAME.func.sdc``, ``NAME.shift.sdc``
      - ``write_sdc`` after the committed SDC of the mode is read with the
        clock tree marked as built
+
+In release 1.0 the partition's Liberty views came from the router's
+extraction, which reads about a tenth more wire capacitance than sign-off's.
+Release 1.2 writes them from sign-off's own parasitics, so the top is timed
+through the views on the same wires as flat timing reads. Every port of the
+eight partitions is then within 2.7 ps of flat timing (``make
+check-flat-1_2``), against 10.2 ps with the router's extraction
+(runs/views_signoff_parasitics.rst).
 
 Both timing models are written from the functional constraints with the
 ``set_driving_cell`` lines left out, because the model would otherwise count
@@ -644,15 +707,14 @@ helper procedure, a ``source`` line, a variable or a file name.
 
 What the views rest on:
 
-* ASAP7 has a single set of extraction rules. The slow and fast SPEF files
-  therefore come from one extraction and differ only in their date line, and the difference
-  between the corners lies in the cells alone. At both levels they are
-  identical to sign-off's own extraction apart from the date line.
-* The SPEF views are extracted by OpenROAD from the final DEF, with the
-  platform's via resistance, as sign-off extracts them. The router's own
-  extraction of the same layout reads about 10% more wire capacitance and
-  cost the partition 5.5 ps of setup against sign-off, so it is not used for
-  hand-off.
+* ASAP7 has a single set of extraction rules. Sign-off writes one
+  extraction under the name of each corner (SS, TT, FF), so the slow, fast
+  and typical views see the same wires and the difference between the
+  corners lies in the cells alone.
+* The SPEF views are sign-off's own files, extracted by OpenROAD from the
+  final DEF with the platform's via resistance. The router's own extraction
+  of the same layout reads about 10% more wire capacitance, so it is used
+  neither for the SPEF nor for the Liberty views.
 * ``fakeram_256x64`` has a typical view only. Every corner of both levels
   times the macro from that view, with a 0.90/1.10 cell derate on it, so all
   slow and fast figures that include a store access are estimates. The
@@ -666,26 +728,23 @@ What the views rest on:
   that the shift budgets were resolved against. Sign-off times those
   registers, and its shift figures are the ones to use. The functional SDC is
   not affected.
-* The partition's Liberty views carry its wires since the abstract step
-  extracts in the timing mode (record "Partition timing views written with the
-  wires").
-
-``make check-views`` reads the views back in OpenSTA from ``build/views``
-alone, each level on its own and the hierarchy flat, and compares the worst
-setup (slow corner) and hold (fast corner) with sign-off and with the flat
-check. The run record "Hand-off views read back" gives the figures and the
-differences that remain.
-
-The views were read back in timer sessions of their own (runs/views_readback.rst).
-In ``shift`` mode OpenSTA disables the rising edge through a clock gate whose
-enable is held at 1, so an OpenSTA session on the shift SDC leaves the
-registers behind the gates untimed. Sign-off's shift figures are the ones that
-count.
+``make check-views-1_2`` reads the views back in OpenSTA from
+``build/release_1_2/views`` alone, each level on its own and the hierarchy
+flat, and compares the worst setup (slow corner) and hold (fast corner) with
+sign-off and with the flat check. In ``func`` mode every figure agrees within
+2 ps. Three ``shift`` figures differ by 3.7 to 7.2 ps, because in ``shift``
+mode OpenSTA disables the rising edge through a clock gate whose enable is
+held at 1, so an OpenSTA session on the shift SDC leaves the registers
+behind the gates untimed (runs/views_signoff_parasitics.rst). Sign-off's
+shift figures are the ones that count.
 
 Limits of the sign-off
 ----------------------
 
-Both levels gave SIGNOFF PASS in release_1, with these limits:
+Release 1.2's levels passed every check of sign-off in runs sqrd_engine_1_2
+and sqrd_top_1_2 but the record of the partition's first run (written from
+it afterwards) and the top's level check, which reads that record miss
+(runs/release_1_2.rst). The limits below held for every release:
 
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device. At the top the partitions were traced
@@ -693,7 +752,7 @@ Both levels gave SIGNOFF PASS in release_1, with these limits:
   their own (LEF pins only).
 * DRC ran on sampled windows of the die, 37 of 182 for the partition and
   343 of 1,711 for the top. Markers in the rules that stock blocks also
-  break (17,836 in the partition, 492,768 at the top) are not judged.
+  break (18,983 in the 1.2 partition, 495,516 at the 1.2 top) are not judged.
 * The kit has no antenna rules, so antennas were not checked.
 * The SRAM has a typical-only timing view, derated by 10% at every corner.
   Store timing, SRAM power, the block's power and the IR drop are estimates.
@@ -707,13 +766,14 @@ Both levels gave SIGNOFF PASS in release_1, with these limits:
 Refreshing the figures
 ----------------------
 
-``make handoff-figures`` prints every figure of this note that comes from the
+``make handoff-figures-1_2`` (``make handoff-figures`` for release 1.0)
+prints every figure of this note that comes from the
 layout or from timing: the outline, the pins by edge, the M7 bands, the bumps
 and feed points, the power, current and drop of each level from the
 sign-off reports, the scan chains and the shift time, and, in one timing
 session for each of SS and FF, the insertion delays by group. It reads the
 top's final DEF, ``floorplan.json`` and ``power_sources.toml``, the final
-netlists and parasitics of both levels, and the two sign-off reports under
-``HANDOFF_SIGNOFF`` (default ``build/signoff``). It fails when any of them
+netlists and parasitics of both levels (for 1.2 those of the sign-off runs),
+and the two sign-off reports. It fails when any of them
 is missing, cut short or cannot be read, or when a level's parasitics leave
 more than 1% of its nets without annotation.
