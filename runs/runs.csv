@@ -37,3 +37,11 @@ flat_signoff_1,2026-12-23,b514df3+,both levels,flat on sign-off's extraction: 1.
 release_1_1 engine,2026-12-23,caf08d9,sqrd_engine_eco,SIGNOFF PASS --release (clean checkout; lock; goal; record judged),0.0199,0.000,0.0138,0,0,6295.8,runs/release_1_1.rst
 release_1_1 top,2026-12-23,6b75619,sqrd_top_eco,SIGNOFF PASS --release (clean checkout; lock; goals; record; levels; frozen judged),0.0557,0.000,0.0085,0,0,3471.8,runs/release_1_1.rst
 release_1_1 flat,2026-12-23,6b75619,both levels,check-flat-eco FAIL: views 10.1 ps from flat at in_ready (tolerance 10); flat +11.1/+9.1 ps,,,,,,,runs/release_1_1.rst
+release_1_0_again engine,2026-12-24,843aa19,sqrd_engine,SIGNOFF PASS --release (clean checkout on a new machine; lock; goal; record judged),0.0255,0.000,0.0127,0,0,5568.7,runs/release_1_2.rst
+release_1_0_again top,2026-12-24,843aa19,sqrd_top,SIGNOFF PASS --release (clean checkout; own checks of 1.0 passed; run stopped before release 1.1),0.0557,0.000,0.0085,0,0,3471.8,runs/release_1_2.rst
+busy_strict,2026-12-24,b2c1771,sqrd_engine_1_2,strict sts_busy benches: 1.1 fails 7 of 12 partition and 2 of 3 top runs; 1.2 passes; 11 mutants caught,,,,,,,runs/busy_strict.rst
+sqrd_engine_1_2,2026-12-24,4082115,sqrd_engine_1_2,sign-off FAIL on record alone (no row yet); 29 passed; frozen 55 added 5 removed 0 moved,0.0199,0.000,0.0138,0,0,6300.2,runs/eco_1_2_engine.rst
+sqrd_top_1_2,2026-12-24,713ec82,sqrd_top_1_2,sign-off --record FAIL on levels alone (partition run's record); 29 passed,0.0557,0.000,0.0085,0,0,3471.8,runs/release_1_2.rst
+equiv_registers_final_1_2,2026-12-24,4082115,sqrd_engine_1_2,register proof PASS on the final netlist: 6574 of 6574 (cut copy of the pair sum),,,,,,,runs/equiv_registers_1_2.rst
+equiv_registers_1_2,2026-12-24,4082115,sqrd_engine_1_2,register proof of the synthesized netlist: 356 points open after 2400 s,,,,,,,runs/equiv_registers_1_2.rst
+flat_1_2,2026-12-24,713ec82,both levels,check-flat-1_2 PASS: flat +10.8/+9.1 ps; views within 2.72 ps,,,,,,,runs/views_signoff_parasitics.rst
