@@ -261,31 +261,31 @@ current per rail is that power divided by 0.7 V.
      - Level's budget
      - Share of the 3% used
    * - ``sqrd_engine``, each copy (the four SRAMs 28.4 mW)
-     - 43.57
-     - 62.2
-     - 0.222% (1.56 mV)
-     - 0.201% (1.41 mV)
+     - 45.21
+     - 64.6
+     - 0.247% (1.73 mV)
+     - 0.204% (1.43 mV)
      - 1.0%
-     - 7.4% (VDD), 6.7% (VSS)
-   * - ``sqrd_top``, partitions included (the top's own logic 7.7 mW)
-     - 356.26
-     - 508.9
-     - 1.166% (8.16 mV)
-     - 1.171% (8.20 mV)
+     - 8.2% (VDD), 6.8% (VSS)
+   * - ``sqrd_top``, partitions included (the top's own logic 7.6 mW)
+     - 369.27
+     - 527.5
+     - 1.210% (8.47 mV)
+     - 1.215% (8.51 mV)
      - 2.0%
-     - 38.9% (VDD), 39.0% (VSS)
+     - 40.3% (VDD), 40.5% (VSS)
    * - both levels
      -
      -
-     - 1.388%
-     - 1.372%
+     - 1.457%
+     - 1.420%
      - 3.0%
-     - 46.3% (VDD), 45.7% (VSS)
+     - 48.6% (VDD), 47.3% (VSS)
 
-On average each feed point carries 0.37 mA and each bump 3.5 mA. The two
+On average each feed point carries 0.38 mA and each bump 3.7 mA. The two
 levels' drops are added at their worst points, which lie in different
 places, so the sum is an upper bound. Of the requirements' 3% per rail,
-1.61% of VDD and 1.63% of VSS (11.3 and 11.4 mV) are not used by the block.
+1.54% of VDD and 1.58% of VSS (10.8 and 11.1 mV) are not used by the block.
 The budgets of the two levels take the whole 3%, so this is margin measured
 on the layout, not a share that the plan gives away. The drop inside the
 chip's grid up to the feed points comes on top of both levels' figures.
@@ -304,9 +304,9 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The insertion delays were measured by ``scripts/handoff_figures.tcl`` on the
-layouts of release_1. It times the hierarchy flat, with the top netlist
-and the eight partition netlists and their parasitics from the router's
-extraction, so the partitions' own trees are counted sink by sink. A sink is
+layouts of release 1.2. It times the hierarchy flat, with the top netlist
+and the eight partition netlists and the parasitics of both levels' sign-off
+runs, so the partitions' own trees are counted sink by sink. A sink is
 a flop or an SRAM clock pin. The figures are from the clock pin of the
 block, with a ``BUFx4_ASAP7_75t_R`` driving it, and without the 5% OCV
 derate that timing adds. Least is the earliest arrival over the sinks, most
@@ -323,28 +323,28 @@ the latest.
      - Spread (ps)
    * - ``core_clk``
      - SS
-     - 50,127
-     - 495.5
-     - 591.3
-     - 95.8
+     - 56,655
+     - 522.5
+     - 594.8
+     - 72.3
    * - ``core_clk``
      - FF
-     - 50,127
-     - 280.2
-     - 335.9
-     - 55.8
+     - 56,655
+     - 296.0
+     - 342.4
+     - 46.4
    * - ``est_clk``
      - SS
      - 1,608
-     - 192.1
-     - 218.8
+     - 190.6
+     - 217.2
      - 26.6
    * - ``est_clk``
      - FF
      - 1,608
-     - 97.5
-     - 113.4
-     - 15.9
+     - 96.8
+     - 113.0
+     - 16.1
 
 The ``core_clk`` sinks by group:
 
@@ -355,32 +355,32 @@ The ``core_clk`` sinks by group:
      - SS (ps)
      - FF (ps)
    * - the top's flops (4,031)
-     - 531.1 to 591.3
-     - 300.6 to 335.9
-   * - the partitions' flops (46,064)
-     - 495.5 to 569.2
-     - 280.2 to 328.2
+     - 536.6 to 594.8
+     - 306.2 to 340.9
+   * - the partitions' flops (52,592)
+     - 522.5 to 590.1
+     - 296.0 to 342.4
    * - SRAM clock pins (32)
-     - 503.9 to 550.4
-     - 284.8 to 320.5
+     - 531.3 to 579.8
+     - 302.1 to 336.1
 
-The earliest sinks lie inside the partitions (``u_engine5``) and the latest
-is a scatter stage of column 2 at both corners. The top's tree starts the
+The earliest sinks lie inside the partitions (``u_engine5``). The latest is
+a scatter stage of column 2 at SS and a register file flop of ``u_engine3``
+at FF. The top's tree starts the
 partitions' clock pins early by the insertion that their timing views give,
 so the partitions' registers are clocked slightly ahead of the top's. The
-views give that insertion within 3 ps of flat timing at every partition port
-(``make check-flat`` in release_1, runs/partition_views.rst).
+views give the partition ports within 2.7 ps of flat timing
+(``make check-flat-1_2``, runs/views_signoff_parasitics.rst).
 
 Skew
 ~~~~
 
-Sign-off (release_1) reads a clock skew of 32.2 ps over the top's own
+Sign-off (sqrd_top_1_2, as in release 1.0) reads a clock skew of 32.2 ps over the top's own
 registers, and a port skew of 8.5 ps for the registers on port paths
 against their mean arrival. The clock slew at the registers is 30.5 ps.
 Between the top's flops and the partitions' flops the spread is larger
 (table above), and flat timing of the whole hierarchy meets with it: setup
-+6.8 ps at SS and hold +8.8 ps at FF in ``func`` (``make check-flat`` in
-release_1).
++10.8 ps at SS and hold +9.1 ps at FF in ``func`` (``make check-flat-1_2``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -466,10 +466,11 @@ clock pins earlier than those registers by the mean insertion below.
      - 141.3
      - 105.7
 
-These are sign-off's mean arrivals over the top's registers (release_1).
-The flat session of ``scripts/handoff_figures.tcl`` on the same layouts gives
-555.2 and 315.3 ps for ``core_clk`` and 206.8 and 106.2 ps for ``est_clk`` at
-SS and FF, without the derate.
+These are sign-off's mean arrivals over the top's registers (sqrd_top_1_2,
+unchanged since release 1.0).
+The flat session of ``scripts/handoff_figures.tcl`` on the layouts of 1.2
+gives a mean of 559.9 and 320.5 ps over the top's ``core_clk`` flops and
+205.1 and 105.5 ps for ``est_clk`` at SS and FF, without the derate.
 
 Resets
 ------
@@ -505,7 +506,7 @@ Test
 
 The block has full scan with six chains, none of which crosses between the
 clocks. ``scan_en`` set to 1 shifts every chain, and every clock gate
-(``ICGx1_ASAP7_75t_R``, 27 at the top and 21 in each partition, 195 in all)
+(``ICGx1_ASAP7_75t_R``, 27 at the top and 28 in each partition, 251 in all)
 has its SE pin on ``scan_en``, so gated registers shift as well. In shift
 both clocks run at 10 ns (100 MHz), and both must be pulsed, since chain 4
 is in ``est_clk``. ``scan_en`` is timed as a static input, bounded at
@@ -522,22 +523,22 @@ one shift cycle. The SRAMs are not on any chain.
      - In, out
    * - 0
      - ``core_clk``
-     - 11,512
+     - 13,144
      - no
      - west, east
    * - 1
      - ``core_clk``
-     - 11,520
+     - 13,152
      - no
      - west, east
    * - 2
      - ``core_clk``
-     - 11,512
+     - 13,144
      - no
      - west, east
    * - 3
      - ``core_clk``
-     - 11,520
+     - 13,152
      - no
      - west, east
    * - 4
@@ -554,13 +555,13 @@ one shift cycle. The SRAMs are not on any chain.
 Chains 0 to 3 run through the matching chain of ``u_engine0`` to
 ``u_engine7``, and chains 4 and 5 hold the top's own flops. The lengths were
 counted by ``scripts/scan_chains.py`` on the final netlists of
-release_1. One pattern takes 11,520 shift cycles, or 115.2 us at
-100 MHz. The plan (Top level, section Scan) explains why the chains are not
+release 1.2, whose partitions hold 6,574 flops each (5,758 in release 1.0).
+One pattern takes 13,152 shift cycles, or 131.5 us at 100 MHz. The plan (Top level, section Scan) explains why the chains are not
 balanced and what we recommend.
 
-The shift simulation through all six chains passed in release_1, and
-sign-off timed the ``shift`` mode (setup +0.365 ns at SS, hold +0.008 ns at
-FF). No test patterns have been generated, capture has not been simulated,
+The shift simulation through all six chains passed on release 1.2
+(``make check-scan-1_2``), and sign-off timed the ``shift`` mode (setup
++0.365 ns at SS, hold +0.008 ns at FF). No test patterns have been generated, capture has not been simulated,
 and there is no fault coverage figure.
 
 The memory change
@@ -606,8 +607,8 @@ same three lines and one more, for the flow's own marker file ``.complete``.
 Note that on a kit that no longer ships ``fakeram_256x128`` the script stops
 with an error, and it must be changed then.
 
-Two results show the change, the second one measured by two runs, all in
-release_1:
+The results below show the change in release_1. Release 1.2 gives the same
+for the macros (``make check-macros-1_2``) and the throughput.
 
 .. list-table::
    :header-rows: 1
@@ -628,7 +629,7 @@ release_1:
      - bench runs ``workload`` and ``block8`` in sign-off
    * - norm update to the next selection of the same tone
      - at most 16 cycles
-     - 13
+     - 13 (6 in releases 1.1 and 1.2, ``make check-recursion-1_2``)
      - ``make check-recursion``
 
 Views

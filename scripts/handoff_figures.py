@@ -274,7 +274,7 @@ def report_supply(levels, sources, bumps, budget):
     for level, (report, path) in levels.items():
         power = figure(report, "power_mw", path)
         text = item_text(report, "power", "total", path)
-        match = re.search(r"on the run ([^,\s]+), mode ([^,\s]+), corner (\S+)", text)
+        match = re.search(r"on the run (\S+), mode ([^,\s]+), corner (\S+)", text)
         if not match:
             raise InputError(f"{path}: cannot read the power item: {text}")
         run, mode, corner = match.groups()
