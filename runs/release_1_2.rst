@@ -47,7 +47,12 @@ Runs
    * - release_1_2
      - 1f959ec, clean checkout
      - ``make signoff-1_2 SIGNOFF_FLAGS=--release``
-     - still running when this record was written
+     - sqrd_engine_1_2: SIGNOFF PASS with the release bars, 30 passed (lock,
+       goals, record and [frozen] judged), in 28.5 minutes.
+       sqrd_top_1_2: SIGNOFF PASS with the release bars, 31 passed (lock, goals, record, levels and [frozen] judged), in about 35
+       minutes, its DRC 2,116 s of them. The own checks of the run had
+       started when this record was written, and the register proofs come
+       last
 
 The clean checkout of 713ec82 rebuilt releases 1.0, 1.1 and 1.2 to GDS before
 it was moved to 1f959ec, which adds only the top's record rows. Its final
@@ -110,4 +115,16 @@ What failed or stays open
 * ``make check-views-1_2``: three shift-mode read-back figures 3.7 to 7.2 ps
   from sign-off, from OpenSTA's handling of clock gates held open. It is not
   part of ``make signoff``.
-* ``make signoff`` for all three releases was not run in one piece.
+* ``make signoff`` for all three releases was not run in one piece, and the
+  own checks of release_1_2 had not finished when this was written. Their
+  results in the working tree are in the table above.
+
+Sign-off lines of release_1_2::
+
+    PASS  frozen       7 of 7 items passed, 399 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sqrd_engine_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       2 of 2 items passed, 70 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS sqrd_top_1_2: 31 passed; not applicable: antenna, rebuilt, faults

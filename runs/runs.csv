@@ -45,3 +45,5 @@ sqrd_top_1_2,2026-12-24,713ec82,sqrd_top_1_2,sign-off --record FAIL on levels al
 equiv_registers_final_1_2,2026-12-24,4082115,sqrd_engine_1_2,register proof PASS on the final netlist: 6574 of 6574 (cut copy of the pair sum),,,,,,,runs/equiv_registers_1_2.rst
 equiv_registers_1_2,2026-12-24,4082115,sqrd_engine_1_2,register proof of the synthesized netlist: 356 points open after 2400 s,,,,,,,runs/equiv_registers_1_2.rst
 flat_1_2,2026-12-24,713ec82,both levels,check-flat-1_2 PASS: flat +10.8/+9.1 ps; views within 2.72 ps,,,,,,,runs/views_signoff_parasitics.rst
+release_1_2 engine,2026-12-24,1f959ec,sqrd_engine_1_2,SIGNOFF PASS --release (clean checkout; lock; goals; record; frozen judged),0.0199,0.000,0.0138,0,0,6300.2,runs/release_1_2.rst
+release_1_2 top,2026-12-24,1f959ec,sqrd_top_1_2,SIGNOFF PASS --release (clean checkout; lock; goals; record; levels; frozen judged),0.0557,0.000,0.0085,0,0,3471.8,runs/release_1_2.rst
