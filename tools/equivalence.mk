@@ -72,6 +72,7 @@ ECO_CHECKS += check-equiv-registers-eco check-equiv-registers-final-eco
 R12_EQUIV_CUTS    ?= u_column_norm.pair_sum[28:0]@u_column_norm.total
 R12_FINAL_NETLIST ?= $(R12_ENGINE_DIR)/6_final.v
 R12_FINAL_MAKE    ?= $(R12_ENGINE_MAKE)
+R12_FINAL_WORK    ?= $(R12_DIR)/equiv_registers_final
 
 check-equiv-registers-1_2: r12-src
 	$(R12_ENGINE_MAKE) check-equiv-registers EQUIV_REGISTERS_WORK=$(R12_DIR)/equiv_registers \
@@ -80,9 +81,17 @@ check-equiv-registers-1_2: r12-src
 check-equiv-registers-final-1_2: r12-src
 	test -f $(R12_FINAL_NETLIST) || { echo "no final netlist at $(R12_FINAL_NETLIST)"; exit 1; }
 	$(R12_FINAL_MAKE) check-equiv-registers-final EQUIV_REGISTERS_FINAL_NETLIST=$(R12_FINAL_NETLIST) \
-	  EQUIV_REGISTERS_FINAL_WORK=$(R12_DIR)/equiv_registers_final EQUIV_REGISTERS_CUTS='$(R12_EQUIV_CUTS)'
+	  EQUIV_REGISTERS_FINAL_WORK=$(R12_FINAL_WORK) EQUIV_REGISTERS_CUTS='$(R12_EQUIV_CUTS)'
+
+# The continuous-integration run stops before routing, so it proves the
+# patched netlist. The later stages route, fill and, where timing misses,
+# add buffers, which keep its logic.
+check-equiv-registers-patch-1_2: r12-src
+	$(MAKE) --no-print-directory $(R12_ENGINE_DIR)/2_patch.v
+	$(MAKE) --no-print-directory check-equiv-registers-final-1_2 R12_FINAL_NETLIST=$(R12_ENGINE_DIR)/2_patch.v \
+	  R12_FINAL_WORK=$(R12_DIR)/equiv_registers_patch
 
 .PHONY: check-equiv-registers check-equiv-registers-final check-equiv-registers-eco check-equiv-registers-final-eco \
-        check-equiv-registers-1_2 check-equiv-registers-final-1_2
+        check-equiv-registers-1_2 check-equiv-registers-final-1_2 check-equiv-registers-patch-1_2
 
 R12_CHECKS += check-equiv-registers-final-1_2 check-equiv-registers-1_2
