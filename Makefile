@@ -17,8 +17,8 @@ include tools/router.mk
 # inputs and settings changes, so a stage reruns on new content and not on new dates.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) && printf '%s\n' '$(strip $(3))'; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+	@new=$(1).new.$$$$; { sha256sum $(2) && printf '%s\n' '$(strip $(3))'; } | sha256sum > $$new; \
+	if cmp -s $$new $(1); then rm -f $$new; else mv $$new $(1); echo "inputs changed: $(1)"; fi
 endef
 
 # PLATFORM
@@ -246,11 +246,11 @@ pictures: runs/sqrd_engine.png runs/sqrd_top.png runs/sqrd_top_west.png runs/sqr
 # Each step runs even after another failed, so that one run reports them all.
 # CI checks the newest release: function checks of both levels, the flow
 # through the ECO's placement, the early check, the register proof of the
-# final partition and the partition bench. The top is release 1.0's in every release, so its early
+# placed patch and the partition bench. The top is release 1.0's in every release, so its early
 # check stays.
 CI_STEPS := function-engine-1_2 function-top-1_2 synth-engine synth-top early-top \
             eco-engine-final r12-synth-engine r12-engine-patch early-engine-1_2 \
-            check-equiv-registers-final-1_2 check-engine-bench-1_2 check-recursion-1_2
+            check-equiv-registers-patch-1_2 check-engine-bench-1_2 check-recursion-1_2
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -274,8 +274,17 @@ R12_CHECKS     += check-macros-1_2
 # The own checks run one by one after the sign-off runs that they read, and
 # scripts/check_pending.py compares their results with the open rows of
 # signoff/pending. The register-by-register proofs come last in each list.
+# In the whole sign-off they read only netlists that are built before the
+# first run, so they run beside the sign-off runs, one at a time; a proof
+# that leaves no result counts as failed.
 OWN_RESULTS := build/own_checks.tsv
+OWN_PROOFS_LOG := build/own_proofs.log
 own_order    = $(filter-out check-equiv-registers%,$(1)) $(filter check-equiv-registers%,$(1))
+own_proofs   = $(filter check-equiv-registers%,$(1))
+own_rest     = $(filter-out check-equiv-registers%,$(1))
+own_missing  = for check in $(1); do \
+                 grep -q "^$$check " $(OWN_RESULTS) || echo "$$check FAIL" >> $(OWN_RESULTS); \
+               done
 own_checks   = for check in $(call own_order,$(1)); do \
                  if $(MAKE) --no-print-directory $$check; then result=PASS; else result=FAIL; fi; \
                  echo "$$check $$result" >> $(OWN_RESULTS); \
@@ -284,15 +293,24 @@ own_verdict  = python3 scripts/check_pending.py $(OWN_RESULTS) $(if $(filter --r
 
 # Goals are made in the order given. The flat checks read the sign-off runs'
 # netlists and parasitics, so each list of checks follows the runs it reads.
+# Every layout is built first, except release 1.2's top, whose partition views
+# come from the partition's sign-off run.
+SIGNOFF_BUILDS := synth $(LAYOUT_TARGETS) eco-engine-final eco-engine-abstract eco-top-final \
+                  r12-synth-engine r12-engine-final
+ALL_PROOFS      = $(call own_proofs,$(SIGNOFF_CHECKS) $(ECO_CHECKS) $(R12_CHECKS))
+
 signoff:
-	$(MAKE) --no-print-directory synth $(LAYOUT_TARGETS)
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILDS)
 	@mkdir -p build && rm -f $(OWN_RESULTS); status=0; \
+	{ $(call own_checks,$(ALL_PROOFS)); } > $(OWN_PROOFS_LOG) 2>&1 & proofs=$$!; \
 	$(MAKE) --no-print-directory -k signoff-engine signoff-top || status=1; \
-	$(call own_checks,$(SIGNOFF_CHECKS)); \
+	$(call own_checks,$(call own_rest,$(SIGNOFF_CHECKS))); \
 	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF) || status=1; \
-	$(call own_checks,$(ECO_CHECKS)); \
+	$(call own_checks,$(call own_rest,$(ECO_CHECKS))); \
 	$(MAKE) --no-print-directory -k $(R12_SIGNOFF) || status=1; \
-	$(call own_checks,$(R12_CHECKS)); \
+	$(call own_checks,$(call own_rest,$(R12_CHECKS))); \
+	echo "waiting for the register proofs ($(OWN_PROOFS_LOG))"; wait $$proofs; cat $(OWN_PROOFS_LOG); \
+	$(call own_missing,$(ALL_PROOFS)); \
 	$(call own_verdict,) || status=1; \
 	exit $$status
 

@@ -111,9 +111,10 @@ ECO_TOP_OUTSIDE := $(ECO_START_TOP)/% $(ECO_PARTITION_DIR)/%
 
 define eco_top_key
 $(ECO_TOP_BUILD)/keys/$(1).key: $(filter-out $(ECO_TOP_OUTSIDE),$(2)) FORCE | $(ECO_TOP_DIRS)
-	@{ sha256sum $(2) $(ECO_TOP_COMMON) $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES) | sed 's/ .*//'; \
-	   env | { grep -E '^($(3))=' || true; } | sort; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco top $(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; \
+	{ sha256sum $(2) $(ECO_TOP_COMMON) $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES) | sed 's/ .*//'; \
+	   env | { grep -E '^($(3))=' || true; } | sort; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "eco top $(1): inputs changed"; fi
 endef
 
 # $(call eco_top_run,SCRIPT,LOG)

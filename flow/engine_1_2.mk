@@ -71,9 +71,10 @@ R12_COMMON := $(R12_FLOW)/load.tcl constraints/sqrd_engine.func.sdc
 
 define r12_key
 $(R12_ENGINE_DIR)/keys/$(1).key: $(2) r12-force | $(R12_STAGE_DIRS)
-	@{ sha256sum $(2) $(R12_COMMON) $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES) | sed 's/ .*//'; \
-	   env | { grep -E '^($(3))=' || true; } | sort; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "r12 $(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; \
+	{ sha256sum $(2) $(R12_COMMON) $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES) | sed 's/ .*//'; \
+	   env | { grep -E '^($(3))=' || true; } | sort; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "r12 $(1): inputs changed"; fi
 endef
 
 r12_settings_route  := .*ROUTING_LAYER.*|DETAILED_ROUTE_.*
@@ -105,6 +106,11 @@ $(R12_PATCH): $(R12_ENGINE_DIR)/keys/1_cones.key
 $(eval $(call r12_key,2_patch,$(R12_FLOW)/patch.tcl $(R12_FLOW)/fillers.tcl $(R12_PATCH) $(R12_START_ODB) $(R12_START_DIR)/6_final.spef,$(r12_settings_route)|R12_ISOLATION_.*))
 $(R12_ENGINE_DIR)/2_patch.odb: $(R12_ENGINE_DIR)/keys/2_patch.key
 	$(call r12_run,$(R12_FLOW)/patch.tcl,2_patch)
+
+# The patch's netlist, for the register proof of the continuous-integration
+# run, which stops before routing.
+$(R12_ENGINE_DIR)/2_patch.v: $(R12_ENGINE_DIR)/2_patch.odb $(R12_FLOW)/netlist.tcl
+	$(call r12_run,$(R12_FLOW)/netlist.tcl,2_patch_netlist)
 
 # ROUTING
 $(eval $(call r12_key,3_route,$(R12_FLOW)/route.tcl $(R12_ENGINE_DIR)/2_patch.odb,$(r12_settings_route)))

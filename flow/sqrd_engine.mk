@@ -102,9 +102,10 @@ ENGINE_COMMON := $(ENGINE_FLOW)/load.tcl $(ENGINE_NETLIST) constraints/sqrd_engi
 
 define engine_key
 $(ENGINE_DIR)/keys/$(1).key: $(2) engine-force | $(ENGINE_STAGE_DIRS)
-	@{ sha256sum $(2) $(ENGINE_COMMON) $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES) | sed 's/ .*//'; \
-	   env | { grep -E '^($(3))=' || true; } | sort; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; \
+	{ sha256sum $(2) $(ENGINE_COMMON) $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES) | sed 's/ .*//'; \
+	   env | { grep -E '^($(3))=' || true; } | sort; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 engine_settings_floorplan := CORE_.*|PLACE_SITE|MACRO_.*|IO_PLACER_V|IO_PIN_STEP|PDN_M5_.*|TAP_.*

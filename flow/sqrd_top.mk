@@ -121,9 +121,10 @@ TOP_COMMON     := $(TOP_FLOW)/load.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_PARTITION
 
 define top_key
 $(TOP_BUILD)/keys/$(1).key: $(2) $(TOP_NETLIST) $(TOP_PARTITION_LEF) top-force | $(TOP_STAGE_DIRS) $(PLATFORM_DONE)
-	@{ sha256sum $(2) $(TOP_COMMON) $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES) | sed 's/ .*//'; \
-	   env | grep -E '^($(3))=' | sort; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top $(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; \
+	{ sha256sum $(2) $(TOP_COMMON) $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES) | sed 's/ .*//'; \
+	   env | grep -E '^($(3))=' | sort; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "top $(1): inputs changed"; fi
 endef
 
 top_settings_floorplan := PLACE_SITE|MACRO_ROWS_HALO_.*|TAP_.*|TOP_PARTITION_CELL

@@ -50,9 +50,10 @@ R12_TOP_OUTSIDE := $(R12_TOP_START)/% $(PARTITION_VIEWS_BUILD)/% $(PARTITION_VIE
 
 define r12_top_key
 $(R12_TOP_BUILD)/keys/$(1).key: $(filter-out $(R12_TOP_OUTSIDE),$(2)) FORCE | $(R12_TOP_DIRS)
-	@{ sha256sum $(2) $(R12_TOP_COMMON) $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES) | sed 's/ .*//'; \
-	   env | { grep -E '^($(3))=' || true; } | sort; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top 1.2 $(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; \
+	{ sha256sum $(2) $(R12_TOP_COMMON) $$(SLOW_LIB_FILES) $$(FAST_LIB_FILES) | sed 's/ .*//'; \
+	   env | { grep -E '^($(3))=' || true; } | sort; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "top 1.2 $(1): inputs changed"; fi
 endef
 
 # $(call r12_top_run,SCRIPT,LOG)
