@@ -51,13 +51,16 @@ SIGNOFF_CHECKS += check-equiv-registers check-equiv-registers-final
 # The ECO's synthesized and final netlists against the patched RTL, with the
 # register record of the ECO's own synthesis. The make of the ECO's partition
 # is used whole, because a make that sets only the netlist would rebuild the
-# released partition from it when asked for a file of that build.
+# released partition from it when asked for a file of that build. Release
+# 1.1 has the column norm unit of release 1.2, and its running norms are
+# decided through the same proved copy of the pair sum (RELEASE 1.2 below).
 check-equiv-registers-eco: eco-src
-	$(ECO_ENGINE_MAKE) check-equiv-registers EQUIV_REGISTERS_WORK=$(ECO_DIR)/equiv_registers
+	$(ECO_ENGINE_MAKE) check-equiv-registers EQUIV_REGISTERS_WORK=$(ECO_DIR)/equiv_registers \
+	  EQUIV_REGISTERS_CUTS='$(R12_EQUIV_CUTS)'
 
 check-equiv-registers-final-eco: eco-src
 	$(ECO_ENGINE_MAKE) check-equiv-registers-final EQUIV_REGISTERS_FINAL_NETLIST=$(ECO_ENGINE_FINAL_NETLIST) \
-	  EQUIV_REGISTERS_FINAL_WORK=$(ECO_DIR)/equiv_registers_final
+	  EQUIV_REGISTERS_FINAL_WORK=$(ECO_DIR)/equiv_registers_final EQUIV_REGISTERS_CUTS='$(R12_EQUIV_CUTS)'
 
 ECO_CHECKS += check-equiv-registers-eco check-equiv-registers-final-eco
 
