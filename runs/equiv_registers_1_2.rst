@@ -213,6 +213,45 @@ The stand-in through the target itself is
 ``make check-equiv-registers-final-1_2 R12_FINAL_NETLIST=build/eco/sqrd_engine/6_final.v
 'R12_FINAL_MAKE=$(ECO_ENGINE_MAKE)'``. Every checker run used four threads.
 
+Release 1.1's proofs with the cut
+---------------------------------
+
+Release 1.1 has the column norm unit of release 1.2, so from commit d4c8082
+``make check-equiv-registers-eco`` and ``check-equiv-registers-final-eco``
+read the same proved copy of the pair sum. Both were run in the working tree
+at that commit, on four threads, beside a whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Registers decided
+     - Whole target
+   * - release 1.1 final (``build/eco/sqrd_engine/6_final.v``)
+     - 6,573 of 6,573, 29 cut points proved
+     - 374 s
+   * - release 1.1 synthesized (``build/eco/synth_engine/sqrd_engine.v``)
+     - 6,573 of 6,573, 29 cut points proved
+     - 611 s
+
+Their rows left signoff/pending with that commit.
+
+The proofs without the cut do not give the same answer from run to run. In
+the whole sign-off run signoff_all_1_2 (clean checkout of f0c4f9b, which
+still ran release 1.1's proofs without the cut), the synthesized 1.1
+netlist was decided in full after 290 s, with the same netlist (same
+SHA-256) and the same checker as in release_1_1, where 312 registers stayed
+undecided after 2,400 s. A second run of the same target in the working tree
+had no verdict after 480 s, and we stopped it. The final 1.1 netlist stayed
+undecided after 2,400 s in signoff_all_1_2, as in release_1_1. The checker's
+search on these points depends on more than its inputs, so an uncut proof
+that passes once is no evidence that it will pass again; with the cut, every
+run so far has decided every register.
+
+In signoff_all_1_2 the synthesized 1.2 netlist left 358 compare points open
+after 2,400 s (356 in the first run), the first of them ``cutd`` of bits 10
+to 15 again, and the final 1.2 netlist was decided in full (6,574 of 6,574).
+
 What is still open
 ------------------
 

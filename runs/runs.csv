@@ -47,3 +47,12 @@ equiv_registers_1_2,2026-12-24,4082115,sqrd_engine_1_2,register proof of the syn
 flat_1_2,2026-12-24,713ec82,both levels,check-flat-1_2 PASS: flat +10.8/+9.1 ps; views within 2.72 ps,,,,,,,runs/views_signoff_parasitics.rst
 release_1_2 engine,2026-12-24,1f959ec,sqrd_engine_1_2,SIGNOFF PASS --release (clean checkout; lock; goals; record; frozen judged),0.0199,0.000,0.0138,0,0,6300.2,runs/release_1_2.rst
 release_1_2 top,2026-12-24,1f959ec,sqrd_top_1_2,SIGNOFF PASS --release (clean checkout; lock; goals; record; levels; frozen judged),0.0557,0.000,0.0085,0,0,3471.8,runs/release_1_2.rst
+signoff_all_1_2 engine 1.0,2026-12-24,f0c4f9b,sqrd_engine,SIGNOFF PASS --release in make signoff (clean checkout; all three releases in one run),0.0255,0.000,0.0127,0,0,5568.7,runs/signoff_all_1_2.rst
+signoff_all_1_2 top 1.0,2026-12-24,f0c4f9b,sqrd_top,SIGNOFF PASS --release in make signoff,0.0557,0.000,0.0085,0,0,3471.8,runs/signoff_all_1_2.rst
+signoff_all_1_2 engine 1.1,2026-12-24,f0c4f9b,sqrd_engine_eco,SIGNOFF PASS --release in make signoff,0.0199,0.000,0.0138,0,0,6300.2,runs/signoff_all_1_2.rst
+signoff_all_1_2 top 1.1,2026-12-24,f0c4f9b,sqrd_top_eco,SIGNOFF PASS --release in make signoff,0.0557,0.000,0.0085,0,0,3471.8,runs/signoff_all_1_2.rst
+signoff_all_1_2 engine 1.2,2026-12-24,f0c4f9b,sqrd_engine_1_2,SIGNOFF PASS --release in make signoff; frozen 55 added 5 removed 0 moved,0.0199,0.000,0.0138,0,0,6300.2,runs/signoff_all_1_2.rst
+signoff_all_1_2 top 1.2,2026-12-24,f0c4f9b,sqrd_top_1_2,SIGNOFF PASS --release in make signoff,0.0557,0.000,0.0085,0,0,3471.8,runs/signoff_all_1_2.rst
+signoff_all_1_2 verdict,2026-12-24,f0c4f9b,all levels,make signoff exit 2: own-check verdict FAIL (29 passed; 3 open rows under --release; check-equiv-registers-eco passed with its row present),,,,,,,runs/signoff_all_1_2.rst
+ci_local,2026-12-24,d4c8082,both levels,make ci PASS 12 of 12 in 1452 s beside a whole sign-off,,,,,,,runs/signoff_all_1_2.rst
+equiv_registers_eco_cut,2026-12-24,d4c8082,sqrd_engine_eco,register proofs with the proved cut PASS: final 374 s; synthesized 611 s (6573 of 6573),,,,,,,runs/equiv_registers_1_2.rst
