@@ -286,17 +286,27 @@ the functional figures agree within 1.1 ps. With the 1.1 partition standing
 in, the read-back gave the same table except partition shift setup, which
 was then +1.8 ps.
 
+On the whole sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the whole sign-off run signoff_all_1_2 had ended (clean checkout of
+f0c4f9b), ``make -j4 views-1_2`` and then ``make -j4 check-views-1_2`` ran in
+the same checkout, from 07:49 to 08:02 UTC, on its sign-off runs
+``sqrd_engine_1_2`` and ``sqrd_top_1_2``. The partition's Liberty views had
+been written within the run, from the partition's sign-off SPEF, one
+session a corner, before the top was timed through them. ``views-1_2``
+passed, the four SDC views use standard commands only, and the read-back
+gave the table above figure for figure: 9 of 12 within 2 ps (the largest
+1.1 ps, flat func hold), and the same three shift-mode figures off, partition
+shift setup +3.7 ps, top shift hold +7.2 ps and flat shift hold +4.7 ps, so
+``check-views-1_2`` exited 2 with "views read-back: 3 problems". Their
+causes are those given above; none is in functional mode.
+
 Not run
 -------
 
-* No whole sign-off run of either 1.2 level was made here. The figures for
-  1.2 rest on ``--only`` runs of sign-off on the final DEF of each level:
-  the partition's ``r12_frozen`` and the top's ``views_1_2_top_dev``.
-  ``check-flat-1_2`` and ``check-views-1_2`` read
-  ``build/signoff/sqrd_engine_1_2`` and ``build/signoff/sqrd_top_1_2`` by
-  default, and the partition's views are then written again from the whole
-  run.
-* ``check-views-1_2`` fails on the three shift-mode figures above.
+* ``check-views-1_2`` fails on the three shift-mode figures above, from the
+  --only runs and from the whole run alike.
 * The typical views are written but no check times the typical corner.
 * Every figure of a path through a store macro rests on the typical
   ``fakeram_256x64`` view with a 10% derate, and is an estimate.
