@@ -113,11 +113,18 @@ What failed or stays open
 * ``make check-equiv-registers-1_2``: 356 points of the synthesized 1.2
   partition open after 2,400 s (signoff/pending).
 * ``make check-views-1_2``: three shift-mode read-back figures 3.7 to 7.2 ps
-  from sign-off, from OpenSTA's handling of clock gates held open. It is not
-  part of ``make signoff``.
-* ``make signoff`` for all three releases was not run in one piece, and the
-  own checks of release_1_2 had not finished when this was written. Their
-  results in the working tree are in the table above.
+  from sign-off, from OpenSTA's handling of clock gates held open, on the
+  --only runs and again on the whole run signoff_all_1_2. It is not part of
+  ``make signoff``.
+* The own checks of release_1_2 were stopped with the session that ran
+  them, after five had passed (both benches, four-state on RTL and
+  netlists, recursion). The whole sign-off run signoff_all_1_2 (clean
+  checkout of f0c4f9b) later ran all of 1.2's own checks: every one passed
+  but the listed register proof of the synthesized partition
+  (runs/signoff_all_1_2.rst).
+* ``make signoff`` for all three releases ran in one piece in
+  signoff_all_1_2: six SIGNOFF PASS, and an own-check verdict that failed
+  (runs/signoff_all_1_2.rst).
 
 Sign-off lines of release_1_2::
 

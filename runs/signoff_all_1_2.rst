@@ -178,6 +178,14 @@ in another checkout beside them:
 The 1.0 top's DRC took 3,270 s, while two proofs and a test of release 1.1's
 proof ran beside it.
 
+Views after the run
+-------------------
+
+In the same checkout, after the run ended: ``make -j4 views-1_2`` passed and
+``make -j4 check-views-1_2`` failed on the three shift-mode figures that it
+had failed on before (3.7, 7.2 and 4.7 ps; 07:49 to 08:02 UTC;
+runs/views_signoff_parasitics.rst, section On the whole sign-off run).
+
 Continuous integration
 ----------------------
 
