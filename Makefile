@@ -293,9 +293,9 @@ own_verdict  = python3 scripts/check_pending.py $(OWN_RESULTS) $(if $(filter --r
 
 # Goals are made in the order given. The flat checks read the sign-off runs'
 # netlists and parasitics, so each list of checks follows the runs it reads.
-# Every layout is built first, except release 1.2's top, whose partition views
-# come from the partition's sign-off run.
-SIGNOFF_BUILDS := synth $(LAYOUT_TARGETS) eco-engine-final eco-engine-abstract eco-top-final \
+# Every layout is built first, except the tops of releases 1.1 and 1.2, whose
+# partition views come from the partition's sign-off run.
+SIGNOFF_BUILDS := synth $(LAYOUT_TARGETS) eco-engine-final eco-engine-abstract \
                   r12-synth-engine r12-engine-final
 ALL_PROOFS      = $(call own_proofs,$(SIGNOFF_CHECKS) $(ECO_CHECKS) $(R12_CHECKS))
 

@@ -67,11 +67,22 @@ eco-engine-place eco-engine-final eco-engine-abstract: eco-%: eco-src $(ECO_STAR
 # The top keeps its released netlist and layout. Its stages start from the
 # released database, put the new abstract under every partition instance and
 # time the top through the new views. ECO_PARTITION_DIR may name another
-# partition build whose views stand in for the ECO's.
-ECO_PARTITION_DIR ?= $(ECO_ENGINE_DIR)
-ECO_PARTITION_LEF := $(ECO_PARTITION_DIR)/abstract/sqrd_engine.lef
-ECO_PARTITION_LIB := $(ECO_PARTITION_DIR)/abstract/sqrd_engine
-ECO_PARTITION_GDS := $(ECO_PARTITION_DIR)/6_final.gds
+# partition build, with its sign-off run, whose views stand in for the ECO's.
+ECO_PARTITION_DIR     ?= $(ECO_ENGINE_DIR)
+ECO_ENGINE_SIGNOFF    ?= build/signoff/sqrd_engine_eco
+ECO_PARTITION_SIGNOFF ?= $(ECO_ENGINE_SIGNOFF)
+ECO_VIEWS_DIR         ?= $(ECO_DIR)/views/sqrd_engine
+ECO_PARTITION_LEF     := $(ECO_VIEWS_DIR)/sqrd_engine.lef
+ECO_PARTITION_LIB     := $(ECO_VIEWS_DIR)/sqrd_engine
+ECO_PARTITION_GDS     := $(ECO_PARTITION_DIR)/6_final.gds
+
+# The Liberty views are written from the partition's sign-off parasitics, as
+# in release 1.2. The router's extraction carries about a tenth more wire
+# capacitance, and views written from it read in_ready 10.1 ps worse than
+# flat timing.
+eco-partition-views:
+	$(MAKE) --no-print-directory partition-views PARTITION_VIEWS_BUILD=$(ECO_PARTITION_DIR) \
+	  PARTITION_VIEWS_SIGNOFF=$(ECO_PARTITION_SIGNOFF) PARTITION_VIEWS_DIR=$(ECO_VIEWS_DIR)
 
 # The release's settings of the top, from flow/sqrd_top.mk.
 $(ECO_TOP_BUILD)/%: export DESIGN_NAME           = sqrd_top
@@ -107,7 +118,7 @@ $(ECO_TOP_BUILD)/%: export ADDITIONAL_LEFS    = $(ECO_PARTITION_LEF)
 # above. eco-top-final makes them first, each with its own settings.
 ECO_TOP_DIRS    := $(ECO_TOP_BUILD)/keys $(ECO_TOP_BUILD)/logs $(ECO_TOP_BUILD)/reports
 ECO_TOP_COMMON  := $(TOP_FLOW)/load.tcl $(TOP_SDC) $(ECO_PARTITION_LEF) flow/eco.mk flow/sqrd_top.mk tools/tools.mk
-ECO_TOP_OUTSIDE := $(ECO_START_TOP)/% $(ECO_PARTITION_DIR)/%
+ECO_TOP_OUTSIDE := $(ECO_START_TOP)/% $(ECO_PARTITION_DIR)/% $(ECO_VIEWS_DIR)/%
 
 define eco_top_key
 $(ECO_TOP_BUILD)/keys/$(1).key: $(filter-out $(ECO_TOP_OUTSIDE),$(2)) FORCE | $(ECO_TOP_DIRS)
@@ -160,19 +171,21 @@ $(ECO_TOP_BUILD)/reports/6_final_shift.summary: $(ECO_TOP_BUILD)/keys/6_shift.ke
 # release's own build. Made below the top, its stage keys would take up the
 # top's settings and rerun its stages. The ECO's stages then run in a make of
 # their own, so that the partition's views exist before any of their files is
-# looked at.
+# looked at. The views need the partition's finished sign-off run.
 eco-top-final: engine-abstract top-final \
-               $(if $(filter $(ECO_ENGINE_DIR),$(ECO_PARTITION_DIR)),eco-engine-final eco-engine-abstract)
+               $(if $(filter $(ECO_ENGINE_DIR),$(ECO_PARTITION_DIR)),eco-engine-final eco-engine-abstract) \
+               eco-partition-views
 	$(MAKE) --no-print-directory eco-top-stages
 
 eco-top-stages: $(ECO_TOP_BUILD)/6_final.gds $(ECO_TOP_BUILD)/reports/6_final_shift.summary
 
 # SIGN-OFF
 # The frozen checks read the released databases, so both are kept up to date.
+# The top's views come from the partition's run, which therefore goes first.
 signoff-engine-eco: engine-abstract eco-engine-final eco-engine-abstract
 	signoff run signoff/sqrd_engine_eco.toml $(SIGNOFF_FLAGS)
 
-signoff-top-eco: eco-top-final signoff-engine-eco signoff/sqrd_top.power.toml
+signoff-top-eco: signoff-engine-eco eco-top-final signoff/sqrd_top.power.toml
 	signoff run signoff/sqrd_top_eco.toml $(SIGNOFF_FLAGS)
 
 # The partition's function checks get a folder of their own, so that they
@@ -216,7 +229,7 @@ runs/sqrd_engine_1_1.png: eco-src
 	cp $(ECO_ENGINE_DIR)/reports/6_final.png $@
 
 # TARGETS
-.PHONY: eco-src eco-synth-engine eco-engine-place eco-engine-final eco-engine-abstract eco-top-final \
+.PHONY: eco-src eco-synth-engine eco-engine-place eco-engine-final eco-engine-abstract eco-partition-views eco-top-final \
         eco-top-stages signoff-engine-eco signoff-top-eco signoff-eco function-engine-eco check-top-frozen eco-clean
 
 eco-src: $(ECO_SRC)/.complete

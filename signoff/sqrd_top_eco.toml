@@ -32,9 +32,9 @@ model = ["build/eco/src/tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "sqrd_engine"
-lef = "build/eco/sqrd_engine/abstract/sqrd_engine.lef"
+lef = "build/eco/views/sqrd_engine/sqrd_engine.lef"
 gds = "build/eco/sqrd_engine/6_final.gds"
-lib = { slow = "build/eco/sqrd_engine/abstract/sqrd_engine_slow.lib", fast = "build/eco/sqrd_engine/abstract/sqrd_engine_fast.lib", typical = "build/eco/sqrd_engine/abstract/sqrd_engine_typical.lib" }
+lib = { slow = "build/eco/views/sqrd_engine/sqrd_engine_slow.lib", fast = "build/eco/views/sqrd_engine/sqrd_engine_fast.lib", typical = "build/eco/views/sqrd_engine/sqrd_engine_typical.lib" }
 report = "build/signoff/sqrd_engine_eco/report.json"
 
 # PORTS
