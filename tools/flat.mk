@@ -65,14 +65,13 @@ check-flat: $(PLATFORM_DONE)
 # RELEASE 1.1
 # The ECO's levels from their own sign-off runs, and the top through the
 # ECO partition's views.
-ECO_ENGINE_SIGNOFF ?= build/signoff/sqrd_engine_eco
 ECO_TOP_SIGNOFF    ?= build/signoff/sqrd_top_eco
 
 check-flat-eco:
 	$(MAKE) --no-print-directory check-flat FLAT_DIR=$(ECO_DIR)/flat FLAT_PARASITICS=signoff \
 	  FLAT_ENGINE_SIGNOFF=$(ECO_ENGINE_SIGNOFF) FLAT_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF) \
 	  FLAT_ENGINE_DEF=$(ECO_ENGINE_DIR)/6_final.def FLAT_TOP_DEF=$(ECO_TOP_BUILD)/6_final.def \
-	  FLAT_ENGINE_VIEW=$(ECO_ENGINE_DIR)/abstract/sqrd_engine
+	  FLAT_ENGINE_VIEW=$(ECO_PARTITION_LIB)
 
 .PHONY: check-flat check-flat-eco
 
