@@ -122,6 +122,30 @@ times ``scan_en`` as an input at 0 ps against ``core_clk``, which a port
 behind 200 ps of clock insertion cannot hold. The top's own bound on
 ``scan_en`` is judged in the flat and view summaries, and both meet it.
 
+Release 1.1 rebuilt on sign-off's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since commit d61e497 the 1.1 top also reads partition views written from
+the partition's sign-off run (``make eco-partition-views``, the stage above
+on ``build/eco/sqrd_engine`` and ``build/signoff/sqrd_engine_eco``, into
+``build/eco/views/sqrd_engine``). ``make signoff`` therefore builds the 1.1
+top after the partition's sign-off run, as it does for 1.2. Release 1.1 as
+released (6b75619) keeps its router-extracted views and its miss.
+
+We ran it in the checkout of the whole run signoff_all_1_2 (f0c4f9b with the
+new make files), on that run's layouts and sign-off runs, at 09:05 UTC:
+
+* ``make eco-top-final`` wrote the three views and reran the four top stages
+  in 2 min 56 s. The LEF equals the abstract stage's byte for byte, and
+  ``make check-top-frozen`` finds the top's DEF and netlist those of 1.0.
+* ``make check-flat-eco`` passed with ``views: 0 differences over 10 ps or
+  gaps``. The largest differences are 2.72 ps in setup
+  (``u_engine1/out_data[206]``) and 1.49 ps in hold
+  (``u_engine2/in_data[136]``), as in the table above.
+* ``signoff run signoff/sqrd_top_eco.toml --only slack`` through the new
+  views (``build/signoff/test_top_eco_views``, 122 s) gave setup +55.7 ps
+  and hold +8.5 ps, the figures of release_1_1.
+
 Release 1.2 top
 ---------------
 
