@@ -7,6 +7,7 @@ EQUIV_REGISTERS_THREADS ?= 4
 EQUIV_REGISTERS_WALL    ?= 2400
 EQUIV_REGISTERS_POINTS  ?=
 EQUIV_REGISTERS_CUTS    ?=
+EQUIV_REGISTERS_LEMMA   ?=
 
 define check_registers
 	rm -rf $(2) && mkdir -p $(2)/in
@@ -21,6 +22,11 @@ define check_registers
 	  python3 tools/equivalence_cuts.py --top sqrd_engine --work $(2) --libs "$(EQUIV_LIBS)" --constants scan_en=0 \
 	    $(foreach cut,$(EQUIV_REGISTERS_CUTS),--cut '$(cut)') --out $(2)/cut_map.tsv \
 	  && python3 tools/equivalence_registers.py cut --top sqrd_engine --work $(2) --map $(2)/cut_map.tsv; \
+	fi
+	if [ -n "$(strip $(EQUIV_REGISTERS_LEMMA))" ]; then \
+	  python3 tools/equivalence_cuts.py --top sqrd_engine --work $(2) --libs "$(EQUIV_LIBS)" --constants scan_en=0 \
+	    $(foreach cut,$(EQUIV_REGISTERS_CUTS),--cut '$(cut)') --lemma-netlist $(EQUIV_REGISTERS_LEMMA) \
+	    --record $(ENGINE_SYNTH)/registers.tsv --remove-ports scan_out; \
 	fi
 	cd $$(realpath $(2)) && status=0 && { $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1 || status=$$?; }; \
 	  grep -h 'Verdict' check.log || tail -n 15 check.log; echo $$status > status
@@ -77,9 +83,17 @@ R12_FINAL_NETLIST ?= $(R12_ENGINE_DIR)/6_final.v
 R12_FINAL_MAKE    ?= $(R12_ENGINE_MAKE)
 R12_FINAL_WORK    ?= $(R12_DIR)/equiv_registers_final
 
+# The synthesized netlist's pair sum is too far from the RTL's adder tree for
+# the checker to relate them directly within the budget (bits 10 to 15 stay
+# open). The final netlist's pair sum is related quickly and lies close to the
+# synthesized one, so a copy of it links the two in the same job.
+R12_LEMMA_NETLIST ?= $(R12_ENGINE_DIR)/6_final.v
+R12_WORK          ?= $(R12_DIR)/equiv_registers
+
 check-equiv-registers-1_2: r12-src
-	$(R12_ENGINE_MAKE) check-equiv-registers EQUIV_REGISTERS_WORK=$(R12_DIR)/equiv_registers \
-	  EQUIV_REGISTERS_CUTS='$(R12_EQUIV_CUTS)'
+	test -f $(R12_LEMMA_NETLIST) || { echo "no lemma netlist at $(R12_LEMMA_NETLIST)"; exit 1; }
+	$(R12_ENGINE_MAKE) check-equiv-registers EQUIV_REGISTERS_WORK=$(R12_WORK) \
+	  EQUIV_REGISTERS_CUTS='$(R12_EQUIV_CUTS)' EQUIV_REGISTERS_LEMMA=$(R12_LEMMA_NETLIST)
 
 check-equiv-registers-final-1_2: r12-src
 	test -f $(R12_FINAL_NETLIST) || { echo "no final netlist at $(R12_FINAL_NETLIST)"; exit 1; }
