@@ -252,11 +252,105 @@ In signoff_all_1_2 the synthesized 1.2 netlist left 358 compare points open
 after 2,400 s (356 in the first run), the first of them ``cutd`` of bits 10
 to 15 again, and the final 1.2 netlist was decided in full (6,574 of 6,574).
 
+The final netlist as a lemma
+----------------------------
+
+The final netlist's pair sum is related to the RTL within minutes, and sign-off
+relates the final netlist to the synthesized one, so we tried to carry the
+proof through the final netlist. With the lemma (``R12_LEMMA_NETLIST``,
+default ``build/release_1_2/sqrd_engine/6_final.v``) the check cuts the final
+netlist at its registers as well, finds its own pair sum nets by the same
+simulation, and copies the logic behind them into both designs. The copy
+reads the register outputs by name, as the first copy does. Each bit is then
+carried by three compare points of the same job:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Reference
+     - Netlist
+   * - ``cutd``
+     - RTL ``pair_sum`` bit
+     - final netlist copy
+   * - ``cutf``
+     - final netlist copy
+     - synthesized netlist net
+   * - ``cutc``
+     - synthesized netlist copy, which ``total`` reads
+     - synthesized netlist net
+
+The two final netlist copies are the same assignments on the same inputs, so
+the three points together prove that ``total`` reads the RTL pair sum.
+Nothing is taken from sign-off. The target fails when the final netlist is
+missing, when a bit has no net in it, or when its copy reads a net that is no
+input of both designs.
+
+We ran the target once with the lemma, on four threads, in
+``build/equiv_lemma_run2`` (09:13 to 09:56 UTC). It still fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Registers
+     - Undecided
+     - Checker
+     - Whole target
+   * - without the lemma (signoff_all_1_2)
+     - 6,574 cut
+     - 356 to 358, from ``cutd`` of bits 10 to 15
+     - 2,400 s (budget)
+     - 2,488 s
+   * - with the lemma (``build/equiv_lemma_run2``)
+     - 6,574 cut
+     - 39, from ``cutd`` of bits 10 to 25
+     - 2,400 s (budget)
+     - 2,578 s
+
+::
+
+  29 cut points chained through a copy of 1840 lemma netlist nets
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted 39 compare points are not decided:
+    cutd_u_column_norm_pair_sum_10___13732_, ... cutd_u_column_norm_pair_sum_17___13772_
+
+The checker names 16 of the 39 points, all ``cutd`` of bits 10 to 25, which
+now relate the RTL bit to the copy of the final netlist. That is the proof
+that the final netlist's own check decides within 392 s, so the copy of the
+synthesized netlist's tree in the same job appears to take the checker's
+search away from it. The other 23 points are not named, and we do not know
+whether any ``cutf`` point is among them. No further variant was run. The
+synthesized netlist of release 1.2 stays a listed miss.
+
+Seen to fail with the lemma
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - synthesized 1.2 netlist with ``_46529_`` changed from XNOR2 to XOR2.
+       The gate is in the squares tree on the path to the norms, outside the
+       cone of every pair sum net, so the cut is found and copied as usual
+     - not equivalent at 166 points, all running norm bits, with
+       ``_46529_`` named as the suspect, exit 2 after 203 s
+       (``build/equiv_lemma_bad_norms``, 09:13 to 09:17 UTC)
+   * - final netlist with ``_41451_`` changed from XOR2 to XNOR2, a gate in
+       the cone of 26 of the final netlist's pair sum nets
+     - no net of the final netlist matches 9 bits of ``pair_sum``, among
+       them bits 12 to 9, exit 2 after 173 s (``build/equiv_lemma_bad_lemma``,
+       09:23 to 09:26 UTC)
+   * - no final netlist (``R12_LEMMA_NETLIST`` naming a missing file)
+     - ``no lemma netlist at ...``, exit 2 before any step
+
+
 What is still open
 ------------------
 
-* The synthesized netlist of release 1.2: 356 compare points undecided.
-  The final netlist, which is the one signed off, is decided in full.
+* The synthesized netlist of release 1.2: 356 compare points undecided,
+  39 with the final netlist as a lemma. The final netlist, which is the one
+  signed off, is decided in full.
 * The copy is chosen by random patterns. A netlist whose pair sum nets differ
   from the RTL only on patterns that the search does not reach would choose a
   wrong net, and the check would then fail at ``cutd``, not pass.
