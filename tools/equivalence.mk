@@ -7,7 +7,6 @@ EQUIV_REGISTERS_THREADS ?= 4
 EQUIV_REGISTERS_WALL    ?= 2400
 EQUIV_REGISTERS_POINTS  ?=
 EQUIV_REGISTERS_CUTS    ?=
-EQUIV_REGISTERS_LEMMA   ?=
 
 define check_registers
 	rm -rf $(2) && mkdir -p $(2)/in
@@ -23,15 +22,27 @@ define check_registers
 	    $(foreach cut,$(EQUIV_REGISTERS_CUTS),--cut '$(cut)') --out $(2)/cut_map.tsv \
 	  && python3 tools/equivalence_registers.py cut --top sqrd_engine --work $(2) --map $(2)/cut_map.tsv; \
 	fi
-	if [ -n "$(strip $(EQUIV_REGISTERS_LEMMA))" ]; then \
-	  python3 tools/equivalence_cuts.py --top sqrd_engine --work $(2) --libs "$(EQUIV_LIBS)" --constants scan_en=0 \
-	    $(foreach cut,$(EQUIV_REGISTERS_CUTS),--cut '$(cut)') --lemma-netlist $(EQUIV_REGISTERS_LEMMA) \
-	    --record $(ENGINE_SYNTH)/registers.tsv --remove-ports scan_out; \
-	fi
-	cd $$(realpath $(2)) && status=0 && { $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1 || status=$$?; }; \
-	  grep -h 'Verdict' check.log || tail -n 15 check.log; echo $$status > status
+	$(call run_registers_job,$(2))
 	python3 tools/equivalence_registers.py judge --top sqrd_engine --work $(2) \
 	  --status "$$(cat $(2)/status)" $(addprefix --points ,$(EQUIV_REGISTERS_POINTS))
+endef
+
+define run_registers_job
+	cd $$(realpath $(1)) && status=0 && { $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1 || status=$$?; }; \
+	  grep -h 'Verdict' check.log || tail -n 15 check.log; echo $$status > status
+endef
+
+# NETLIST AGAINST NETLIST
+# $(call check_netlists,NETLIST,REFERENCE_NETLIST,WORK)
+# Both netlists are cut at their registers and must hold the same ones. The
+# stitched netlist makes the control rule fail on its scan path, so it is off.
+define check_netlists
+	rm -rf $(3) && mkdir -p $(3)/in
+	python3 tools/equivalence_registers.py prepare --top sqrd_engine --work $(3) --netlist $(1) \
+	  --reference-netlist $(2) --libs "$(EQUIV_LIBS)" --clocks core_clk --constants scan_en=0 \
+	  --remove-ports scan_out --threads $(EQUIV_REGISTERS_THREADS) --wall $(EQUIV_REGISTERS_WALL) --no-control-rule
+	$(call run_registers_job,$(3))
+	python3 tools/equivalence_registers.py judge --top sqrd_engine --work $(3) --status "$$(cat $(3)/status)"
 endef
 
 # SYNTHESIZED NETLIST
@@ -83,17 +94,33 @@ R12_FINAL_NETLIST ?= $(R12_ENGINE_DIR)/6_final.v
 R12_FINAL_MAKE    ?= $(R12_ENGINE_MAKE)
 R12_FINAL_WORK    ?= $(R12_DIR)/equiv_registers_final
 
-# The synthesized netlist's pair sum is too far from the RTL's adder tree for
-# the checker to relate them directly within the budget (bits 10 to 15 stay
-# open). The final netlist's pair sum is related quickly and lies close to the
-# synthesized one, so a copy of it links the two in the same job.
-R12_LEMMA_NETLIST ?= $(R12_ENGINE_DIR)/6_final.v
+# The synthesized netlist is proved in two jobs, so that no job holds both
+# squares trees. The first proves the final netlist against the RTL, as
+# check-equiv-registers-final-1_2 does, and the second the synthesized netlist
+# against the final netlist. The chain step then requires both passes on the
+# same final netlist with the same registers, and equality carries through.
+# A job that holds the RTL, the synthesized tree and a copy of the final
+# netlist's pair sum together left 39 points open within the budget.
+R12_SYNTH_NETLIST ?= $(R12_NETLIST)
 R12_WORK          ?= $(R12_DIR)/equiv_registers
 
 check-equiv-registers-1_2: r12-src
-	test -f $(R12_LEMMA_NETLIST) || { echo "no lemma netlist at $(R12_LEMMA_NETLIST)"; exit 1; }
-	$(R12_ENGINE_MAKE) check-equiv-registers EQUIV_REGISTERS_WORK=$(R12_WORK) \
-	  EQUIV_REGISTERS_CUTS='$(R12_EQUIV_CUTS)' EQUIV_REGISTERS_LEMMA=$(R12_LEMMA_NETLIST)
+	test -f $(R12_SYNTH_NETLIST) || { echo "no synthesized netlist at $(R12_SYNTH_NETLIST)"; exit 1; }
+	test -f $(R12_FINAL_NETLIST) || { echo "no final netlist at $(R12_FINAL_NETLIST)"; exit 1; }
+	$(R12_ENGINE_MAKE) check-equiv-registers-split EQUIV_REGISTERS_NETLIST=$(R12_SYNTH_NETLIST) \
+	  EQUIV_REGISTERS_FINAL_NETLIST=$(R12_FINAL_NETLIST) EQUIV_REGISTERS_SPLIT_WORK=$(R12_WORK) \
+	  EQUIV_REGISTERS_CUTS='$(R12_EQUIV_CUTS)'
+
+# Neither netlist is a prerequisite, because the proof must never rebuild one.
+EQUIV_REGISTERS_SPLIT_WORK ?= build/equiv_registers_split
+
+check-equiv-registers-split:
+	rm -rf $(EQUIV_REGISTERS_SPLIT_WORK)
+	$(call check_registers,$(EQUIV_REGISTERS_FINAL_NETLIST),$(EQUIV_REGISTERS_SPLIT_WORK)/final,--no-control-rule)
+	$(call check_netlists,$(EQUIV_REGISTERS_NETLIST),$(EQUIV_REGISTERS_FINAL_NETLIST),$(EQUIV_REGISTERS_SPLIT_WORK)/synthesized)
+	python3 tools/equivalence_registers.py chain --top sqrd_engine --first $(EQUIV_REGISTERS_SPLIT_WORK)/final \
+	  --second $(EQUIV_REGISTERS_SPLIT_WORK)/synthesized --final $(EQUIV_REGISTERS_FINAL_NETLIST) \
+	  --netlist $(EQUIV_REGISTERS_NETLIST)
 
 check-equiv-registers-final-1_2: r12-src
 	test -f $(R12_FINAL_NETLIST) || { echo "no final netlist at $(R12_FINAL_NETLIST)"; exit 1; }
@@ -108,7 +135,7 @@ check-equiv-registers-patch-1_2: r12-src
 	$(MAKE) --no-print-directory check-equiv-registers-final-1_2 R12_FINAL_NETLIST=$(R12_ENGINE_DIR)/2_patch.v \
 	  R12_FINAL_WORK=$(R12_DIR)/equiv_registers_patch
 
-.PHONY: check-equiv-registers check-equiv-registers-final check-equiv-registers-eco check-equiv-registers-final-eco \
+.PHONY: check-equiv-registers check-equiv-registers-final check-equiv-registers-split check-equiv-registers-eco check-equiv-registers-final-eco \
         check-equiv-registers-1_2 check-equiv-registers-final-1_2 check-equiv-registers-patch-1_2
 
 R12_CHECKS += check-equiv-registers-final-1_2 check-equiv-registers-1_2

@@ -2,7 +2,6 @@
 import argparse
 import json
 import re
-import shutil
 import subprocess
 import sys
 from collections import defaultdict
@@ -11,8 +10,7 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from equivalence_registers import (IDENTIFIER, NUMBER, bare, cell_functions, copy_cone, cut_output, escaped, instance,  # noqa: E402
-                                   module_body, port_name, read_liberty, statements, with_ports)
+from equivalence_registers import bare, instance, module_body, statements  # noqa: E402
 
 WORDS = 32
 
@@ -313,116 +311,6 @@ def find(args):
     print(f"{len(rows)} netlist nets match {sum(high - low + 1 for _, high, low, _ in cuts)} cut points")
 
 
-# LEMMA NETLIST
-# A second netlist of the same RTL whose pair sum the checker relates to the
-# RTL quickly. Its own logic behind its pair sum nets is copied into both
-# designs, so that each RTL bit reaches the cut net by two proved links: RTL
-# bit against lemma copy (cutd), lemma copy against cut net (cutf). The cut
-# itself stays proved by cutc.
-
-def lemma(args):
-    work = args.work
-    if not args.lemma_netlist.is_file():
-        fail(f"no lemma netlist at {args.lemma_netlist}")
-    cuts_path = work / "cuts.tsv"
-    if not cuts_path.is_file():
-        fail(f"no cut in {work}, so there is nothing to chain")
-    chosen = {}
-    for line in cuts_path.read_text().splitlines():
-        label, reader, net, polarity = line.split("\t")
-        chosen[label] = (reader, net, polarity)
-
-    # lemma netlist cut at its registers, as the checked netlist is
-    lemma_work = work / "lemma"
-    if lemma_work.exists():
-        shutil.rmtree(lemma_work)
-    (lemma_work / "in").mkdir(parents=True)
-    shutil.copy(work / "in" / "reference.v", lemma_work / "in" / "reference.v")
-    command = [sys.executable, str(Path(__file__).resolve().parent / "equivalence_registers.py"), "prepare",
-               "--top", args.top, "--work", str(lemma_work), "--netlist", str(args.lemma_netlist.resolve()),
-               "--libs", args.lib_sources, "--constants", args.constants, "--remove-ports", args.remove_ports]
-    if args.record:
-        command += ["--record", str(args.record.resolve())]
-    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    if result.returncode != 0:
-        fail(f"the lemma netlist cannot be cut at its registers: {result.stdout.strip()[-400:]}")
-
-    # its pair sum nets, found as for the checked netlist
-    lemma_args = argparse.Namespace(**vars(args))
-    lemma_args.work = lemma_work
-    lemma_args.libs = [lemma_work / "in" / lib.name for lib in args.libs]
-    lemma_args.out = lemma_work / "cut_map.tsv"
-    find(lemma_args)
-    sources = {}
-    for line in lemma_args.out.read_text().splitlines():
-        if line.startswith("#"):
-            continue
-        label, _, net, polarity = line.split("\t")
-        sources.setdefault(label, (net, polarity))
-    missing = sorted(set(chosen) - set(sources))
-    if missing:
-        fail(f"the lemma netlist has no net for {len(missing)} cut points, such as {missing[:4]}")
-
-    # the copy, on names of its own
-    functions = cell_functions(read_liberty(lib) for lib in args.libs)
-    lemma_text = (lemma_work / "in" / "netlist_cut.v").read_text()
-    _, declarations, assignments, count = copy_cone(
-        lemma_text, args.top, [net for net, _ in sources.values()], functions)
-    declarations = declarations.replace("cut_copy_", "cut_lemma_")
-    assignments = assignments.replace("cut_copy_", "cut_lemma_")
-    point = {label: port_name("cut_lemma_point", label) for label in chosen}
-    for label in chosen:
-        net, polarity = sources[label]
-        copied = escaped(f"cut_lemma_{re.sub(r'[^A-Za-z0-9_]', '_', net)}").rstrip()
-        declarations += f"  wire {point[label]};\n"
-        assignments += f"  assign {point[label]} = {'~' if polarity == 'inverted' else ''}{copied};\n"
-
-    reference_path = work / "in" / "reference_cut.v"
-    netlist_path = work / "in" / "netlist_cut.v"
-    reference = reference_path.read_text()
-    netlist = netlist_path.read_text()
-    if "cut_lemma_" in reference or "cut_lemma_" in netlist:
-        fail("the designs already hold names of the lemma copy")
-
-    # The copy may read only register outputs and inputs that both designs have.
-    token = re.compile(rf"({NUMBER})|({IDENTIFIER})")
-    read = {bare(match.group(2)) for line in assignments.splitlines()
-            for match in token.finditer(line.split("=", 1)[1]) if match.group(2)}
-    read = {name for name in read if not name.startswith("cut_lemma_")}
-    for text, role in ((reference, "reference"), (netlist, "netlist")):
-        header, end = module_body(text, args.top)
-        inputs = set(re.findall(r"\binput\s+(?:\[[^\]]*\]\s*)?([A-Za-z_][A-Za-z0-9_$]*)\s*;", text[header.end():end]))
-        foreign = sorted(name for name in read if name not in inputs)
-        if foreign:
-            fail(f"the lemma copy reads {len(foreign)} nets that are no inputs of the {role}, such as {foreign[:4]}")
-
-    # chained compare points
-    outputs = []
-    reference_points = ""
-    for label, (_, net, polarity) in chosen.items():
-        inverted = "~" if polarity == "inverted" else ""
-        direct = f"  assign {cut_output('cutd', label, net)} = {inverted}{escaped(net)};\n"
-        if netlist.count(direct) != 1:
-            fail(f"the netlist does not read {label} once at {net}")
-        netlist = netlist.replace(direct, f"  assign {cut_output('cutd', label, net)} = {point[label]};\n"
-                                          f"  assign {cut_output('cutf', label, net)} = {inverted}{escaped(net)};\n")
-        reference_points += f"  assign {cut_output('cutf', label, net)} = {point[label]};\n"
-        outputs.append(cut_output("cutf", label, net))
-    header, end = module_body(reference, args.top)
-    reference_path.write_text(with_ports(reference, header, end, declarations + reference[header.end():end] +
-                                         assignments + reference_points, [], outputs))
-    header, end = module_body(netlist, args.top)
-    netlist_path.write_text(with_ports(netlist, header, end, declarations + netlist[header.end():end] +
-                                       assignments, [], outputs))
-
-    expected = json.loads((work / "expected.json").read_text())
-    expected["outputs"] += len(outputs)
-    expected["lemma"] = count
-    (work / "expected.json").write_text(json.dumps(expected) + "\n")
-    (work / "lemma.tsv").write_text("".join(f"{label}\t{net}\t{polarity}\n" for label, (net, polarity) in sources.items()))
-    print(f"{len(outputs)} cut points chained through a copy of {count} lemma netlist nets")
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -431,22 +319,15 @@ def main():
     parser.add_argument("--constants", default="")
     parser.add_argument("--cut", action="append", default=[])
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--out", type=Path)
-    parser.add_argument("--lemma-netlist", type=Path)
-    parser.add_argument("--record", type=Path)
-    parser.add_argument("--remove-ports", default="")
+    parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     args.work = args.work.resolve()
-    args.lib_sources = args.libs
     args.libs = [args.work / "in" / Path(lib).name.removesuffix(".gz") for lib in args.libs.split()]
     for lib in args.libs:
         if not lib.is_file():
             fail(f"no library copy at {lib}")
-    if args.lemma_netlist:
-        lemma(args)
-        return
-    if not args.cut or args.out is None:
-        fail("no cut point or no map named")
+    if not args.cut:
+        fail("no cut point named")
     find(args)
 
 

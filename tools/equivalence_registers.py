@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import hashlib
 import json
 import re
 import sys
@@ -358,6 +359,10 @@ def cut_netlist(text, top, cells):
     return header, end, "".join(kept), registers
 
 
+def digest(path):
+    return hashlib.sha256(path.read_bytes()).hexdigest()
+
+
 def with_ports(text, header, end, body, inputs, outputs):
     ports = header.group(1).rstrip() + "".join(f",\n    {name}" for name in inputs + outputs)
     declarations = "".join(f"  input {name};\n" for name in inputs) + \
@@ -369,8 +374,9 @@ def with_ports(text, header, end, body, inputs, outputs):
 def prepare(args):
     work = args.work.resolve()
     inputs = work / "in"
-    if not (inputs / "reference.v").is_file():
+    if args.reference_netlist is None and not (inputs / "reference.v").is_file():
         fail(f"no reference at {inputs / 'reference.v'}")
+    inputs.mkdir(parents=True, exist_ok=True)
 
     # libraries as plain files
     libraries = []
@@ -389,18 +395,30 @@ def prepare(args):
         fail("no flip-flop in the libraries")
 
     # both designs with their registers cut
-    reference = (inputs / "reference.v").read_text()
-    golden_header, golden_end, golden_body, golden = cut_reference(reference, args.top)
     netlist = args.netlist.read_text()
     if args.remove_ports:
         netlist = drop_output_ports(netlist, args.top, args.remove_ports.split())
     header, end, body, candidate = cut_netlist(netlist, args.top, cells)
+    if args.reference_netlist:
+        reference = args.reference_netlist.read_text()
+        if args.remove_ports:
+            reference = drop_output_ports(reference, args.top, args.remove_ports.split())
+        golden_header, golden_end, golden_body, golden = cut_netlist(reference, args.top, cells)
+        source = "reference netlist"
+    else:
+        reference = (inputs / "reference.v").read_text()
+        golden_header, golden_end, golden_body, golden = cut_reference(reference, args.top)
+        source = "RTL"
 
     only_golden = sorted(set(golden) - set(candidate))
     only_candidate = sorted(set(candidate) - set(golden))
     if only_candidate:
-        fail(f"{len(only_candidate)} netlist registers have no RTL register of the same name, "
+        fail(f"{len(only_candidate)} netlist registers have no {source} register of the same name, "
              f"such as {only_candidate[:4]}")
+    # Two netlists of the same synthesis record must hold the same registers.
+    if args.reference_netlist and only_golden:
+        fail(f"{len(only_golden)} registers of the reference netlist are missing from the netlist, "
+             f"such as {only_golden[:4]}")
     removed = set()
     if args.record:
         if not args.record.is_file():
@@ -467,8 +485,15 @@ def prepare(args):
         "registers": len(common),
         "removed": len(only_golden),
         "outputs": 2 * len(common),
+        "reference": "netlist" if args.reference_netlist else "rtl",
+        "reference_sha256": digest(args.reference_netlist) if args.reference_netlist else "",
+        "netlist_sha256": digest(args.netlist),
+        "constants": args.constants,
     }) + "\n")
-    print(f"{len(common)} registers cut in both designs, {len(only_golden)} RTL registers removed by synthesis")
+    if args.reference_netlist:
+        print(f"{len(common)} registers cut in both netlists")
+    else:
+        print(f"{len(common)} registers cut in both designs, {len(only_golden)} RTL registers removed by synthesis")
 
 
 # CUT POINTS
@@ -708,8 +733,12 @@ def judge(args):
     # by unit, with the points that sign-off left to random cycles
     proved = Counter(unit(register) for register in registers)
     open_points = Counter()
-    summary = [f"registers cut and compared: {expected['registers']}",
-               f"RTL registers that synthesis removed: {expected['removed']}"]
+    summary = [f"registers cut and compared: {expected['registers']}"]
+    if expected.get("reference") == "netlist":
+        summary.append(f"reference netlist sha256 {expected['reference_sha256'][:12]}, "
+                       f"netlist sha256 {expected['netlist_sha256'][:12]}")
+    else:
+        summary.append(f"RTL registers that synthesis removed: {expected['removed']}")
     if cuts:
         summary.append(f"cut points proved: {len(cuts)}, read through a copy of {expected['copied']} netlist nets")
     if args.points:
@@ -731,16 +760,69 @@ def judge(args):
     if problems:
         print("\n".join(f"fail: {problem}" for problem in problems))
         sys.exit(1)
-    print(f"pass: {expected['registers']} registers' next states and clocks, every output and every "
-          f"macro pin proved equal to the RTL" + (f", with {len(cuts)} cut points proved" if cuts else ""))
+    against = "the reference netlist" if expected.get("reference") == "netlist" else "the RTL"
+    verdict = (f"pass: {expected['registers']} registers' next states and clocks, every output and every "
+               f"macro pin proved equal to {against}" + (f", with {len(cuts)} cut points proved" if cuts else ""))
+    (work / "verdict.txt").write_text(verdict + "\n")
+    print(verdict)
+
+
+# CHAIN
+# The synthesized netlist is proved equal to the final netlist, and the final
+# netlist to the RTL, in two jobs. Both must have passed on the same final
+# netlist, with the same registers and the same constants.
+
+def chain(args):
+    problems = []
+    jobs = {}
+    for role, work in (("RTL job", args.first), ("netlist job", args.second)):
+        work = work.resolve()
+        status = (work / "status").read_text().strip() if (work / "status").is_file() else ""
+        files = [work / name for name in ("expected.json", "report.json", "registers.tsv", "verdict.txt")]
+        missing = [path.name for path in files if not path.is_file()]
+        if missing or status != "0":
+            problems.append(f"{role} in {work}: status {status or 'missing'}, missing {missing}")
+            continue
+        report = json.loads((work / "report.json").read_text())
+        if report.get("verdict") != "EQUIVALENT" or report.get("exit_code") != 0:
+            problems.append(f"{role}: verdict {report.get('verdict')}")
+        expected = json.loads((work / "expected.json").read_text())
+        registers = {line.split("\t")[0] for line in (work / "registers.tsv").read_text().splitlines()}
+        jobs[role] = (expected, registers, report)
+    if len(jobs) == 2:
+        (rtl, rtl_registers, rtl_report), (pair, pair_registers, pair_report) = jobs["RTL job"], jobs["netlist job"]
+        if rtl.get("reference") != "rtl" or pair.get("reference") != "netlist":
+            problems.append("the jobs are not an RTL job and a netlist job")
+        if rtl["netlist_sha256"] != digest(args.final) or pair["reference_sha256"] != digest(args.final):
+            problems.append(f"the jobs did not both read the final netlist {args.final} as it is now")
+        if pair["netlist_sha256"] != digest(args.netlist):
+            problems.append(f"the netlist job did not read {args.netlist} as it is now")
+        if rtl.get("constants") != pair.get("constants"):
+            problems.append(f"the jobs hold different constants: {rtl.get('constants')} and {pair.get('constants')}")
+        if rtl_registers != pair_registers:
+            difference = sorted(rtl_registers ^ pair_registers)
+            problems.append(f"{len(difference)} registers are cut in one job only, such as {difference[:4]}")
+        for role, (expected, registers, report) in jobs.items():
+            print(f"{role}: {len(registers)} registers, "
+                  f"{report['comparison']['compare_points_compared']} compare points decided, "
+                  f"checker {report['resources']['wall_s']:.0f} s")
+    if problems:
+        print("\n".join(f"fail: {problem}" for problem in problems))
+        sys.exit(1)
+    print(f"pass: {len(pair_registers)} registers of {args.netlist} equal to the final netlist, "
+          f"which equals the RTL")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=("prepare", "cut", "judge"))
+    parser.add_argument("step", choices=("prepare", "cut", "judge", "chain"))
     parser.add_argument("--top", required=True)
-    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--work", type=Path)
     parser.add_argument("--netlist", type=Path)
+    parser.add_argument("--reference-netlist", type=Path)
+    parser.add_argument("--final", type=Path)
+    parser.add_argument("--first", type=Path)
+    parser.add_argument("--second", type=Path)
     parser.add_argument("--libs", default="")
     parser.add_argument("--clocks", default="core_clk")
     parser.add_argument("--constants", default="")
@@ -753,10 +835,19 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=2400)
     args = parser.parse_args()
+    if args.step != "chain" and args.work is None:
+        fail("no work folder named")
     if args.step == "prepare":
         if args.netlist is None or not args.netlist.is_file():
             fail(f"no netlist at {args.netlist}")
+        if args.reference_netlist is not None and not args.reference_netlist.is_file():
+            fail(f"no reference netlist at {args.reference_netlist}")
         prepare(args)
+    elif args.step == "chain":
+        for path in (args.netlist, args.final):
+            if path is None or not path.is_file():
+                fail(f"no netlist at {path}")
+        chain(args)
     elif args.step == "cut":
         cut(args)
     else:
