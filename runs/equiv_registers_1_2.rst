@@ -345,12 +345,137 @@ Seen to fail with the lemma
      - ``no lemma netlist at ...``, exit 2 before any step
 
 
+Two jobs through the final netlist
+---------------------------------
+
+The lemma run left open the same ``cutd`` points that the final netlist's own
+job decides, so we split the chain into two checker jobs of the same target,
+and neither holds both squares trees:
+
+* The final netlist against the RTL, cut as in
+  ``check-equiv-registers-final-1_2``, with the proved copy of the pair sum.
+* The synthesized netlist against the final netlist. Both are cut at their
+  registers, scan_en is held at 0, scan_out is removed, and the final
+  netlist's scan flops and their inverted outputs are read through their
+  Liberty functions, as in the final netlist's job. The next state and clock
+  of every register, every output and every macro pin are compare points. The
+  checker related the two squares trees directly, so no cut is needed here.
+
+A chain step then passes the target only if both jobs exited with 0 and were
+judged to have decided every compare point, if both read the same final
+netlist (by SHA-256) with the same constants, and if both cut the same set
+of registers. The netlist job fails when one netlist holds a register that
+the other lacks. Registers that synthesis removed are handled in the RTL job
+alone, as before: they must be listed as removed in the synthesis record, and
+they are free inputs that the netlist does not read, so no compared point can
+rest on them. They are in neither netlist.
+
+The synthesized netlist is equal to the final netlist at every register's
+next state and clock, every output and every macro pin, for every value of
+the registers and inputs, with scan_en at 0. The final netlist is equal to the
+RTL at the same points, under the same cut and the same constant (both jobs
+leave no x free, ``golden_x: free``). So the synthesized netlist is equal to
+the RTL at every register, which is what a single job would have proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job (``build/equiv_split_run2``, 10:40:30 to 10:47:57 UTC)
+     - Compare points
+     - Decided
+     - Undecided
+     - Checker
+   * - final netlist against the RTL (``final``)
+     - 13,803
+     - 13,803
+     - 0
+     - 273 s
+   * - synthesized netlist against the final netlist (``synthesized``)
+     - 13,745
+     - 13,745
+     - 0
+     - 11 s
+
+The whole target took 447 s. The RTL job has 58 more compare points than the
+netlist job, one ``cutd`` and one ``cutc`` per cut bit, and 95 more free
+inputs, the removed registers.
+
+::
+
+  RTL job: 6574 registers, 13803 compare points decided, checker 273 s
+  netlist job: 6574 registers, 13745 compare points decided, checker 11 s
+  pass: 6574 registers of build/release_1_2/synth_engine/sqrd_engine.v equal to
+    the final netlist, which equals the RTL
+
+An earlier run of the same jobs (``build/equiv_split_run1``, 10:22 to 10:30
+UTC) gave the same verdicts (290 s and 11 s), but its chain step failed on a
+missing option of the script, which was then fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Registers decided
+     - Undecided
+     - Whole target
+   * - one job, pair sum copy (signoff_all_1_2)
+     - not known
+     - 356 to 358
+     - 2,488 s
+   * - one job, final netlist as a lemma (``build/equiv_lemma_run2``)
+     - not known
+     - 39
+     - 2,578 s
+   * - two jobs (``build/equiv_split_run2``)
+     - 6,574 of 6,574
+     - 0
+     - 447 s
+
+The two jobs are now the default of ``check-equiv-registers-1_2``, and the
+lemma option is removed from the scripts. The synthesized netlist is set by
+``R12_SYNTH_NETLIST``, the final netlist by ``R12_FINAL_NETLIST`` and the
+work folder by ``R12_WORK``. The target never builds a netlist. It fails when
+either one is missing.
+
+Seen to fail in two jobs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - synthesized netlist with ``_46529_`` changed from XNOR2 to XOR2, in the
+       squares tree on the path to the norms
+     - RTL job passes. Netlist job not equivalent at 166 points, all running
+       norm bits, with ``_46529_`` named as the suspect. Exit 2 after 489 s
+       (``build/equiv_split_bad_synth``, 11:06 to 11:14 UTC)
+   * - final netlist with ``_41962_`` changed from XNOR2 to XOR2, in the
+       squares tree on the path to the norms and to ``first_pair[25]``
+     - RTL job not equivalent at 311 points, ``first_pair[25]`` and running
+       norm bits, with ``_41962_`` named as the suspect. Exit 2 after 116 s,
+       before the netlist job (``build/equiv_split_bad_final``, 11:39 to
+       11:41 UTC)
+   * - no synthesized netlist, or no final netlist
+     - ``no synthesized netlist at ...`` or ``no final netlist at ...``, exit 2
+       before any step
+   * - netlist job without its ``report.json`` (chain step alone, on a copy
+       of the results of ``build/equiv_split_run2``)
+     - ``status 0, missing ['report.json']``, exit 1
+   * - the same results with another final netlist named
+     - ``the jobs did not both read the final netlist ... as it is now``,
+       exit 1
+
+We did not run a bad input that passes the RTL job and fails only in the
+final netlist's part of the netlist job. Every run above used four threads
+beside a whole sign-off run on the same machine.
+
 What is still open
 ------------------
 
-* The synthesized netlist of release 1.2: 356 compare points undecided,
-  39 with the final netlist as a lemma. The final netlist, which is the one
-  signed off, is decided in full.
+* The synthesized netlist of release 1.2 is decided in full only through the
+  final netlist. In a single job against the RTL, 356 compare points stay
+  undecided, and 39 with the final netlist as a lemma.
 * The copy is chosen by random patterns. A netlist whose pair sum nets differ
   from the RTL only on patterns that the search does not reach would choose a
   wrong net, and the check would then fail at ``cutd``, not pass.
