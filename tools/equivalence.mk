@@ -71,8 +71,14 @@ SIGNOFF_CHECKS += check-equiv-registers check-equiv-registers-final
 # released partition from it when asked for a file of that build. Release
 # 1.1 has the column norm unit of release 1.2, and its running norms are
 # decided through the same proved copy of the pair sum (RELEASE 1.2 below).
+# The synthesized netlist is proved in two jobs through the final netlist, as
+# release 1.2's is: in one job the checker's answer on the pair sum varied
+# from run to run (all decided in one run, 43 points open in another).
 check-equiv-registers-eco: eco-src
-	$(ECO_ENGINE_MAKE) check-equiv-registers EQUIV_REGISTERS_WORK=$(ECO_DIR)/equiv_registers \
+	test -f $(ECO_NETLIST) || { echo "no synthesized netlist at $(ECO_NETLIST)"; exit 1; }
+	test -f $(ECO_ENGINE_FINAL_NETLIST) || { echo "no final netlist at $(ECO_ENGINE_FINAL_NETLIST)"; exit 1; }
+	$(ECO_ENGINE_MAKE) check-equiv-registers-split EQUIV_REGISTERS_NETLIST=$(ECO_NETLIST) \
+	  EQUIV_REGISTERS_FINAL_NETLIST=$(ECO_ENGINE_FINAL_NETLIST) EQUIV_REGISTERS_SPLIT_WORK=$(ECO_DIR)/equiv_registers \
 	  EQUIV_REGISTERS_CUTS='$(R12_EQUIV_CUTS)'
 
 check-equiv-registers-final-eco: eco-src
