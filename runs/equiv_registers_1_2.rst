@@ -470,12 +470,60 @@ We did not run a bad input that passes the RTL job and fails only in the
 final netlist's part of the netlist job. Every run above used four threads
 beside a whole sign-off run on the same machine.
 
+Release 1.1's synthesized netlist in two jobs
+---------------------------------------------
+
+In the whole run signoff_all_1_2b the one-job proof of release 1.1's
+synthesized partition (``check-equiv-registers-eco``) left 43 points of the
+pair sum open after 2,400 s, where the same job had decided every register
+in 611 s at commit d4c8082. Commit 6f5f9a9 runs it as release 1.2's is: the
+1.1 final netlist against the 1.1 RTL with the pair sum cut, then the 1.1
+synthesized netlist against the final netlist, joined by the chain step. The
+machine was otherwise idle (load average about 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job (``build/equiv_eco_split_run1``, 15:08 to 15:15 UTC)
+     - Compare points
+     - Decided
+     - Undecided
+     - Checker
+   * - 1.1 final netlist against the 1.1 RTL
+     - 13,801
+     - 13,801
+     - 0
+     - 223 s
+   * - 1.1 synthesized netlist against the 1.1 final netlist
+     - 13,743
+     - 13,743
+     - 0
+     - 5 s
+
+The whole target took 376 s::
+
+  RTL job: 6573 registers, 13801 compare points decided, checker 223 s
+  netlist job: 6573 registers, 13743 compare points decided, checker 5 s
+  pass: 6573 registers of build/eco/synth_engine/sqrd_engine.v equal to the
+    final netlist, which equals the RTL
+
+Seen to fail: the 1.1 synthesized netlist with ``_45937_`` changed from
+XNOR2 to XOR2 (``build/equiv_eco_bad``, 15:16 to 15:22 UTC). The RTL job
+passed, and the netlist job was not equivalent, first at
+``u_egress.out_data[77]`` and ``u_egress.queue[0][77]`` to ``[80]``, with
+``_45937_`` named as the suspect, exit 2. That gate lies in the egress path,
+not in the squares tree, so this bad input does not show the netlist job
+catching a change on the path to the running norms for release 1.1; the
+1.2 bad input above does that for 1.2.
+
 What is still open
 ------------------
 
-* The synthesized netlist of release 1.2 is decided in full only through the
-  final netlist. In a single job against the RTL, 356 compare points stay
-  undecided, and 39 with the final netlist as a lemma.
+* The synthesized netlists of releases 1.1 and 1.2 are decided in full only
+  through their final netlists. In a single job against the RTL, 356
+  compare points of 1.2 stay undecided, and 39 with the final netlist as a
+  lemma; 1.1's single job decided everything in one run and left 43 points
+  open in another.
 * The copy is chosen by random patterns. A netlist whose pair sum nets differ
   from the RTL only on patterns that the search does not reach would choose a
   wrong net, and the check would then fail at ``cutd``, not pass.
