@@ -60,3 +60,6 @@ views_1_2_whole,2026-12-24,f0c4f9b,both levels,views-1_2 PASS; check-views-1_2 F
 eco_views_1_1,2026-12-24,d61e497,sqrd_top_eco,1.1 top through views from sign-off parasitics: check-flat-eco PASS (2.72 ps; 1.49 ps); check-top-frozen PASS; slack only,0.0557,,0.0085,,,,runs/views_signoff_parasitics.rst
 signoff_all_1_2b,2026-12-24,37352bf,all levels,make signoff --release: six SIGNOFF PASS; own checks 30 passed; check-equiv-registers-eco FAIL (43 points open); check-equiv-registers-1_2 FAIL (356 open); exit 2,,,,,,,runs/signoff_all_1_2b.rst
 equiv_split_run2,2026-12-24,a5df9ae,sqrd_engine_1_2,synthesized 1.2 register proof in two jobs PASS: 6574 of 6574 in 447 s,,,,,,,runs/equiv_registers_1_2.rst
+equiv_eco_split_run1,2026-12-24,6f5f9a9,sqrd_engine_eco,synthesized 1.1 register proof in two jobs PASS: 6573 of 6573 in 376 s,,,,,,,runs/equiv_registers_1_2.rst
+signoff_all_1_2c,2026-12-24,2fa9d3b,all levels,make signoff --release: six SIGNOFF PASS; own checks 32 passed 0 open 0 failed; exit 0; 218 min,,,,,,,runs/signoff_all_1_2c.rst
+views_1_2_c,2026-12-24,2fa9d3b,both levels,views-1_2 PASS; check-views-1_2 FAIL on 3 shift figures (3.7; 7.2; 4.7 ps); 9 of 12 within 2 ps,,,,,,,runs/signoff_all_1_2c.rst
