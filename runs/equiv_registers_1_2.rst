@@ -512,9 +512,13 @@ XNOR2 to XOR2 (``build/equiv_eco_bad``, 15:16 to 15:22 UTC). The RTL job
 passed, and the netlist job was not equivalent, first at
 ``u_egress.out_data[77]`` and ``u_egress.queue[0][77]`` to ``[80]``, with
 ``_45937_`` named as the suspect, exit 2. That gate lies in the egress path,
-not in the squares tree, so this bad input does not show the netlist job
-catching a change on the path to the running norms for release 1.1; the
-1.2 bad input above does that for 1.2.
+not in the squares tree. A second bad input changes ``_41962_`` from XNOR2
+to XOR2 in the same netlist, a gate six levels in front of
+``u_select.g_context[0].g_column[0].norm[12]`` in the squares tree
+(``build/equiv_eco_bad2``, 19:48 to 19:55 UTC, after the whole run and the
+timing run of CI): the RTL job passed, and the netlist job was not
+equivalent at ``u_column_norm.first_pair[25]`` and the running norm bits,
+with ``_41962_`` named as the suspect, exit 2 after 425 s.
 
 What is still open
 ------------------

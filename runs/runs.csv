@@ -63,3 +63,4 @@ equiv_split_run2,2026-12-24,a5df9ae,sqrd_engine_1_2,synthesized 1.2 register pro
 equiv_eco_split_run1,2026-12-24,6f5f9a9,sqrd_engine_eco,synthesized 1.1 register proof in two jobs PASS: 6573 of 6573 in 376 s,,,,,,,runs/equiv_registers_1_2.rst
 signoff_all_1_2c,2026-12-24,2fa9d3b,all levels,make signoff --release: six SIGNOFF PASS; own checks 32 passed 0 open 0 failed; exit 0; 218 min,,,,,,,runs/signoff_all_1_2c.rst
 views_1_2_c,2026-12-24,2fa9d3b,both levels,views-1_2 PASS; check-views-1_2 FAIL on 3 shift figures (3.7; 7.2; 4.7 ps); 9 of 12 within 2 ps,,,,,,,runs/signoff_all_1_2c.rst
+ci_local_c,2026-12-24,5e83332,CI,.ci/run with empty HOME: 12 passed 0 failed in 1609 s (register proof of the patch 589 s),,,,,,,runs/signoff_all_1_2c.rst

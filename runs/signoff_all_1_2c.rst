@@ -233,10 +233,43 @@ the read-back of the shift mode times other paths than sign-off does. The
 functional figures agree within 2 ps. ``check-views-1_2`` is not one of the
 own checks of ``make signoff``.
 
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty HOME in a fresh clone of commit 5e83332 (a run
+record after 2fa9d3b), after the whole run and the view read-back, with
+nothing else running (run ci_local_c): 12 passed, 0 failed, from 19:21:09 to
+19:47:58 UTC (26.8 minutes, of which the package step took a few seconds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - ``function-engine-1_2``, ``function-top-1_2``
+     - 103 s, 106 s
+   * - ``synth-engine``, ``synth-top`` (release 1.0)
+     - 68 s, 17 s
+   * - ``early-top``
+     - 75 s
+   * - ``eco-engine-final`` (release 1.1's partition to its final layout)
+     - 297 s
+   * - ``r12-synth-engine``, ``r12-engine-patch``
+     - 119 s, 29 s
+   * - ``early-engine-1_2`` (the placed patch)
+     - 190 s
+   * - ``check-equiv-registers-patch-1_2`` (6,574 of 6,574 registers)
+     - 589 s
+   * - ``check-engine-bench-1_2``, ``check-recursion-1_2``
+     - 9 s, 1 s
+
+The register proof of the placed patch took 589 s here and 309 s in the
+earlier timing run (ci_local, under load), so the checker's time on the same
+proof varies by a factor of two; without it CI takes about 17 minutes. CI
+is above the 20 minutes it aims at.
+
 Not done
 --------
 
-* The register proof's bad input for release 1.1's netlist job changes a
-  gate in the egress path, not in the squares tree (runs/equiv_registers_1_2.rst).
 * The GDS files were not compared with the working tree's (they carry time
   stamps).
