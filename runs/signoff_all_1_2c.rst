@@ -267,7 +267,7 @@ The register proof of the placed patch took 589 s here and 309 s in the
 earlier timing run (ci_local, under load), so the checker's time on the same
 proof varies by a factor of two; without it CI takes about 17 minutes. A
 rerun of that proof alone in the same clone on eight threads instead of four
-took 435 s (20:00 to 20:07 UTC), so more threads do not bring it down
+took 435 s (19:56 to 20:04 UTC), so more threads do not bring it down
 reliably, and CI keeps four. CI is above the 20 minutes it aims at. Running
 independent steps side by side would shorten it (the longest chain, release
 1.0 synthesis, the 1.1 partition, the patch and its proof, is about 16
