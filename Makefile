@@ -233,7 +233,7 @@ handoff-figures-1_2:
 
 # TARGETS
 .PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top signoff-1_0 signoff-1_2 check-macros-1_2 \
-        early-engine early-top signoff-engine signoff-top check-macros check-macros-eco check-macros-placed \
+        early-engine early-top signoff-engine signoff-top ci-sources check-macros check-macros-eco check-macros-placed \
         check-slvt-placed check-scan-placed handoff-figures handoff-figures-1_2 pictures ci signoff clean
 
 platform: $(PLATFORM_DONE)
@@ -243,26 +243,16 @@ synth: synth-engine synth-top
 equiv-engine: $(ENGINE_EQUIV)/passed
 pictures: runs/sqrd_engine.png runs/sqrd_top.png runs/sqrd_top_west.png runs/sqrd_engine_1_1.png
 
-# Each step runs even after another failed, so that one run reports them all.
 # CI checks the newest release: function checks of both levels, the flow
 # through the ECO's placement, the early check, the register proof of the
-# placed patch and the partition bench. The top is release 1.0's in every release, so its early
-# check stays.
-CI_STEPS := function-engine-1_2 function-top-1_2 synth-engine synth-top early-top \
-            eco-engine-final r12-synth-engine r12-engine-patch early-engine-1_2 \
-            check-equiv-registers-patch-1_2 check-engine-bench-1_2 check-recursion-1_2
+# placed patch and the partition bench. The top is release 1.0's in every
+# release, so its early check stays. scripts/ci_run.sh runs the steps in three
+# lanes side by side, each step after those whose results it reads, and every
+# step even after another failed, so that one run reports them all.
+ci-sources: platform eco-src r12-src
 
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	  echo "=== $$step: $$((SECONDS - start)) s"; \
-	done; \
-	[ -z "$$failures" ] || echo "failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	scripts/ci_run.sh "$(MAKE)"
 
 check-macros-1_2:
 	python3 scripts/check_macros.py $(R12_NETLIST) $(TOP_NETLIST) $(R12_ENGINE_DIR)/6_final.v $(R12_TOP_BUILD)/6_final.v

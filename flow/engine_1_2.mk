@@ -184,11 +184,12 @@ $(R12_ENGINE_DIR)/reports/6_final.summary $(R12_ENGINE_DIR)/reports/6_final.corn
 	@test -f $@
 
 # TARGETS
-.PHONY: r12-force r12-engine-patch r12-engine-route r12-engine-final r12-engine-abstract r12-engine-picture \
+.PHONY: r12-force r12-engine-patch r12-engine-patch-netlist r12-engine-route r12-engine-final r12-engine-abstract r12-engine-picture \
         r12-engine-figures r12-engine-clean
 r12-force:
 
 r12-engine-patch: $(R12_ENGINE_DIR)/2_patch.odb
+r12-engine-patch-netlist: $(R12_ENGINE_DIR)/2_patch.v
 r12-engine-route: $(R12_ENGINE_DIR)/3_route.odb
 r12-engine-final: $(R12_ENGINE_DIR)/6_final.odb $(R12_ENGINE_DIR)/reports/6_final_shift.summary
 r12-engine-abstract: $(R12_ENGINE_DIR)/abstract/sqrd_engine.lef
