@@ -895,10 +895,15 @@ beat 0 to the cycle of the transfer of its last result beat. Its
 The top's ``sts_busy`` is the OR of its sources, each delayed to five
 cycles: in cycle k + 5 it shows whether in cycle k the parser held a beat 0
 or had an output, a scatter or gather stage held a beat, or a partition's
-``sts_busy`` was high. A tone is therefore shown without a gap from a few
-cycles after its beat 0 leaves the parser, and at the latest 40 ``core_clk``
-cycles after its beat 1 is transferred on ``est_*``, until five cycles after
-its last detector beat is transferred, as long as ``core_rst_n`` stays high.
+``sts_busy`` was high. A tone's beat 0 transferred on ``est_*`` reaches the
+parser through the crossing's two synchronizer stages and the FIFO head, so
+the parser holds it from the fourth rising edge of ``core_clk`` after the
+``est_clk`` edge of the transfer, and ``sts_busy`` is high from the ninth
+(exactly then if the block was idle; a ``core_clk`` edge at the same instant
+as the ``est_clk`` edge does not count). If beats wait ahead of it in the
+FIFO, the parser holds a tone and ``sts_busy`` is already high. The tone is
+then shown without a gap until five cycles after its last detector beat is
+transferred, as long as ``core_rst_n`` stays high.
 Once the block is empty, ``sts_busy`` falls at most seven cycles after the
 last detector beat. The
 column chain is cleared by the core reset, so ``sts_busy`` is low from at most

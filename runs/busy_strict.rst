@@ -21,9 +21,12 @@ interface, section Release 1.2 (patch ``eco/1_2/bench.patch``, applied by
   and the reset runs. There is no tolerance. A drop, a late or early rise
   and a late or early fall each fail with their own message and cycle.
 * The top bench opens a tone's window at the first rise of ``sts_busy``
-  after its beat 0 is taken, or at its first detector beat, and requires
-  ``sts_busy`` high in every cycle until five cycles after its last detector
-  beat. It must be low seven cycles after the last detector beat once the
+  after its beat 0 is taken, at the tenth ``core_clk`` edge after the
+  ``est_clk`` edge that took beat 0 (see below; the first version of the
+  bench had no such bound), or at its first detector beat, whichever comes
+  first, and requires ``sts_busy`` high in every cycle until five cycles
+  after its last detector beat. A beat 0 that waits for its beat 1 is held
+  by the same rule. It must be low seven cycles after the last detector beat once the
   block is empty, and from eight cycles after ``core_rst_n`` falls until the
   next beat is taken. Tones in doubt at an estimator reset, and the cycles
   with ``core_rst_n`` low, require nothing high.
@@ -158,6 +161,76 @@ partition runs. Every one is caught::
 
 The unmutated copy passes all twelve runs first, as the script requires.
 
+The top's rise bound
+--------------------
+
+The first version of the top bench opened a tone's window only at a rise of
+``sts_busy`` seen after its beat 0, or 40 cycles after its beat 1, so a
+late rise at an idle block, or a gap before the window opened, went
+unnoticed. The crossing is deterministic in simulation: the write pointer
+changes at the ``est_clk`` edge, passes two synchronizer stages and the FIFO
+head, and the parser holds beat 0 from the fourth ``core_clk`` edge after it.
+Five status stages more put ``sts_busy`` high from the ninth edge, which the
+bench, sampling at the edge, reads at the tenth.
+
+We measured it before writing the rule: a scratch copy of the bench
+counted, for every beat 0 taken while ``sts_busy`` was low, the
+``core_clk`` edges up to the first one that read it high. Over all nine top
+tests with seeds 1 and 2 (18 runs, 576 such beats) the count was 10 every
+time, and no ``core_clk`` edge fell at the instant of such an ``est_clk``
+edge. A ``core_clk`` edge at that instant samples the pointer from before
+the write in the simulator, so the bench counts only later edges.
+
+The bench now requires ``sts_busy`` high from the tenth edge after every
+beat 0 that is not dropped by a reset or in doubt, whether or not a rise
+showed it. With beats waiting ahead of it in the FIFO the parser holds a
+tone, so ``sts_busy`` is already high; the bench does not model the FIFO.
+The interface, section Release 1.2, gives the same bound.
+
+On release 1.2 the new bench passes all nine tests with seeds 1 and 3 (18
+runs); in the workload run 696 of the 701 tones came due by the bound
+before a rise showed them::
+
+    run workload: sts_busy checked high in 3082 cycles for 701 tones (696 of them due 10 core_clk edges after beat 0 before a rise showed them) and low in 264 cycles, 2 falls after the block emptied, 1 after core resets
+
+On release 1.1 it fails the same two of three runs as before, now with the
+edge count::
+
+    BENCH FAIL workload: sts_busy is low with tone 0 held, 20 core_clk edges after its beat 0 was taken at 85.900 ns (core cycle 95)
+    BENCH FAIL reset_core: sts_busy is low with tone 55 held, 19 core_clk edges after its beat 0 was taken at 644.026 ns (core cycle 709)
+
+Four hand mutants of the top's busy sources, each in a scratch copy of
+release 1.2's RTL, judged by workload, random seed 1 and reset_core with
+the first and the new top bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - First bench
+     - New bench
+   * - parser_no_beat0
+     - ``sqrd_parser.sv``: ``busy = hold_beat1 || out_valid``
+     - passes all three (survives)
+     - fails all three: low with tone 0 held, 10 edges after its beat 0
+   * - status_late
+     - ``sqrd_status.sv``: column 0 delayed one cycle more
+     - passes all three (survives)
+     - fails all three: low with tone 0 held, 10 edges after its beat 0
+   * - scatter_no_main
+     - ``sqrd_scatter_stage.sv``: ``busy = skid_valid``
+     - fails 2 of 3
+     - fails 2 of 3: low with tone 0 held, 14 edges after its beat 0
+   * - gather_no_out
+     - ``sqrd_gather_stage.sv``: ``busy = skid_valid``
+     - fails 2 of 3
+     - fails 2 of 3: falls 3 cycles after the last detector beat
+
+The first two are the late rises that the first bench let through. The
+random run passes the last two in both benches: its tones reach a partition
+while another tone keeps ``sts_busy`` high.
+
 Open points
 -----------
 
@@ -168,9 +241,8 @@ Open points
   220, ``sts_busy`` low in core cycle 226). The top bench takes five cycles
   for the window and seven as the latest fall, so the sentence should say
   that ``sts_busy`` falls at most seven cycles after the last beat.
-* The text gives no figure for the rise at the top ("a few cycles after its
-  beat 0 leaves the parser"), and the parser is not visible at the ports. The
-  top bench keeps its old bound of 40 cycles after beat 1 is taken, and its
-  window may open at a rise of an earlier tone while the next one is still
-  in the FIFO. A gap before the window opens is not caught.
-* The mutants were judged by the partition bench only.
+* The bench reads the rise bound from the crossing as the simulator runs it.
+  In silicon the synchronizer may take one ``core_clk`` edge more or less
+  when the edges come close; the bench and the interface speak of the RTL.
+* The eleven mutants of the ingress were judged by the partition bench only,
+  and the four of the top's sources by the top bench only.

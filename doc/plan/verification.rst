@@ -31,7 +31,8 @@ In every ``core_clk`` cycle the bench checks:
   and that no flag pulse comes while no tone with that flag is in flight;
 * ``sts_resync`` against the model when the stream is idle, ``sts_busy`` low
   when the block is empty, and high while a parsed tone waits for 40 cycles or
-  more;
+  more; the release 1.2 bench checks ``sts_busy`` in every cycle against the
+  interface, section Release 1.2 (runs/busy_strict.rst);
 * that no status output and no ``det_valid`` is unknown once reset has acted;
 * that a tone alone in the block, with ``det_ready`` high, sends beat 2 in the
   cycle after beat 1. A partition forms beat 2 from its record without a store

@@ -148,25 +148,27 @@
      $display("run %s: tones by block_start and block_end %0d %0d %0d %0d, by scale %0d %0d %0d %0d",
 --- a/tb/sqrd_top_tb.sv
 +++ b/tb/sqrd_top_tb.sv
-@@ -12,6 +12,9 @@
+@@ -12,6 +12,10 @@
    localparam int  READY_AFTER_RESET  = 17;   // est_clk edges after the later reset ends that may still sample est_ready low
    localparam int  CROSSING_WINDOW    = 24;   // core_clk cycles before an estimator reset in which a finished tone may be flushed
    localparam int  QUIET_CYCLES       = 40;
 +  localparam int  BUSY_DELAY         = 5;    // core_clk cycles from a source of sts_busy to the port
++  localparam int  BUSY_RISE_EDGES    = 10;   // core_clk edges after the est_clk edge that takes a beat 0 from which sts_busy is high
 +  localparam int  BUSY_EMPTY_CYCLES  = 7;    // core_clk cycles after the last detector beat by which sts_busy is low
 +  localparam int  BUSY_RESET_CYCLES  = 8;    // core_clk cycles after core_rst_n falls by which sts_busy is low
    localparam int  PULSE_SLACK        = 4;    // core_clk cycles after a tone's last beat in which its status pulse may still show
    localparam int  STALL_LIMIT        = 4000; // core_clk cycles without any progress
    localparam real RUN_LIMIT_NS       = 200000.0;
-@@ -42,6 +45,7 @@
+@@ -42,6 +46,8 @@
      logic       in_doubt;
      logic       core_drop;
      logic       in_fifo;
 +    logic       shown;        // sts_busy has shown the tone, which it must do until the tone is sent
++    int         rise_edges;   // core_clk edges since the est_clk edge that took beat 0
      int         group;
      longint     accept0_ps;
      longint     accept1_ps;
-@@ -102,6 +106,7 @@
+@@ -102,6 +108,7 @@
    // RUN SETTINGS
    string test_name;
    int    seed;
@@ -174,7 +176,7 @@
    real   period;
  
    // VECTORS
-@@ -191,6 +196,19 @@
+@@ -191,6 +198,21 @@
    logic [255:0] prev_det_data;
    bit         finished;
  
@@ -189,12 +191,14 @@
 +  int         busy_empty_falls;
 +  int         busy_reset_falls;
 +  int         busy_tones_shown;
++  int         busy_tones_due;  // tones shown by the crossing's latency before a rise of sts_busy showed them
++  int         held_rise_edges;
 +  bit         busy_low_run;
 +
    // MESSAGES
    function automatic void fail(string reason);
      if (!finished) begin
-@@ -200,6 +218,13 @@
+@@ -200,6 +222,13 @@
      end
    endfunction
  
@@ -208,7 +212,23 @@
    // RANDOM NUMBERS
    function automatic int unsigned rand32();
      rng_state ^= rng_state << 13;
-@@ -463,6 +488,7 @@
+@@ -380,6 +409,7 @@
+     tone.group = est_group;
+     tone.accept0_ps = held_accept_ps;
+     tone.accept1_ps = accept1_ps;
++    tone.rise_edges = held_rise_edges;
+     expect_q.push_back(tone);
+   endfunction
+ 
+@@ -419,6 +449,7 @@
+       held_vector = beat.vector;
+       held_block_start = beat.data[250];
+       held_accept_ps = now_ps;
++      held_rise_edges = 0;
+     end else begin
+       if (model_resync) return;
+       if (!model_held) begin
+@@ -463,6 +494,7 @@
      core_rst_n = 1'b0;
      core_fall_ns = $realtime;
      foreach (expect_q[i]) expect_q[i].core_drop = 1;
@@ -216,7 +236,7 @@
      core_drop_pending = 1;
      core_drop_deadline_ns = $realtime + DET_RESET_GRACE*period;
    endfunction
-@@ -566,6 +592,8 @@
+@@ -566,6 +598,8 @@
      end
  
      if (beat_index == 0) begin
@@ -225,7 +245,7 @@
        tone_out_cycle.push_back(core_cycle);
        tones_out++;
        if (latency_cycles < 0) begin
-@@ -583,6 +611,9 @@
+@@ -583,6 +617,9 @@
        beat0_valid_seen = 0;
      end
      if (beat_index == 2) begin
@@ -235,21 +255,35 @@
        if (expect_q[0].in_doubt) doubtful_sent++;
        closing.serial = expect_q[0].serial;
        closing.flags = expect_q[0].flags;
-@@ -622,6 +653,75 @@
+@@ -622,6 +659,98 @@
      end
    endfunction
  
-+  // A tone is shown from the first rise of sts_busy after its beat 0 is taken, or from its first
-+  // detector beat, and then must stay shown without a gap until BUSY_DELAY cycles after its last
-+  // detector beat. A rise seen before the tone has left the FIFO only starts its window early,
-+  // because the FIFO drains into the parser one beat a cycle behind the tone before it.
++  // A tone is shown from the first rise of sts_busy after its beat 0 is taken, from the
++  // BUSY_RISE_EDGES-th core_clk edge after the est_clk edge that took its beat 0, or from its first
++  // detector beat, whichever comes first, and then must stay shown without a gap until BUSY_DELAY
++  // cycles after its last detector beat. The crossing's write pointer reaches the parser through two
++  // synchroniser stages and the FIFO head, and the parser's busy through BUSY_DELAY stages more, so
++  // a beat 0 taken with the block idle shows at exactly that edge; with earlier beats ahead of it
++  // in the FIFO the parser is holding a tone, so sts_busy is already high. A rise seen before the
++  // tone has left the FIFO only starts its window early, because the FIFO drains into the parser
++  // one beat a cycle behind the tone before it.
 +  function automatic void check_busy(real now);
 +    longint now_ps;
 +    bit     required;
 +    int     holder;
++    int     holder_edges;
++    bit     held_due;
 +    bit     empty;
 +    now_ps = longint'(now*1000.0);
 +    if (sts_busy === 1'b1 && busy_prev !== 1'b1) busy_rise_ps = now_ps;
++
++    // core_clk edges since each beat 0 was taken. A core_clk edge at the time of the est_clk edge
++    // samples the write pointer from before the write, so only later edges count.
++    if (model_held && now_ps > held_accept_ps) held_rise_edges++;
++    foreach (expect_q[i]) begin
++      if (now_ps > expect_q[i].accept0_ps) expect_q[i].rise_edges++;
++    end
 +    busy_prev = sts_busy;
 +
 +    // low after a core reset until the next beat is taken
@@ -270,27 +304,36 @@
 +    // high while a tone is shown
 +    required = core_cycle <= busy_tail_until;
 +    holder = -1;
++    holder_edges = 0;
 +    foreach (expect_q[i]) begin
 +      if (expect_q[i].core_drop || expect_q[i].in_doubt) continue;
-+      if (!expect_q[i].shown && busy_rise_ps > expect_q[i].accept0_ps) begin
++      if (!expect_q[i].shown &&
++          (busy_rise_ps > expect_q[i].accept0_ps || expect_q[i].rise_edges >= BUSY_RISE_EDGES)) begin
 +        expect_q[i].shown = 1;
 +        busy_tones_shown++;
++        if (busy_rise_ps <= expect_q[i].accept0_ps) busy_tones_due++;
 +      end
-+      if (expect_q[i].shown && holder < 0) holder = expect_q[i].serial;
++      if (expect_q[i].shown && holder < 0) begin
++        holder = expect_q[i].serial;
++        holder_edges = expect_q[i].rise_edges;
++      end
 +    end
 +    if (holder >= 0) required = 1;
-+    if (model_held && est_rst_n && held_accept_ps > longint'(est_rise_ns*1000.0) && busy_rise_ps > held_accept_ps) begin
-+      required = 1;
-+    end
++    held_due = model_held && est_rst_n && held_accept_ps > longint'(est_rise_ns*1000.0) &&
++               held_accept_ps > longint'(core_rise_ns*1000.0) &&
++               (busy_rise_ps > held_accept_ps || held_rise_edges >= BUSY_RISE_EDGES);
++    if (held_due) required = 1;
 +    if (required) begin
 +      busy_high_cycles++;
 +      if (sts_busy !== 1'b1 && holder >= 0) begin
-+        fail($sformatf("sts_busy drops with tone %0d held", holder));
++        fail($sformatf("sts_busy is low with tone %0d held, %0d core_clk edges after its beat 0 was taken",
++                       holder, holder_edges));
 +      end else if (sts_busy !== 1'b1 && core_cycle <= busy_tail_until) begin
 +        fail($sformatf("sts_busy falls %0d cycles after the last detector beat in core cycle %0d",
 +                       core_cycle - busy_last_det_cycle, busy_last_det_cycle));
 +      end else if (sts_busy !== 1'b1) begin
-+        fail("sts_busy drops with a beat 0 held in the parser");
++        fail($sformatf("sts_busy is low with a beat 0 held in the parser, %0d core_clk edges after it was taken",
++                       held_rise_edges));
 +      end
 +      return;
 +    end
@@ -311,7 +354,7 @@
    always @(posedge core_clk) begin
      real now;
      bit  live;
-@@ -668,6 +768,8 @@
+@@ -668,6 +797,8 @@
        prev_det_stall = 0;
      end
  
@@ -320,7 +363,7 @@
      if (live) begin
        // parser pulses
        if (sts_orphan_beat === 1'b1) seen_orphan++;
-@@ -703,9 +805,6 @@
+@@ -703,9 +834,6 @@
          if (seen_block_error != expect_block_error) begin
            fail($sformatf("%0d sts_block_error pulses, expected %0d", seen_block_error, expect_block_error));
          end
@@ -330,16 +373,16 @@
        end
  
        // busy while a parsed tone waits
-@@ -906,6 +1005,8 @@
+@@ -906,6 +1034,8 @@
      $display("run %s: %0d tones out, pulses orphan %0d bad %0d block %0d clamp %0d sat %0d tie %0d",
               test_name, tones_out, seen_orphan, seen_bad, seen_block_error,
               pulses_seen[2], pulses_seen[1], pulses_seen[0]);
-+    $display("run %s: sts_busy checked high in %0d cycles for %0d tones and low in %0d cycles, %0d falls after the block emptied, %0d after core resets",
-+             test_name, busy_high_cycles, busy_tones_shown, busy_low_cycles, busy_empty_falls, busy_reset_falls);
++    $display("run %s: sts_busy checked high in %0d cycles for %0d tones (%0d of them due %0d core_clk edges after beat 0 before a rise showed them) and low in %0d cycles, %0d falls after the block emptied, %0d after core resets",
++             test_name, busy_high_cycles, busy_tones_shown, busy_tones_due, BUSY_RISE_EDGES, busy_low_cycles, busy_empty_falls, busy_reset_falls);
      if (doubtful_dropped + doubtful_sent != 0) begin
        $display("run %s: of the tones in doubt at estimator resets %0d were sent and %0d dropped",
                 test_name, doubtful_sent, doubtful_dropped);
-@@ -1305,10 +1406,24 @@
+@@ -1305,10 +1435,26 @@
      prev_det_data = '0;
      finished = 0;
      current_beat = '0;
@@ -353,6 +396,8 @@
 +    busy_empty_falls = 0;
 +    busy_reset_falls = 0;
 +    busy_tones_shown = 0;
++    busy_tones_due = 0;
++    held_rise_edges = 0;
 +    busy_low_run = 0;
      reset_parser(1);
  
