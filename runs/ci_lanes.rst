@@ -1,0 +1,83 @@
+CI in three lanes
+=================
+
+Until commit a6f7735, ``make ci`` ran its twelve steps one after another:
+26.8 minutes on an idle machine (run ci_local_c, runs/signoff_all_1_2c.rst),
+above the 20 minutes it aims at. Most steps do not read each other's
+results, so ``scripts/ci_run.sh`` now runs them in three lanes side by
+side:
+
+* lane A: ``synth-engine`` (release 1.0, whose floorplan release 1.1's
+  partition copies), ``eco-engine-final`` (release 1.1's partition to its
+  final layout), ``r12-engine-patch`` (it waits for ``r12-synth-engine`` of
+  lane B, and writes the patch's netlist too), then ``early-engine-1_2``
+  beside ``check-equiv-registers-patch-1_2``;
+* lane B: ``r12-synth-engine``, ``function-engine-1_2``,
+  ``check-engine-bench-1_2``, ``check-recursion-1_2``;
+* lane C: ``function-top-1_2``, ``synth-top``, ``early-top``.
+
+The sources of releases 1.1 and 1.2 and the platform copy, which all lanes
+read, are made first and alone (step ``ci-sources``); if that step fails no
+other step runs, since lanes that each rebuilt the sources would write the
+same files at once. No two steps that run at once build the same file: the
+two steps after the patch read only files that exist by then, whose stage
+keys are rewritten only when their content changes. Each step writes its
+own log under build/ci, and the logs are printed in a fixed order at the
+end with each step's verdict and time.
+
+Check of the runner
+-------------------
+
+The runner was first run with a stand-in for make that fails chosen goals
+(in /tmp, not kept): with ``early-top`` failing it ran every other step,
+printed ``failed: early-top`` and ``12 passed, 1 failed`` and exited 1; with
+``ci-sources`` failing it ran no other step, printed ``0 passed, 1 failed``
+and exited 1. The stand-in also showed that ``r12-engine-patch`` started
+only after ``r12-synth-engine`` ended and was given the patch's netlist as
+a second goal.
+
+Timing run ci_local_d
+---------------------
+
+``.ci/run`` with an empty HOME in a fresh clone of commit a6f7735, from
+20:41:58 to 20:56:20 UTC: 13 passed, 0 failed in 857 s of steps, 14 minutes
+22 seconds in all with the package step. Beside it ran short simulations of
+the top bench in the working tree (one at a time, and four at a time for
+about a minute), nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Step
+     - Time
+   * - first
+     - ``ci-sources``
+     - 2 s
+   * - A
+     - ``synth-engine``, ``eco-engine-final``, ``r12-engine-patch``
+     - 67 s, 342 s, 40 s
+   * - A
+     - ``early-engine-1_2`` beside ``check-equiv-registers-patch-1_2``
+     - 220 s, 405 s
+   * - B
+     - ``r12-synth-engine``, ``function-engine-1_2``,
+       ``check-engine-bench-1_2``, ``check-recursion-1_2``
+     - 123 s, 123 s, 8 s, 0 s
+   * - C
+     - ``function-top-1_2``, ``synth-top``, ``early-top``
+     - 101 s, 16 s, 81 s
+
+Lane A sets the time: 2 + 67 + 342 + 40 + 405 = 856 s. The release 1.1
+partition took 342 s here against 297 s alone, because the other lanes ran
+beside it. The register proof of the placed patch, whose time has varied
+from 309 to 589 s on the same input, took 405 s; at 589 s CI would take
+about 17.5 minutes.
+
+Not done
+--------
+
+* CI was timed once in lanes, on this machine (15 cores); on a machine with
+  fewer cores the lanes share them and the gain is smaller.
+* The step list is that of run ci_local_c plus ``ci-sources``; nothing of
+  releases 1.0 and 1.1 came back into CI.
