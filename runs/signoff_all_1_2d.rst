@@ -220,6 +220,24 @@ the read-back of the shift mode times other paths than sign-off does. The
 functional figures agree within 2 ps. ``check-views-1_2`` is not one of the
 own checks of ``make signoff``.
 
+[frozen] of the top with the DEF, tried again
+----------------------------------------------
+
+The top's [frozen] judges the netlist and ports only, because sign-off
+refused the 1.0 DEF as start earlier. After the run we tried again in the
+working tree with signoff 1.6d: a scratch copy of
+``signoff/sqrd_top_1_2.toml`` (not kept) with ``start`` set to
+``build/sqrd_top/6_final.def`` and ``keep`` = netlist, ports, placement,
+pins, pin_order, outline and clock_tree, run with ``--only frozen --out
+build/frozen_retry/out``. It failed the same way::
+
+    ERROR frozen       0 of 1 items passed, 10 s
+            error run: frozen.start is the final layout itself
+
+The release 1.2 top's DEF is byte for byte release 1.0's, so there is no
+change for [frozen] to judge; ``make check-top-frozen-1_2`` keeps comparing
+the DEF and netlist with 1.0's (it passed in this run).
+
 Not done
 --------
 
