@@ -74,10 +74,22 @@ beside it. The register proof of the placed patch, whose time has varied
 from 309 to 589 s on the same input, took 405 s; at 589 s CI would take
 about 17.5 minutes.
 
+Timing run ci_local_e
+---------------------
+
+``.ci/run`` with an empty HOME in a fresh clone of commit 3613618 (the
+stricter top bench of release 1.2 included), from 00:51:15 to 01:04:02 UTC:
+13 passed, 0 failed in 760 s of steps, 12 minutes 47 seconds in all. Beside
+it ran one ``signoff run --only frozen`` of 10 s, nothing else. Lane A:
+``synth-engine`` 73 s, ``eco-engine-final`` 274 s, ``r12-engine-patch`` 30 s,
+``early-engine-1_2`` 206 s beside ``check-equiv-registers-patch-1_2`` 381 s.
+Lane B: 110, 101, 9 and 0 s. Lane C: ``function-top-1_2`` 92 s,
+``synth-top`` 16 s, ``early-top`` 67 s.
+
 Not done
 --------
 
-* CI was timed once in lanes, on this machine (15 cores); on a machine with
-  fewer cores the lanes share them and the gain is smaller.
+* CI was timed twice in lanes, on this machine (15 cores); on a machine
+  with fewer cores the lanes share them and the gain is smaller.
 * The step list is that of run ci_local_c plus ``ci-sources``; nothing of
   releases 1.0 and 1.1 came back into CI.

@@ -68,3 +68,4 @@ ci_local_d,2026-12-24,a6f7735,CI,.ci/run with empty HOME in three lanes: 13 pass
 busy_top_rise,2026-12-24,dea6222,sqrd_top_1_2,top bench sts_busy rise bound: 10 core_clk edges in 576 of 576 idle-block beat 0 (18 runs); 18 runs PASS on 1.2; 1.1 fails 2 of 3; 2 late-rise mutants caught,,,,,,,runs/busy_strict.rst
 signoff_all_1_2d,2026-12-25,dea6222,all levels,make signoff --release: six SIGNOFF PASS; own checks 32 passed 0 open 0 failed; exit 0; 218.7 min,,,,,,,runs/signoff_all_1_2d.rst
 views_1_2_d,2026-12-25,dea6222,both levels,views-1_2 PASS; check-views-1_2 FAIL on 3 shift figures (3.7; 7.2; 4.7 ps); 9 of 12 within 2 ps,,,,,,,runs/signoff_all_1_2d.rst
+ci_local_e,2026-12-25,3613618,CI,.ci/run with empty HOME in three lanes: 13 passed 0 failed in 760 s (12.8 min with packages; register proof of the patch 381 s),,,,,,,runs/ci_lanes.rst
