@@ -326,6 +326,38 @@ shift setup +3.7 ps, top shift hold +7.2 ps and flat shift hold +4.7 ps, so
 ``check-views-1_2`` exited 2 with "views read-back: 3 problems". Their
 causes are those given above; none is in functional mode.
 
+One session a corner
+~~~~~~~~~~~~~~~~~~~~
+
+With several corners loaded in one session, a partition's fast view can take
+the slow corner's clock-to-output and hide hold misses at the top. Read on
+2026-12-25 in the clean checkout of dea6222 (run views_1_2_d), the hand-off
+views of the partition were each written in a session of its own: the slow
+session's log reads 15 slow cell libraries and no other, the fast one 15
+fast, the typical one 15 typical (each with the store macro's single view).
+The first entry of the rising clock-to-output tables gives, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - slow
+     - typical
+     - fast
+   * - ``out_valid``
+     - 408.6
+     - 280.6
+     - 207.7
+   * - ``in_ready``
+     - 491.1
+     - 348.1
+     - 266.6
+
+The fast view of the working tree's build is byte for byte the same file.
+The top's hold through these fast views is compared with flat timing at the
+fast corner by ``make check-flat-1_2`` (within 2.7 ps, run flat_1_2).
+Nothing was rerun for this note; the figures are read from the files.
+
 Not run
 -------
 
