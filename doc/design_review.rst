@@ -85,7 +85,7 @@ cases through it, and row 25 from the bench of the partition alone. Rows
        Our own count reports each level against 27,000 and 14,000 cells, and
        the plan corrects an estimate where the design, built as planned, is
        off it.
-     - runs/synth_first.rst; the README's target table
+     - runs/synth_first.rst; the 1.0 target table in doc/releases.rst
    * - 7
      - An estimator reset in mid-block cleared the block count, so the next
        tone went to partition 0 while the gather still waited on partition 3.
