@@ -213,3 +213,35 @@ check-slvt-1_2:
 .PHONY: check-fourstate-1_2 check-fourstate-netlist-1_2 check-recursion-1_2 check-scan-1_2 check-slvt-1_2
 
 R12_CHECKS += check-fourstate-1_2 check-fourstate-netlist-1_2 check-recursion-1_2 check-scan-1_2 check-slvt-1_2
+
+# RELEASE 1.3
+# Release 1.3 is judged by release 1.2's benches and vectors, unchanged, on
+# its own RTL and layouts.
+R13_CHECKS_DIR ?= $(R13_DIR)/checks
+
+check-engine-bench-1_3: r13-src
+	$(MAKE) --no-print-directory check-engine-bench ENGINE_BENCH_RTL="$(R13_RTL)" \
+	  ENGINE_BENCH_FILE=$(R13_SRC)/tb/sqrd_engine_tb.sv ENGINE_BENCH_CASES=$(R13_SRC)/tests/cases \
+	  ENGINE_BENCH_DIR=$(R13_CHECKS_DIR)/engine_bench
+
+check-top-bench-1_3: r13-src
+	$(MAKE) --no-print-directory check-top-bench TOP_BENCH_RTL="$(R13_RTL)" TOP_BENCH_CASES=$(R13_SRC)/tests/cases \
+	  TOP_BENCH_FILE=$(R13_SRC)/tb/sqrd_top_tb.sv TOP_BENCH_DIR=$(R13_CHECKS_DIR)/top_bench
+
+R13_CHECKS_MAKE = $(MAKE) --no-print-directory CHECKS_DIR=$(R13_CHECKS_DIR) CHECKS_RTL="$(R13_RTL)" \
+                  CHECKS_TONES=$(R13_SRC)/tests/cases/tones.hex CHECKS_PROBES=$(R13_SRC)/tests/probe \
+                  FOURSTATE_ENGINE_NETLIST=$(R13_ENGINE_DIR)/6_final.v FOURSTATE_TOP_NETLIST=$(R13_TOP_BUILD)/6_final.v \
+                  SCAN_ENGINE_NETLIST=$(R13_ENGINE_DIR)/6_final.v SCAN_TOP_NETLIST=$(R13_TOP_BUILD)/6_final.v \
+                  SLVT_ENGINE_DESIGN=$(R13_ENGINE_DIR)/6_final.def SLVT_TOP_DESIGN=$(R13_TOP_BUILD)/6_final.def
+
+check-fourstate-1_3 check-fourstate-netlist-1_3 check-recursion-1_3 check-scan-1_3: check-%-1_3: r13-src
+	$(R13_CHECKS_MAKE) check-$*
+
+check-slvt-1_3:
+	$(R13_CHECKS_MAKE) check-slvt
+
+.PHONY: check-engine-bench-1_3 check-top-bench-1_3 check-fourstate-1_3 check-fourstate-netlist-1_3 \
+        check-recursion-1_3 check-scan-1_3 check-slvt-1_3
+
+R13_CHECKS += check-engine-bench-1_3 check-top-bench-1_3 check-fourstate-1_3 check-fourstate-netlist-1_3 \
+              check-recursion-1_3 check-scan-1_3 check-slvt-1_3

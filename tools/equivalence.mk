@@ -145,3 +145,38 @@ check-equiv-registers-patch-1_2: r12-src
         check-equiv-registers-1_2 check-equiv-registers-final-1_2 check-equiv-registers-patch-1_2
 
 R12_CHECKS += check-equiv-registers-final-1_2 check-equiv-registers-1_2
+
+# RELEASE 1.3
+# The same proofs on release 1.3's netlists, with release 1.2's cut on the
+# pair sum.
+R13_EQUIV_CUTS    ?= $(R12_EQUIV_CUTS)
+R13_FINAL_NETLIST ?= $(R13_ENGINE_DIR)/6_final.v
+R13_SYNTH_NETLIST ?= $(R13_NETLIST)
+R13_WORK          ?= $(R13_DIR)/equiv_registers
+R13_FINAL_WORK    ?= $(R13_DIR)/equiv_registers_final
+
+check-equiv-registers-1_3: r13-src
+	test -f $(R13_SYNTH_NETLIST) || { echo "no synthesized netlist at $(R13_SYNTH_NETLIST)"; exit 1; }
+	test -f $(R13_FINAL_NETLIST) || { echo "no final netlist at $(R13_FINAL_NETLIST)"; exit 1; }
+	$(R13_ENGINE_MAKE) check-equiv-registers-split EQUIV_REGISTERS_NETLIST=$(R13_SYNTH_NETLIST) \
+	  EQUIV_REGISTERS_FINAL_NETLIST=$(R13_FINAL_NETLIST) EQUIV_REGISTERS_SPLIT_WORK=$(R13_WORK) \
+	  EQUIV_REGISTERS_CUTS='$(R13_EQUIV_CUTS)'
+
+check-equiv-registers-final-1_3: r13-src
+	test -f $(R13_FINAL_NETLIST) || { echo "no final netlist at $(R13_FINAL_NETLIST)"; exit 1; }
+	$(R13_ENGINE_MAKE) check-equiv-registers-final EQUIV_REGISTERS_FINAL_NETLIST=$(R13_FINAL_NETLIST) \
+	  EQUIV_REGISTERS_FINAL_WORK=$(R13_FINAL_WORK) EQUIV_REGISTERS_CUTS='$(R13_EQUIV_CUTS)'
+
+.PHONY: check-equiv-registers-1_3 check-equiv-registers-final-1_3
+
+R13_CHECKS += check-equiv-registers-final-1_3 check-equiv-registers-1_3
+
+# The continuous-integration run stops at placement, so it proves the placed
+# netlist. The later stages build the clock tree, route, fill and repair
+# timing, which keep its logic.
+check-equiv-registers-place-1_3: r13-src
+	$(MAKE) --no-print-directory r13-engine-place
+	$(MAKE) --no-print-directory check-equiv-registers-final-1_3 R13_FINAL_NETLIST=$(R13_ENGINE_DIR)/3_place.v \
+	  R13_FINAL_WORK=$(R13_DIR)/equiv_registers_place
+
+.PHONY: check-equiv-registers-place-1_3

@@ -96,3 +96,17 @@ check-flat-1_2:
 .PHONY: check-flat-1_2
 
 R12_CHECKS += check-flat-1_2
+
+# RELEASE 1.3
+# As for release 1.2, through the 1.3 partition's views.
+R13_FLAT_DIR ?= $(R13_TOP_BUILD)/flat
+
+check-flat-1_3:
+	$(MAKE) --no-print-directory check-flat FLAT_DIR=$(R13_FLAT_DIR) FLAT_PARASITICS=signoff \
+	  FLAT_ENGINE_SIGNOFF=$(R13_PARTITION_SIGNOFF) FLAT_TOP_SIGNOFF=$(R13_TOP_SIGNOFF) \
+	  FLAT_ENGINE_DEF=$(R13_PARTITION_BUILD)/6_final.def FLAT_TOP_DEF=$(R13_TOP_BUILD)/6_final.def \
+	  FLAT_ENGINE_VIEW=$(R13_PARTITION_LIB)
+
+.PHONY: check-flat-1_3
+
+R13_CHECKS += check-flat-1_3
