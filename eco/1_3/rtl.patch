@@ -95,11 +95,22 @@
  
    assign pop = out_valid && out_ready;
    assign take = !out_valid || out_ready;
-@@ -225,21 +256,43 @@
+@@ -225,19 +256,44 @@
    assign push_if_taken = read_push || forming_r;
    assign push_if_held = read_push || (forming_r && count != 2'(DEPTH));
  
 -  always_ff @(posedge clk) begin
+-    if (take) begin
+-      out_data <= count[1] ? queue[0] : push_data;
+-      queue[0] <= count == 2'd2 && push_if_taken ? push_data : queue[1];
+-      queue[1] <= push_data;
+-    end else begin
+-      if (count == 2'd1 && push_if_held) begin
+-        queue[0] <= push_data;
+-      end
+-      if (count == 2'd2 && push_if_held) begin
+-        queue[1] <= push_data;
+-      end
 +  // out_ready reaches the enables of these three gates through take, so its port budget now
 +  // ends at a clock gate.
 +  assign queue_load[0] = take || (count == 2'd1 && push_if_held);
@@ -112,43 +123,36 @@
 +    .gated_clk (output_clk)
 +  );
 +
++  always_ff @(posedge output_clk) begin
++    out_data <= count[1] ? queue[0] : push_data;
++  end
++
++  // Each queue entry is a register of its own, because an array written on two gated clocks reads
++  // as a memory with write ports on different clocks.
++  logic [206:0] queue_next [2];
++
++  assign queue_next[0] = !take || (count == 2'd2 && push_if_taken) ? push_data : queue[1];
++  assign queue_next[1] = push_data;
++
 +  for (genvar position = 0; position < 2; position++) begin : g_queue
++    logic [206:0] entry;
++
 +    sqrd_clock_gate u_gate (
 +      .clk       (clk),
 +      .enable    (queue_load[position]),
 +      .scan_en   (scan_en),
 +      .gated_clk (queue_clk[position])
 +    );
-+  end
 +
-+  always_ff @(posedge output_clk) begin
-+    out_data <= count[1] ? queue[0] : push_data;
-+  end
-+
-+  always_ff @(posedge queue_clk[0]) begin
-     if (take) begin
--      out_data <= count[1] ? queue[0] : push_data;
-       queue[0] <= count == 2'd2 && push_if_taken ? push_data : queue[1];
--      queue[1] <= push_data;
-     end else begin
--      if (count == 2'd1 && push_if_held) begin
--        queue[0] <= push_data;
--      end
--      if (count == 2'd2 && push_if_held) begin
--        queue[1] <= push_data;
--      end
-+      queue[0] <= push_data;
++    always_ff @(posedge queue_clk[position]) begin
++      entry <= queue_next[position];
      end
++
++    assign queue[position] = entry;
    end
  
-+  always_ff @(posedge queue_clk[1]) begin
-+    queue[1] <= push_data;
-+  end
-+
    // READ SEQUENCE
-   logic [1:0]              word;
-   logic                    reading;
-@@ -252,6 +305,7 @@
+@@ -252,6 +308,7 @@
    logic [WORD_BITS-1:0]    arriving;
    logic                    buffer_room;
    logic                    room_next;
@@ -156,7 +160,7 @@
  
    assign buffer_room = count != 2'(DEPTH) || pop;
    assign room_next = 3'(count) + 3'(push) < 3'(DEPTH);
-@@ -287,14 +341,22 @@
+@@ -287,14 +344,22 @@
        arriving_word <= word;
        arriving_bank <= store_bank;
      end
@@ -200,35 +204,46 @@
      .load_valid      (start_valid),
      .load_context    (start_context),
      .load_norm       (pending_norm[start_bank]),
-@@ -217,16 +219,22 @@
+@@ -215,18 +217,30 @@
+ 
+   // A reciprocal is forwarded to the lanes and the scaling in the cycle it arrives, because the
    // normalization of steps 1 and 2 issues then.
++  // Each context's reciprocal is a register of its own, because an array written on several gated
++  // clocks reads as a memory with write ports on different clocks.
    for (genvar context_index = 0; context_index < CONTEXTS; context_index++) begin : g_reciprocal
-     logic arriving;
-+    logic gated_clk;
+-    logic arriving;
++    logic                     arriving;
++    logic                     gated_clk;
++    logic [MANTISSA_BITS-1:0] held_mantissa;
++    logic [EXPONENT_BITS-1:0] held_exponent;
  
      assign arriving = rsqrt_valid && rsqrt_context == context_index;
-     assign mantissa_now[context_index] = arriving ? rsqrt_mantissa : mantissa[context_index];
-     assign exponent_now[context_index] = arriving ? rsqrt_exponent : exponent[context_index];
- 
--    always_ff @(posedge core_clk) begin
--      if (arriving) begin
--        mantissa[context_index] <= rsqrt_mantissa;
--        exponent[context_index] <= rsqrt_exponent;
--      end
+-    assign mantissa_now[context_index] = arriving ? rsqrt_mantissa : mantissa[context_index];
+-    assign exponent_now[context_index] = arriving ? rsqrt_exponent : exponent[context_index];
++    assign mantissa[context_index] = held_mantissa;
++    assign exponent[context_index] = held_exponent;
++    assign mantissa_now[context_index] = arriving ? rsqrt_mantissa : held_mantissa;
++    assign exponent_now[context_index] = arriving ? rsqrt_exponent : held_exponent;
++
 +    sqrd_clock_gate u_gate (
 +      .clk       (core_clk),
 +      .enable    (arriving),
 +      .scan_en   (scan_en),
 +      .gated_clk (gated_clk)
 +    );
-+
+ 
+-    always_ff @(posedge core_clk) begin
+-      if (arriving) begin
+-        mantissa[context_index] <= rsqrt_mantissa;
+-        exponent[context_index] <= rsqrt_exponent;
+-      end
 +    always_ff @(posedge gated_clk) begin
-+      mantissa[context_index] <= rsqrt_mantissa;
-+      exponent[context_index] <= rsqrt_exponent;
++      held_mantissa <= rsqrt_mantissa;
++      held_exponent <= rsqrt_exponent;
      end
    end
  
-@@ -404,6 +412,7 @@
+@@ -404,6 +418,7 @@
    sqrd_norm_update u_norm_update (
      .clk               (core_clk),
      .rst_n             (reset_n),
@@ -236,7 +251,7 @@
      .product_valid     (result_op[0] == OP_INNER),
      .product_last_half (result_tag[0][6]),
      .product_re        (product_re),
-@@ -433,6 +442,7 @@
+@@ -433,6 +448,7 @@
    sqrd_column_norm u_column_norm (
      .clk            (core_clk),
      .rst_n          (reset_n),
