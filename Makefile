@@ -188,6 +188,7 @@ check-scan-placed: engine-place
 # Release 1.1 of the partition, built beside the release 1.0 databases.
 include flow/eco.mk
 include flow/release_1_2.mk
+include flow/release_1_3.mk
 
 # HAND-OFF FIGURES
 # The layout, supply, scan and clock figures of doc/integration.rst.
@@ -232,7 +233,7 @@ handoff-figures-1_2:
 	  HANDOFF_ENGINE_SPEF=build/signoff/sqrd_engine_1_2/parasitics/SS.spef
 
 # TARGETS
-.PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top signoff-1_0 signoff-1_2 check-macros-1_2 \
+.PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top signoff-1_0 signoff-1_2 signoff-1_3 check-macros-1_2 \
         early-engine early-top signoff-engine signoff-top ci-sources check-macros check-macros-eco check-macros-placed \
         check-slvt-placed check-scan-placed handoff-figures handoff-figures-1_2 pictures ci signoff clean
 
@@ -243,13 +244,14 @@ synth: synth-engine synth-top
 equiv-engine: $(ENGINE_EQUIV)/passed
 pictures: runs/sqrd_engine.png runs/sqrd_top.png runs/sqrd_top_west.png runs/sqrd_engine_1_1.png
 
-# CI checks the newest release: function checks of both levels, the flow
-# through the ECO's placement, the early check, the register proof of the
-# placed patch and the partition bench. The top is release 1.0's in every
+# CI checks the newest release: function checks of both levels, the
+# partition's flow through placement after the releases whose layouts it
+# reads, the early check, the register proof of the placed netlist, the
+# partition bench and the recursion probe. The top is release 1.0's in every
 # release, so its early check stays. scripts/ci_run.sh runs the steps in three
 # lanes side by side, each step after those whose results it reads, and every
 # step even after another failed, so that one run reports them all.
-ci-sources: platform eco-src r12-src
+ci-sources: platform eco-src r12-src r13-src
 
 ci:
 	scripts/ci_run.sh "$(MAKE)"
@@ -286,8 +288,8 @@ own_verdict  = python3 scripts/check_pending.py $(OWN_RESULTS) $(if $(filter --r
 # Every layout is built first, except the tops of releases 1.1 and 1.2, whose
 # partition views come from the partition's sign-off run.
 SIGNOFF_BUILDS := synth $(LAYOUT_TARGETS) eco-engine-final eco-engine-abstract \
-                  r12-synth-engine r12-engine-final
-ALL_PROOFS      = $(call own_proofs,$(SIGNOFF_CHECKS) $(ECO_CHECKS) $(R12_CHECKS))
+                  r12-synth-engine r12-engine-final r13-synth-engine r13-engine-final
+ALL_PROOFS      = $(call own_proofs,$(SIGNOFF_CHECKS) $(ECO_CHECKS) $(R12_CHECKS) $(R13_CHECKS))
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILDS)
@@ -299,6 +301,8 @@ signoff:
 	$(call own_checks,$(call own_rest,$(ECO_CHECKS))); \
 	$(MAKE) --no-print-directory -k $(R12_SIGNOFF) || status=1; \
 	$(call own_checks,$(call own_rest,$(R12_CHECKS))); \
+	$(MAKE) --no-print-directory -k $(R13_SIGNOFF) || status=1; \
+	$(call own_checks,$(call own_rest,$(R13_CHECKS))); \
 	echo "waiting for the register proofs ($(OWN_PROOFS_LOG))"; wait $$proofs; cat $(OWN_PROOFS_LOG); \
 	$(call own_missing,$(ALL_PROOFS)); \
 	$(call own_verdict,) || status=1; \
@@ -321,6 +325,23 @@ signoff-1_2:
 	$(call own_verdict,--subset) || status=1; \
 	exit $$status
 
+# Release 1.3 reads the routed 1.2 partition for [frozen] and the 1.0 top,
+# so every layout is built first, then its levels are signed off and its
+# own checks run, the register proofs beside the sign-off runs.
+R13_BUILDS = synth $(LAYOUT_TARGETS) eco-engine-final r12-synth-engine r12-engine-final \
+             r13-synth-engine r13-engine-final
+
+signoff-1_3:
+	$(MAKE) --no-print-directory $(R13_BUILDS)
+	@mkdir -p build && rm -f $(OWN_RESULTS); status=0; \
+	{ $(call own_checks,$(call own_proofs,$(R13_CHECKS))); } > $(OWN_PROOFS_LOG) 2>&1 & proofs=$$!; \
+	$(MAKE) --no-print-directory -k $(R13_SIGNOFF) || status=1; \
+	$(call own_checks,$(call own_rest,$(R13_CHECKS))); \
+	echo "waiting for the register proofs ($(OWN_PROOFS_LOG))"; wait $$proofs; cat $(OWN_PROOFS_LOG); \
+	$(call own_missing,$(call own_proofs,$(R13_CHECKS))); \
+	$(call own_verdict,--subset) || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/platform build/synth_engine build/synth_top build/equiv_engine \
-	       build/sqrd_engine build/sqrd_top build/signoff build/eco
+	       build/sqrd_engine build/sqrd_top build/signoff build/eco build/release_1_2 build/release_1_3

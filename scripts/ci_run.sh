@@ -4,15 +4,16 @@
 # verdict and time. Every step runs even after another failed, so that one run
 # reports them all; the script exits non-zero if any step failed.
 #
-#   lane A: synth-engine, eco-engine-final, r12-engine-patch, then
-#           early-engine-1_2 beside check-equiv-registers-patch-1_2
-#   lane B: r12-synth-engine, function-engine-1_2, check-engine-bench-1_2,
-#           check-recursion-1_2
-#   lane C: function-top-1_2, synth-top, early-top
+#   lane A: synth-engine, eco-engine-final, r12-engine-final, r13-engine-place,
+#           then early-engine-1_3 beside check-equiv-registers-place-1_3
+#   lane B: r12-synth-engine, r13-synth-engine, function-engine-1_3,
+#           check-engine-bench-1_3, check-recursion-1_3
+#   lane C: function-top-1_3, synth-top, early-top
 #
 # The sources and the platform copy, which several lanes read, are made first
-# and alone. r12-engine-patch waits for r12-synth-engine of lane B. No two
-# steps that run at once build the same file.
+# and alone. r12-engine-final waits for r12-synth-engine and r13-engine-place
+# for r13-synth-engine, both of lane B. No two steps that run at once build
+# the same file.
 #
 # Usage: scripts/ci_run.sh MAKE [LOG_DIR]
 set -u
@@ -49,14 +50,15 @@ fi
 
 lane_b() {
   step r12-synth-engine
-  step function-engine-1_2
-  step check-engine-bench-1_2
-  step check-recursion-1_2
+  step r13-synth-engine
+  step function-engine-1_3
+  step check-engine-bench-1_3
+  step check-recursion-1_3
 }
 lane_b & lane_b_pid=$!
 
 lane_c() {
-  step function-top-1_2
+  step function-top-1_3
   step synth-top
   step early-top
 }
@@ -68,11 +70,13 @@ lane_a() {
   while [ ! -f "$log_dir/r12-synth-engine.result" ]; do
     sleep 2
   done
-  # The netlist of the patch, which the proof reads, is written here too, so
-  # that the two steps after it build nothing in common.
-  step r12-engine-patch r12-engine-patch-netlist
-  step early-engine-1_2 & early_pid=$!
-  step check-equiv-registers-patch-1_2
+  step r12-engine-final
+  while [ ! -f "$log_dir/r13-synth-engine.result" ]; do
+    sleep 2
+  done
+  step r13-engine-place
+  step early-engine-1_3 & early_pid=$!
+  step check-equiv-registers-place-1_3
   wait "$early_pid"
 }
 lane_a & lane_a_pid=$!
@@ -80,9 +84,9 @@ lane_a & lane_a_pid=$!
 wait "$lane_a_pid" "$lane_b_pid" "$lane_c_pid"
 
 # LOGS AND VERDICT
-steps="ci-sources synth-engine eco-engine-final r12-synth-engine r12-engine-patch early-engine-1_2
-       check-equiv-registers-patch-1_2 function-engine-1_2 check-engine-bench-1_2 check-recursion-1_2
-       function-top-1_2 synth-top early-top"
+steps="ci-sources synth-engine eco-engine-final r12-synth-engine r12-engine-final r13-synth-engine
+       r13-engine-place early-engine-1_3 check-equiv-registers-place-1_3 function-engine-1_3
+       check-engine-bench-1_3 check-recursion-1_3 function-top-1_3 synth-top early-top"
 passed=0
 failed=0
 failures=""

@@ -19,7 +19,7 @@ set store_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_nam
 set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) $store_clocks
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 unset_clock_uncertainty -hold $store_clocks
 detailed_placement
 check_placement -verbose
