@@ -232,10 +232,19 @@ handoff-figures-1_2:
 	  HANDOFF_ENGINE_NETLIST=build/signoff/sqrd_engine_1_2/layout/final.v \
 	  HANDOFF_ENGINE_SPEF=build/signoff/sqrd_engine_1_2/parasitics/SS.spef
 
+handoff-figures-1_3:
+	$(MAKE) --no-print-directory handoff-figures HANDOFF_DIR=$(R13_DIR)/handoff \
+	  HANDOFF_ENGINE_REPORT=build/signoff/sqrd_engine_1_3/report.json \
+	  HANDOFF_TOP_REPORT=build/signoff/sqrd_top_1_3/report.json HANDOFF_TOP_DIR=$(R13_TOP_BUILD) \
+	  HANDOFF_TOP_NETLIST=build/signoff/sqrd_top_1_3/layout/final.v \
+	  HANDOFF_TOP_SPEF=build/signoff/sqrd_top_1_3/parasitics/SS.spef \
+	  HANDOFF_ENGINE_NETLIST=build/signoff/sqrd_engine_1_3/layout/final.v \
+	  HANDOFF_ENGINE_SPEF=build/signoff/sqrd_engine_1_3/parasitics/SS.spef
+
 # TARGETS
 .PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top signoff-1_0 signoff-1_2 signoff-1_3 check-macros-1_2 \
         early-engine early-top signoff-engine signoff-top ci-sources check-macros check-macros-eco check-macros-placed \
-        check-slvt-placed check-scan-placed handoff-figures handoff-figures-1_2 pictures ci signoff clean
+        check-slvt-placed check-scan-placed handoff-figures handoff-figures-1_2 handoff-figures-1_3 pictures ci signoff clean
 
 platform: $(PLATFORM_DONE)
 synth-engine: $(ENGINE_NETLIST)

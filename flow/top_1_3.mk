@@ -130,3 +130,12 @@ check-top-frozen-1_3: r13-top-final
 .PHONY: r13-partition-views r13-top-final r13-top-stages signoff-top-1_3 check-top-frozen-1_3
 
 R13_CHECKS += check-top-frozen-1_3
+
+# VIEWS
+# The hand-off views of release 1.3 and their read-back, as for release 1.2.
+# The read-back of the newest release is one of its own checks, with the
+# clock gate probe that shows the shift views time the gated registers.
+R13_VIEWS_DIR ?= $(R13_DIR)/views
+$(eval $(call release_views,1_3,$(R13_VIEWS_DIR),$(R13_PARTITION_VIEWS_DIR),$(R13_PARTITION_BUILD),$(R13_PARTITION_SIGNOFF),$(R13_TOP_BUILD),$(R13_TOP_SIGNOFF),$(R13_FLAT_DIR)))
+
+R13_CHECKS += check-views-1_3 check-views-gate

@@ -24,6 +24,12 @@ views_run = $(call run_layout,$(VIEWS_THREADS),$(1),$(VIEWS_LOGS)/$(2).log) > /d
 views_timer = openroad -no_init -no_splash -exit $(1) > $(VIEWS_LOGS)/$(2).log 2>&1 \
               || { tail -n 40 $(VIEWS_LOGS)/$(2).log; exit 1; }
 
+# The clock gates' SE pins are left at X (flow/views/gates.tcl) in the modes
+# that hold scan_en at 1.
+# $(call views_open_gates,MODE)
+VIEWS_SCAN_MODES := shift
+views_open_gates  = $(if $(filter $(VIEWS_SCAN_MODES),$(1)),1,0)
+
 ENGINE_VIEW_FILES := $(addprefix $(ENGINE_VIEWS)/sqrd_engine,.gds .lef .v _pg.v _slow.spef _fast.spef \
                        $(foreach mode,$(VIEWS_MODES),.$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
 TOP_VIEW_FILES    := $(addprefix $(TOP_VIEWS)/sqrd_top,.gds .lef .v _pg.v _slow.spef _fast.spef \
@@ -57,9 +63,10 @@ $(ENGINE_VIEWS)/sqrd_engine_slow.spef $(ENGINE_VIEWS)/sqrd_engine_fast.spef &: $
 $(ENGINE_VIEWS)/%: export SLOW_LIB_FILES := $(call engine_libs,SS)
 $(ENGINE_VIEWS)/%: export FAST_LIB_FILES := $(call engine_libs,FF)
 $(ENGINE_VIEWS)/sqrd_engine.%.sdc: constraints/sqrd_engine.%.sdc $(ENGINE_VIEWS)/sqrd_engine_slow.spef \
-                                   $(VIEWS_FLOW)/sdc.tcl $(VIEWS_FLOW)/sdc_check.tcl
+                                   $(VIEWS_FLOW)/sdc.tcl $(VIEWS_FLOW)/gates.tcl $(VIEWS_FLOW)/sdc_check.tcl
 	VIEWS_DEF=$(ENGINE_DIR)/6_final.def VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_SPEF=$(ENGINE_VIEWS)/sqrd_engine_slow.spef \
-	  VIEWS_SDC=$< VIEWS_SDC_OUT=$@ $(call views_timer,$(VIEWS_FLOW)/sdc.tcl,sqrd_engine_sdc_$*)
+	  VIEWS_SDC=$< VIEWS_SDC_OUT=$@ VIEWS_OPEN_GATES=$(call views_open_gates,$*) \
+	  $(call views_timer,$(VIEWS_FLOW)/sdc.tcl,sqrd_engine_sdc_$*)
 	tclsh $(VIEWS_FLOW)/sdc_check.tcl $@ || { rm -f $@; exit 1; }
 
 # TOP
@@ -83,9 +90,9 @@ $(TOP_VIEWS)/%: export TYPICAL_LIB_FILES := $(call top_cell_libs,TT) $(ENGINE_VI
 
 $(TOP_VIEWS)/sqrd_top.%.sdc: constraints/sqrd_top.%.sdc $(TOP_VIEWS)/sqrd_top_slow.spef $(ENGINE_VIEWS)/sqrd_engine.lef \
                              $(ENGINE_VIEWS)/sqrd_engine_slow.lib $(ENGINE_VIEWS)/sqrd_engine_fast.lib \
-                             $(VIEWS_FLOW)/sdc.tcl $(VIEWS_FLOW)/sdc_check.tcl
+                             $(VIEWS_FLOW)/sdc.tcl $(VIEWS_FLOW)/gates.tcl $(VIEWS_FLOW)/sdc_check.tcl
 	VIEWS_DEF=$(TOP_BUILD)/6_final.def VIEWS_LEFS="$(VIEWS_LEFS) $(ENGINE_VIEWS)/sqrd_engine.lef" \
-	  VIEWS_SPEF=$(TOP_VIEWS)/sqrd_top_slow.spef VIEWS_SDC=$< VIEWS_SDC_OUT=$@ \
+	  VIEWS_SPEF=$(TOP_VIEWS)/sqrd_top_slow.spef VIEWS_SDC=$< VIEWS_SDC_OUT=$@ VIEWS_OPEN_GATES=$(call views_open_gates,$*) \
 	  $(call views_timer,$(VIEWS_FLOW)/sdc.tcl,sqrd_top_sdc_$*)
 	tclsh $(VIEWS_FLOW)/sdc_check.tcl $@ || { rm -f $@; exit 1; }
 
@@ -200,128 +207,171 @@ $(PARTITION_VIEW_FILES) &: $(PARTITION_VIEWS_DIR)/inputs.sha256
 .PHONY: partition-views
 partition-views: $(PARTITION_VIEW_FILES)
 
-# RELEASE 1.2
-# The hand-off views of release 1.2 come from its builds and from each
-# level's own sign-off run. The SPEF views are the sign-off's parasitics of
-# each corner, the partition's LEF and Liberty views are the stage above, and
-# the top's Liberty views read the top's sign-off SPEF through them. The
-# builds and sign-off folders are summed, not made.
-R12_ENGINE_VIEWS := $(PARTITION_VIEWS_DIR)
-R12_TOP_VIEWS    := $(R12_VIEWS_DIR)/sqrd_top
-R12_VIEWS_LOGS   := $(R12_VIEWS_DIR)/logs
+# RELEASE VIEWS
+# $(call release_views,RELEASE,VIEWS_DIR,PARTITION_VIEWS_DIR,ENGINE_BUILD,ENGINE_SIGNOFF,TOP_BUILD,TOP_SIGNOFF,FLAT_DIR)
+# writes a release's hand-off views from its builds and each level's own
+# sign-off run (views-RELEASE) and reads them back against those runs and the
+# flat check (check-views-RELEASE). The SPEF views are sign-off's parasitics,
+# and the top's Liberty views read the top's sign-off SPEF through the
+# partition's views. The builds and sign-off folders are summed, not made.
+# Where PARTITION_VIEWS_DIR is not VIEWS_DIR/sqrd_engine, the partition's LEF
+# and Liberty views are copied from it. The last five folders are read in
+# recipes only, so they can be passed as $$(NAME) when their make file is read
+# after this one.
 
-R12_ENGINE_VIEW_FILES := $(addprefix $(R12_ENGINE_VIEWS)/sqrd_engine,.gds .lef .v _pg.v _slow.spef _fast.spef \
+# $(call views_run_to,SCRIPT,LOG) and $(call views_timer_to,SCRIPT,LOG), with LOG a path
+views_run_to   = $(call run_layout,$(VIEWS_THREADS),$(1),$(2)) > /dev/null || { tail -n 40 $(2); exit 1; }
+views_timer_to = openroad -no_init -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+
+# $(call views_readback,LEVEL,SESSION,LIBS,VIEWS_DIR)
+views_readback = rm -f $(4)/readback/$(2).result && READBACK_LEVEL=$(1) READBACK_MODE=$(call readback_mode,$(2)) \
+                 READBACK_CORNER=$(lastword $(subst _, ,$(2))) READBACK_VIEWS=$(4) READBACK_OUT=$(4)/readback \
+                 READBACK_LIBS="$(3)" sta -no_init -no_splash -exit $(VIEWS_FLOW)/readback.tcl \
+                 > $(4)/readback/$(2).log 2>&1 || { tail -n 20 $(4)/readback/$(2).log; exit 1; }
+
+sqrd_engine_view_files = $(addprefix $(1)/sqrd_engine,.gds .lef .v _pg.v _slow.spef _fast.spef \
                            $(foreach mode,$(VIEWS_MODES),.$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
-R12_TOP_VIEW_FILES    := $(addprefix $(R12_TOP_VIEWS)/sqrd_top,.gds .lef .v _pg.v _slow.spef _fast.spef \
+sqrd_top_view_files    = $(addprefix $(1)/sqrd_top,.gds .lef .v _pg.v _slow.spef _fast.spef \
                            $(foreach mode,$(VIEWS_MODES),.$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
 
-# $(call r12_views_run,SCRIPT,LOG) and $(call r12_views_timer,SCRIPT,LOG)
-r12_views_run   = $(call run_layout,$(VIEWS_THREADS),$(1),$(R12_VIEWS_LOGS)/$(2).log) > /dev/null \
-                  || { tail -n 40 $(R12_VIEWS_LOGS)/$(2).log; exit 1; }
-r12_views_timer = openroad -no_init -no_splash -exit $(1) > $(R12_VIEWS_LOGS)/$(2).log 2>&1 \
-                  || { tail -n 40 $(R12_VIEWS_LOGS)/$(2).log; exit 1; }
+define release_views
+views_$(1)_engine_files := $(call sqrd_engine_view_files,$(2)/sqrd_engine)
+views_$(1)_top_files    := $(call sqrd_top_view_files,$(2)/sqrd_top)
 
-$(R12_ENGINE_VIEWS) $(R12_TOP_VIEWS) $(R12_VIEWS_LOGS):
-	mkdir -p $@
+$(2)/sqrd_engine $(2)/sqrd_top $(2)/logs $(2)/readback:
+	mkdir -p $$@
 
-$(R12_VIEWS_LOGS)/sqrd_engine.sha256: FORCE | $(R12_VIEWS_LOGS)
-	$(call stamp,$@,$(addprefix $(PARTITION_VIEWS_BUILD)/,6_final.odb 6_final.def 6_final.gds) \
-	  $(addprefix $(PARTITION_VIEWS_SIGNOFF)/,report.json parasitics/SS.spef parasitics/FF.spef),)
+$(2)/logs/sqrd_engine.sha256: FORCE | $(2)/logs
+	$$(call stamp,$$@,$$(addprefix $(4)/,6_final.odb 6_final.def 6_final.gds) \
+	  $$(addprefix $(5)/,report.json parasitics/SS.spef parasitics/FF.spef),)
 
-$(R12_VIEWS_LOGS)/sqrd_top.sha256: FORCE | $(R12_VIEWS_LOGS)
-	$(call stamp,$@,$(addprefix $(R12_TOP_BUILD)/,6_final.odb 6_final.def 6_final.gds) \
-	  $(addprefix $(R12_TOP_SIGNOFF)/,report.json parasitics/SS.spef parasitics/FF.spef parasitics/TT.spef),)
+$(2)/logs/sqrd_top.sha256: FORCE | $(2)/logs
+	$$(call stamp,$$@,$$(addprefix $(6)/,6_final.odb 6_final.def 6_final.gds) \
+	  $$(addprefix $(7)/,report.json parasitics/SS.spef parasitics/FF.spef parasitics/TT.spef),)
 
-$(R12_VIEWS_DIR)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
+$(2)/%: export PLATFORM_DIR := $(PLATFORM_DIR)
 
 # PARTITION
-$(R12_ENGINE_VIEWS)/sqrd_engine.gds: $(R12_VIEWS_LOGS)/sqrd_engine.sha256 | $(R12_ENGINE_VIEWS)
-	cp $(PARTITION_VIEWS_BUILD)/6_final.gds $@
+$(2)/sqrd_engine/%: export SLOW_LIB_FILES := $(call engine_libs,SS)
+$(2)/sqrd_engine/%: export FAST_LIB_FILES := $(call engine_libs,FF)
 
-$(R12_ENGINE_VIEWS)/sqrd_engine.v $(R12_ENGINE_VIEWS)/sqrd_engine_pg.v &: $(R12_VIEWS_LOGS)/sqrd_engine.sha256 \
-                                                                         $(VIEWS_FLOW)/layout.tcl | $(R12_ENGINE_VIEWS)
-	VIEWS_DB=$(PARTITION_VIEWS_BUILD)/6_final.odb VIEWS_PREFIX=$(R12_ENGINE_VIEWS)/sqrd_engine \
-	  $(call r12_views_run,$(VIEWS_FLOW)/layout.tcl,sqrd_engine_layout)
+$(if $(filter $(3),$(2)/sqrd_engine),,
+$(2)/sqrd_engine/sqrd_engine.lef: $(3)/sqrd_engine.lef | $(2)/sqrd_engine
+	cp $$< $$@
 
-$(R12_ENGINE_VIEWS)/sqrd_engine_slow.spef $(R12_ENGINE_VIEWS)/sqrd_engine_fast.spef &: $(R12_VIEWS_LOGS)/sqrd_engine.sha256 \
-                                                                                   | $(R12_ENGINE_VIEWS)
-	python3 scripts/signoff_matches.py $(PARTITION_VIEWS_SIGNOFF) $(PARTITION_VIEWS_BUILD)/6_final.def
-	cp $(PARTITION_VIEWS_SIGNOFF)/parasitics/SS.spef $(R12_ENGINE_VIEWS)/sqrd_engine_slow.spef
-	cp $(PARTITION_VIEWS_SIGNOFF)/parasitics/FF.spef $(R12_ENGINE_VIEWS)/sqrd_engine_fast.spef
+$(2)/sqrd_engine/sqrd_engine_%.lib: $(3)/sqrd_engine_%.lib | $(2)/sqrd_engine
+	cp $$< $$@
+)
 
-$(R12_ENGINE_VIEWS)/sqrd_engine.%.sdc: constraints/sqrd_engine.%.sdc $(R12_ENGINE_VIEWS)/sqrd_engine_slow.spef \
-                                       $(VIEWS_FLOW)/sdc.tcl $(VIEWS_FLOW)/sdc_check.tcl
-	VIEWS_DEF=$(PARTITION_VIEWS_BUILD)/6_final.def VIEWS_LEFS="$(VIEWS_LEFS)" \
-	  VIEWS_SPEF=$(R12_ENGINE_VIEWS)/sqrd_engine_slow.spef VIEWS_SDC=$< VIEWS_SDC_OUT=$@ \
-	  $(call r12_views_timer,$(VIEWS_FLOW)/sdc.tcl,sqrd_engine_sdc_$*)
-	tclsh $(VIEWS_FLOW)/sdc_check.tcl $@ || { rm -f $@; exit 1; }
+$(2)/sqrd_engine/sqrd_engine.gds: $(2)/logs/sqrd_engine.sha256 | $(2)/sqrd_engine
+	cp $(4)/6_final.gds $$@
+
+$(2)/sqrd_engine/sqrd_engine.v $(2)/sqrd_engine/sqrd_engine_pg.v &: $(2)/logs/sqrd_engine.sha256 \
+                                                                   $(VIEWS_FLOW)/layout.tcl | $(2)/sqrd_engine
+	VIEWS_DB=$(4)/6_final.odb VIEWS_PREFIX=$(2)/sqrd_engine/sqrd_engine \
+	  $$(call views_run_to,$(VIEWS_FLOW)/layout.tcl,$(2)/logs/sqrd_engine_layout.log)
+
+$(2)/sqrd_engine/sqrd_engine_slow.spef $(2)/sqrd_engine/sqrd_engine_fast.spef &: $(2)/logs/sqrd_engine.sha256 \
+                                                                               | $(2)/sqrd_engine
+	python3 scripts/signoff_matches.py $(5) $(4)/6_final.def
+	cp $(5)/parasitics/SS.spef $(2)/sqrd_engine/sqrd_engine_slow.spef
+	cp $(5)/parasitics/FF.spef $(2)/sqrd_engine/sqrd_engine_fast.spef
+
+$(2)/sqrd_engine/sqrd_engine.%.sdc: constraints/sqrd_engine.%.sdc $(2)/sqrd_engine/sqrd_engine_slow.spef \
+                                    $(VIEWS_FLOW)/sdc.tcl $(VIEWS_FLOW)/gates.tcl $(VIEWS_FLOW)/sdc_check.tcl
+	VIEWS_DEF=$(4)/6_final.def VIEWS_LEFS="$(VIEWS_LEFS)" \
+	  VIEWS_SPEF=$(2)/sqrd_engine/sqrd_engine_slow.spef VIEWS_SDC=$$< VIEWS_SDC_OUT=$$@ \
+	  VIEWS_OPEN_GATES=$$(call views_open_gates,$$*) \
+	  $$(call views_timer_to,$(VIEWS_FLOW)/sdc.tcl,$(2)/logs/sqrd_engine_sdc_$$*.log)
+	tclsh $(VIEWS_FLOW)/sdc_check.tcl $$@ || { rm -f $$@; exit 1; }
 
 # TOP
-$(R12_TOP_VIEWS)/sqrd_top.gds: $(R12_VIEWS_LOGS)/sqrd_top.sha256 | $(R12_TOP_VIEWS)
-	cp $(R12_TOP_BUILD)/6_final.gds $@
+$(2)/sqrd_top/sqrd_top.gds: $(2)/logs/sqrd_top.sha256 | $(2)/sqrd_top
+	cp $(6)/6_final.gds $$@
 
-$(R12_TOP_VIEWS)/sqrd_top.v $(R12_TOP_VIEWS)/sqrd_top_pg.v $(R12_TOP_VIEWS)/sqrd_top.lef &: $(R12_VIEWS_LOGS)/sqrd_top.sha256 \
-                                                                     $(VIEWS_FLOW)/layout.tcl | $(R12_TOP_VIEWS)
-	VIEWS_DB=$(R12_TOP_BUILD)/6_final.odb VIEWS_PREFIX=$(R12_TOP_VIEWS)/sqrd_top VIEWS_LEF=$(R12_TOP_VIEWS)/sqrd_top.lef \
-	  VIEWS_OPEN_LAYERS=M7 $(call r12_views_run,$(VIEWS_FLOW)/layout.tcl,sqrd_top_layout)
+$(2)/sqrd_top/sqrd_top.v $(2)/sqrd_top/sqrd_top_pg.v $(2)/sqrd_top/sqrd_top.lef &: $(2)/logs/sqrd_top.sha256 \
+                                                                                 $(VIEWS_FLOW)/layout.tcl | $(2)/sqrd_top
+	VIEWS_DB=$(6)/6_final.odb VIEWS_PREFIX=$(2)/sqrd_top/sqrd_top VIEWS_LEF=$(2)/sqrd_top/sqrd_top.lef \
+	  VIEWS_OPEN_LAYERS=M7 $$(call views_run_to,$(VIEWS_FLOW)/layout.tcl,$(2)/logs/sqrd_top_layout.log)
 
-$(R12_TOP_VIEWS)/sqrd_top_slow.spef $(R12_TOP_VIEWS)/sqrd_top_fast.spef &: $(R12_VIEWS_LOGS)/sqrd_top.sha256 | $(R12_TOP_VIEWS)
-	python3 scripts/signoff_matches.py $(R12_TOP_SIGNOFF) $(R12_TOP_BUILD)/6_final.def
-	cp $(R12_TOP_SIGNOFF)/parasitics/SS.spef $(R12_TOP_VIEWS)/sqrd_top_slow.spef
-	cp $(R12_TOP_SIGNOFF)/parasitics/FF.spef $(R12_TOP_VIEWS)/sqrd_top_fast.spef
+$(2)/sqrd_top/sqrd_top_slow.spef $(2)/sqrd_top/sqrd_top_fast.spef &: $(2)/logs/sqrd_top.sha256 | $(2)/sqrd_top
+	python3 scripts/signoff_matches.py $(7) $(6)/6_final.def
+	cp $(7)/parasitics/SS.spef $(2)/sqrd_top/sqrd_top_slow.spef
+	cp $(7)/parasitics/FF.spef $(2)/sqrd_top/sqrd_top_fast.spef
 
-$(R12_TOP_VIEWS)/%: export SLOW_LIB_FILES    := $(call top_cell_libs,SS) $(R12_ENGINE_VIEWS)/sqrd_engine_slow.lib
-$(R12_TOP_VIEWS)/%: export FAST_LIB_FILES    := $(call top_cell_libs,FF) $(R12_ENGINE_VIEWS)/sqrd_engine_fast.lib
-$(R12_TOP_VIEWS)/%: export TYPICAL_LIB_FILES := $(call top_cell_libs,TT) $(R12_ENGINE_VIEWS)/sqrd_engine_typical.lib
+$(2)/sqrd_top/%: export SLOW_LIB_FILES    := $(call top_cell_libs,SS) $(2)/sqrd_engine/sqrd_engine_slow.lib
+$(2)/sqrd_top/%: export FAST_LIB_FILES    := $(call top_cell_libs,FF) $(2)/sqrd_engine/sqrd_engine_fast.lib
+$(2)/sqrd_top/%: export TYPICAL_LIB_FILES := $(call top_cell_libs,TT) $(2)/sqrd_engine/sqrd_engine_typical.lib
 
-$(R12_TOP_VIEWS)/sqrd_top.%.sdc: constraints/sqrd_top.%.sdc $(R12_TOP_VIEWS)/sqrd_top_slow.spef \
-                                 $(R12_ENGINE_VIEWS)/sqrd_engine.lef $(R12_ENGINE_VIEWS)/sqrd_engine_slow.lib \
-                                 $(R12_ENGINE_VIEWS)/sqrd_engine_fast.lib $(VIEWS_FLOW)/sdc.tcl $(VIEWS_FLOW)/sdc_check.tcl
-	VIEWS_DEF=$(R12_TOP_BUILD)/6_final.def VIEWS_LEFS="$(VIEWS_LEFS) $(R12_ENGINE_VIEWS)/sqrd_engine.lef" \
-	  VIEWS_SPEF=$(R12_TOP_VIEWS)/sqrd_top_slow.spef VIEWS_SDC=$< VIEWS_SDC_OUT=$@ \
-	  $(call r12_views_timer,$(VIEWS_FLOW)/sdc.tcl,sqrd_top_sdc_$*)
-	tclsh $(VIEWS_FLOW)/sdc_check.tcl $@ || { rm -f $@; exit 1; }
+$(2)/sqrd_top/sqrd_top.%.sdc: constraints/sqrd_top.%.sdc $(2)/sqrd_top/sqrd_top_slow.spef \
+                              $(2)/sqrd_engine/sqrd_engine.lef $(2)/sqrd_engine/sqrd_engine_slow.lib \
+                              $(2)/sqrd_engine/sqrd_engine_fast.lib $(VIEWS_FLOW)/sdc.tcl $(VIEWS_FLOW)/gates.tcl \
+                              $(VIEWS_FLOW)/sdc_check.tcl
+	VIEWS_DEF=$(6)/6_final.def VIEWS_LEFS="$(VIEWS_LEFS) $(2)/sqrd_engine/sqrd_engine.lef" \
+	  VIEWS_SPEF=$(2)/sqrd_top/sqrd_top_slow.spef VIEWS_SDC=$$< VIEWS_SDC_OUT=$$@ \
+	  VIEWS_OPEN_GATES=$$(call views_open_gates,$$*) \
+	  $$(call views_timer_to,$(VIEWS_FLOW)/sdc.tcl,$(2)/logs/sqrd_top_sdc_$$*.log)
+	tclsh $(VIEWS_FLOW)/sdc_check.tcl $$@ || { rm -f $$@; exit 1; }
 
 # One session a corner, each with sign-off's SPEF of its corner.
-$(R12_TOP_VIEWS)/sqrd_top_%.lib: constraints/sqrd_top.func.sdc $(R12_VIEWS_LOGS)/sqrd_top.sha256 \
-                                 $(R12_ENGINE_VIEWS)/sqrd_engine_%.lib $(VIEWS_FLOW)/liberty.tcl | $(R12_TOP_VIEWS)
-	VIEWS_DB=$(R12_TOP_BUILD)/6_final.odb \
-	  VIEWS_SPEF=$(R12_TOP_SIGNOFF)/parasitics/$(if $(filter slow,$*),SS,$(if $(filter fast,$*),FF,TT)).spef \
-	  VIEWS_SDC=$< VIEWS_CORNER=$* VIEWS_VIEW_SDC=$(R12_VIEWS_LOGS)/sqrd_top.view.$*.sdc VIEWS_LIB=$@ \
-	  $(call r12_views_run,$(VIEWS_FLOW)/liberty.tcl,sqrd_top_liberty_$*)
+$(2)/sqrd_top/sqrd_top_%.lib: constraints/sqrd_top.func.sdc $(2)/logs/sqrd_top.sha256 \
+                              $(2)/sqrd_engine/sqrd_engine_%.lib $(VIEWS_FLOW)/liberty.tcl | $(2)/sqrd_top
+	VIEWS_DB=$(6)/6_final.odb \
+	  VIEWS_SPEF=$(7)/parasitics/$$(if $$(filter slow,$$*),SS,$$(if $$(filter fast,$$*),FF,TT)).spef \
+	  VIEWS_SDC=$$< VIEWS_CORNER=$$* VIEWS_VIEW_SDC=$(2)/logs/sqrd_top.view.$$*.sdc VIEWS_LIB=$$@ \
+	  $$(call views_run_to,$(VIEWS_FLOW)/liberty.tcl,$(2)/logs/sqrd_top_liberty_$$*.log)
 
 # READ-BACK
-# As for release 1.0, against the two sign-off runs and check-flat-1_2.
-R12_READBACK_DIR := $(R12_VIEWS_DIR)/readback
+$(2)/readback/engine_%.result: $$(views_$(1)_engine_files) $(VIEWS_FLOW)/readback.tcl | $(2)/readback
+	$$(call views_readback,engine,engine_$$*,$$(call engine_libs,$$(call readback_corner,$$*)),$(2))
 
-r12_readback_run = rm -f $(R12_READBACK_DIR)/$(2).result && READBACK_LEVEL=$(1) READBACK_MODE=$(call readback_mode,$(2)) \
-                   READBACK_CORNER=$(lastword $(subst _, ,$(2))) READBACK_VIEWS=$(R12_VIEWS_DIR) READBACK_OUT=$(R12_READBACK_DIR) \
-                   READBACK_LIBS="$(3)" sta -no_init -no_splash -exit $(VIEWS_FLOW)/readback.tcl \
-                   > $(R12_READBACK_DIR)/$(2).log 2>&1 || { tail -n 20 $(R12_READBACK_DIR)/$(2).log; exit 1; }
+$(2)/readback/top_%.result: $$(views_$(1)_top_files) $$(views_$(1)_engine_files) $(VIEWS_FLOW)/readback.tcl \
+                            | $(2)/readback
+	$$(call views_readback,top,top_$$*,$$(call top_cell_libs,$$(call readback_corner,$$*)) \
+	  $(2)/sqrd_engine/sqrd_engine_$$(lastword $$(subst _, ,$$*)).lib,$(2))
 
-$(R12_READBACK_DIR):
-	mkdir -p $@
+$(2)/readback/flat_%.result: $$(views_$(1)_top_files) $$(views_$(1)_engine_files) $(VIEWS_FLOW)/readback.tcl \
+                             | $(2)/readback
+	$$(call views_readback,flat,flat_$$*,$$(call engine_libs,$$(call readback_corner,$$*)),$(2))
 
-$(R12_READBACK_DIR)/engine_%.result: $(R12_ENGINE_VIEW_FILES) $(VIEWS_FLOW)/readback.tcl | $(R12_READBACK_DIR)
-	$(call r12_readback_run,engine,engine_$*,$(call engine_libs,$(call readback_corner,$*)))
-
-$(R12_READBACK_DIR)/top_%.result: $(R12_TOP_VIEW_FILES) $(R12_ENGINE_VIEW_FILES) $(VIEWS_FLOW)/readback.tcl | $(R12_READBACK_DIR)
-	$(call r12_readback_run,top,top_$*,$(call top_cell_libs,$(call readback_corner,$*)) \
-	  $(R12_ENGINE_VIEWS)/sqrd_engine_$(lastword $(subst _, ,$*)).lib)
-
-$(R12_READBACK_DIR)/flat_%.result: $(R12_TOP_VIEW_FILES) $(R12_ENGINE_VIEW_FILES) $(VIEWS_FLOW)/readback.tcl | $(R12_READBACK_DIR)
-	$(call r12_readback_run,flat,flat_$*,$(call engine_libs,$(call readback_corner,$*)))
-
-check-views-1_2: $(addprefix $(R12_READBACK_DIR)/,$(addsuffix .result,$(READBACK_SESSIONS))) $(VIEWS_FLOW)/compare.tcl
-	for sdc in $(filter %.sdc,$(R12_ENGINE_VIEW_FILES) $(R12_TOP_VIEW_FILES)); do \
-	  tclsh $(VIEWS_FLOW)/sdc_check.tcl $$sdc || exit 1; \
+check-views-$(1): $(addprefix $(2)/readback/,$(addsuffix .result,$(READBACK_SESSIONS))) $(VIEWS_FLOW)/compare.tcl
+	for sdc in $$(filter %.sdc,$$(views_$(1)_engine_files) $$(views_$(1)_top_files)); do \
+	  tclsh $(VIEWS_FLOW)/sdc_check.tcl $$$$sdc || exit 1; \
 	done
-	tclsh $(VIEWS_FLOW)/compare.tcl $(R12_READBACK_DIR) $(PARTITION_VIEWS_SIGNOFF)/report.json \
-	  $(R12_TOP_SIGNOFF)/report.json $(R12_FLAT_DIR) $(VIEWS_TOLERANCE_NS) | tee $(R12_READBACK_DIR)/compare.txt
+	tclsh $(VIEWS_FLOW)/compare.tcl $(2)/readback $(5)/report.json $(7)/report.json $(8) \
+	  $(VIEWS_TOLERANCE_NS) | tee $(2)/readback/compare.txt
 
-.PHONY: views-1_2 views-engine-1_2 views-top-1_2 check-views-1_2
+# TARGETS
+.PHONY: views-$(1) views-engine-$(1) views-top-$(1) check-views-$(1)
 
-views-engine-1_2: $(R12_ENGINE_VIEW_FILES)
-views-top-1_2: $(R12_TOP_VIEW_FILES)
-views-1_2: views-engine-1_2 views-top-1_2
-	@cd $(R12_VIEWS_DIR) && ls -l sqrd_engine sqrd_top
+views-engine-$(1): $$(views_$(1)_engine_files)
+views-top-$(1): $$(views_$(1)_top_files)
+views-$(1): views-engine-$(1) views-top-$(1)
+	@cd $(2) && ls -l sqrd_engine sqrd_top
+endef
+
+# RELEASE 1.2
+# The partition's views are written into the hand-off folder itself. The
+# top's folders are set in flow/top_1_2.mk, which is read after this file.
+$(eval $(call release_views,1_2,$(R12_VIEWS_DIR),$(PARTITION_VIEWS_DIR),$(PARTITION_VIEWS_BUILD),$(PARTITION_VIEWS_SIGNOFF),$$(R12_TOP_BUILD),$$(R12_TOP_SIGNOFF),$(R12_FLAT_DIR)))
+
+# CLOCK GATE PROBE
+# A clock gate held open by scan_en and the register behind it, written to a
+# shift SDC view as the hand-off views are and read back in sta. The check
+# fails when that register is not timed.
+VIEWS_GATE_CASE := tests/views_gate
+VIEWS_GATE_DIR  := build/views_gate
+
+check-views-gate: export VIEWS_FLOW      := $(VIEWS_FLOW)
+check-views-gate: export VIEWS_GATE_CASE := $(VIEWS_GATE_CASE)
+check-views-gate: export VIEWS_GATE_LIB  := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+check-views-gate: export VIEWS_GATE_SDC  := $(VIEWS_GATE_DIR)/gate.shift.sdc
+check-views-gate: $(PLATFORM_DONE) $(VIEWS_FLOW)/gates.tcl
+	mkdir -p $(VIEWS_GATE_DIR)
+	sta -no_init -no_splash -exit $(VIEWS_GATE_CASE)/write.tcl > $(VIEWS_GATE_DIR)/write.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_GATE_DIR)/write.log; exit 1; }
+	tclsh $(VIEWS_FLOW)/sdc_check.tcl $(VIEWS_GATE_SDC)
+	status=0; sta -no_init -no_splash -exit $(VIEWS_GATE_CASE)/read.tcl > $(VIEWS_GATE_DIR)/read.log 2>&1 || status=$$?; \
+	  grep '^views gate' $(VIEWS_GATE_DIR)/read.log || tail -n 20 $(VIEWS_GATE_DIR)/read.log; exit $$status
+
+.PHONY: check-views-gate
