@@ -113,8 +113,8 @@ engine_settings_floorplan := CORE_.*|PLACE_SITE|MACRO_.*|IO_PLACER_V|IO_PIN_STEP
 engine_settings_taps      := TAP_.*|MACRO_PLACE_HALO
 engine_settings_pdn       := PDN_.*
 engine_settings_place     := PLACE_DENSITY|SCAN_.*|SETUP_SLACK_MARGIN|DONT_USE_CELLS|ROUTER_PLACE_ARGS
-engine_settings_cts       := CTS_.*|ROUTER_CTS_ARGS|.*HOLD_.*|SETUP_SLACK_MARGIN
-engine_settings_route     := .*ROUTING_LAYER.*|DETAILED_ROUTE_.*|.*HOLD_.*
+engine_settings_cts       := CTS_.*|ROUTER_CTS_ARGS|[A-Z_]*HOLD_[A-Z_]*|SETUP_SLACK_MARGIN
+engine_settings_route     := [A-Z_]*ROUTING_LAYER[A-Z_]*|DETAILED_ROUTE_.*|[A-Z_]*HOLD_[A-Z_]*
 engine_settings_finish    := FILL_CELLS|GDS_.*|KLAYOUT_TECH_FILE|ROUTER_EXTRACT_ARGS
 
 # $(call engine_run,SCRIPT,LOG)

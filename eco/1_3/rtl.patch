@@ -41,7 +41,7 @@
        .scan_en   (scan_en),
        .gated_clk (gated_clk)
      );
-@@ -103,11 +103,39 @@
+@@ -103,11 +103,48 @@
            held_others[select_step] <= select_others;
          end
        end
@@ -68,24 +68,33 @@
 -        held_upper[r_step][r_slot] <= r_value;
 +    end
 +
++    // Step s has 3 - s coefficients, so entries (1, 2), (2, 1) and (2, 2) are never written or read,
++    // and get neither a register nor a gate.
 +    for (genvar step = 0; step < 3; step++) begin : g_upper
 +      for (genvar position = 0; position < 3; position++) begin : g_position
-+        logic upper_clk;
++        if (position < 3 - step) begin : g_entry
++          logic         upper_clk;
++          coefficient_t entry;
 +
-+        sqrd_clock_gate u_gate (
-+          .clk       (clk),
-+          .enable    (scaling && !r_diagonal && r_step == step && r_slot == position),
-+          .scan_en   (scan_en),
-+          .gated_clk (upper_clk)
-+        );
++          sqrd_clock_gate u_gate (
++            .clk       (clk),
++            .enable    (scaling && !r_diagonal && r_step == step && r_slot == position),
++            .scan_en   (scan_en),
++            .gated_clk (upper_clk)
++          );
 +
-+        always_ff @(posedge upper_clk) begin
-+          held_upper[step][position] <= r_value;
++          always_ff @(posedge upper_clk) begin
++            entry <= r_value;
++          end
++
++          assign held_upper[step][position] = entry;
++        end else begin : g_unused
++          assign held_upper[step][position] = '0;
 +        end
        end
      end
  
-@@ -210,6 +238,9 @@
+@@ -210,6 +247,9 @@
    logic         take;
    logic         push_if_taken;
    logic         push_if_held;
@@ -95,7 +104,7 @@
  
    assign pop = out_valid && out_ready;
    assign take = !out_valid || out_ready;
-@@ -225,19 +256,44 @@
+@@ -225,19 +265,44 @@
    assign push_if_taken = read_push || forming_r;
    assign push_if_held = read_push || (forming_r && count != 2'(DEPTH));
  
@@ -152,7 +161,7 @@
    end
  
    // READ SEQUENCE
-@@ -252,6 +308,7 @@
+@@ -252,6 +317,7 @@
    logic [WORD_BITS-1:0]    arriving;
    logic                    buffer_room;
    logic                    room_next;
@@ -160,7 +169,7 @@
  
    assign buffer_room = count != 2'(DEPTH) || pop;
    assign room_next = 3'(count) + 3'(push) < 3'(DEPTH);
-@@ -287,14 +344,22 @@
+@@ -287,14 +353,22 @@
        arriving_word <= word;
        arriving_bank <= store_bank;
      end
