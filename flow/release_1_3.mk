@@ -34,9 +34,12 @@ $(R13_SRC)/.complete: $(R13_SRC)/inputs.sha256
 # - Hold is repaired to 5 ps, and ends that already meet that are not
 #   padded. The 15 ps of release 1.0 came back as 13.8 ps in sign-off, and
 #   most of the padding went to scan inputs (runs/area_recovery_1_3.rst).
-# - The hold buffers HB1xp67 to HB4xp67 may be used. The stock list bars
-#   every xp cell to ease congestion, which a buffer of two pins does not add.
-R13_DONT_USE := *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+# - Layout repair may use the cells of smaller drive (xp), which the stock
+#   list bars to ease congestion. Placement and timing repair then size
+#   cells off the critical paths down and pad hold with the HB buffers, and
+#   the partition still routes without overflow or DRC violations. The half
+#   adder HAxp5 stays barred, as in the runs that measured this setting.
+R13_DONT_USE := *x1p*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 R13_LAYOUT_SETTINGS := HOLD_SLACK_MARGIN=5 HOLD_REPAIR_ARGS=-hold_missed_only "DONT_USE_CELLS=$(R13_DONT_USE)"
 
 R13_ENGINE_MAKE = $(MAKE) --no-print-directory RTL="$(R13_RTL)" ENGINE_SYNTH=$(R13_SYNTH) \

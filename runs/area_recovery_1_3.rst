@@ -89,15 +89,29 @@ front of ``u_ingress.input_beat``, which now takes ``in_data`` (input delay
    ...
        final |     168 |     644 |            0 |    +0.6% |   9.420 |   0.000 | ...
 
-Attempt 3: hold buffer cells and no padding
--------------------------------------------
+Attempt 3: cells of smaller drive and no padding
+------------------------------------------------
 
-The stock list of cells that may not be used bars every ``xp`` cell to ease
-congestion, and with them the hold buffers HB1xp67 to HB4xp67, which have two
-pins each. Release 1.3 frees these four (``R13_DONT_USE`` in
-flow/release_1_3.mk), and its hold repair pads no end that meets the margin
-(``HOLD_REPAIR_ARGS=-hold_missed_only``). Sign-off, not the padding, then
-judges the margin.
+The stock list of cells that may not be used bars every ``xp`` cell (the
+smaller drives, such as INVxp33 and NAND2xp5, and the hold buffers HB1xp67
+to HB4xp67) to ease congestion. Synthesis keeps that list, and release 1.3
+lifts it for layout only (``R13_DONT_USE`` in flow/release_1_3.mk), so that
+placement and timing repair size cells off the critical paths down and pad
+hold with the HB buffers. Its hold repair also pads no end that meets the
+margin (``HOLD_REPAIR_ARGS=-hold_missed_only``), so sign-off, not the
+padding, judges the margin.
+
+Runs hb, hbhm and hbhm0 were meant to free the four HB buffers alone, but
+the pattern that was to bar the other ``xp`` cells named no cell, which the
+logs show::
+
+   [WARNING STA-0101] there is no library cell '[A-GI-Z]*xp*_ASAP7*'.
+
+They therefore freed every ``xp`` cell but the half adder. Run hbonly then
+freed the HB buffers alone, with the other settings of hbhm, and ended at
+54.07% routed: nearly all of the gain is the smaller drives, and the final
+list says so. The routed partition has no overflow and no DRC violation,
+and sign-off's electrical checks pass.
 
 .. list-table:: Global route, 1.3 netlist (runs m5t4, hb, hbhm, hbhm0, cl30)
    :header-rows: 1
@@ -121,7 +135,7 @@ judges the margin.
      - 54.27%
      - +10, +8
    * - hb
-     - margin 5 ps, HB cells
+     - margin 5 ps, xp cells
      - 51.37%
      - 52.71%
      - 53.04%
@@ -138,6 +152,12 @@ judges the margin.
      - 52.54%
      - 52.58%
      - +13, +4
+   * - hbonly
+     - as hbhm, HB cells alone freed, on the release netlist (52.83% with every xp cell, run r13_d)
+     - 52.95%
+     - 54.05%
+     - 54.07%
+     - +11, +5
 
 Settings hbhm became release 1.3's. Routed and filled, the partition is at
 52.56% with +18 ps of setup and +3 ps of hold by the router's extraction,

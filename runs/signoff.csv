@@ -33,6 +33,23 @@ sqrd_engine_1_2,setup_slack_ns,0.019907
 sqrd_engine_1_2,synth_cells,37654
 sqrd_engine_1_2,timed_endpoints,33862
 sqrd_engine_1_2,wire_length_um,254929
+sqrd_engine_1_3,bench_decompositions_per_us,275
+sqrd_engine_1_3,bench_lanes,2
+sqrd_engine_1_3,bench_latency_cycles,141
+sqrd_engine_1_3,bench_tone_cycles,32
+sqrd_engine_1_3,bench_tone_cycles_block8,32
+sqrd_engine_1_3,cell_area_um2,5689.01
+sqrd_engine_1_3,core_area_um2,16185.9
+sqrd_engine_1_3,die_area_um2,16848.4
+sqrd_engine_1_3,excepted_endpoints,0
+sqrd_engine_1_3,exceptions,1
+sqrd_engine_1_3,hold_slack_ns,0.002851
+sqrd_engine_1_3,period_ns,0.909
+sqrd_engine_1_3,power_mw,41.6629
+sqrd_engine_1_3,setup_slack_ns,0.026992
+sqrd_engine_1_3,synth_cells,33856
+sqrd_engine_1_3,timed_endpoints,34139
+sqrd_engine_1_3,wire_length_um,236087
 sqrd_engine_eco,bench_decompositions_per_us,275
 sqrd_engine_eco,bench_lanes,2
 sqrd_engine_eco,bench_latency_cycles,141
@@ -88,6 +105,25 @@ sqrd_top_1_2,synth_cells,13416
 sqrd_top_1_2,timed_endpoints,31994
 sqrd_top_1_2,tone_lane_cycles,64
 sqrd_top_1_2,wire_length_um,306820
+sqrd_top_1_3,bench_decompositions_per_us,275
+sqrd_top_1_3,bench_lanes,2
+sqrd_top_1_3,bench_latency_cycles,141
+sqrd_top_1_3,bench_tone_cycles,32
+sqrd_top_1_3,bench_tone_cycles_block8,32
+sqrd_top_1_3,cell_area_um2,3471.76
+sqrd_top_1_3,core_area_um2,168496
+sqrd_top_1_3,die_area_um2,170400
+sqrd_top_1_3,excepted_endpoints,12196
+sqrd_top_1_3,exceptions,27
+sqrd_top_1_3,hold_slack_ns,0.008476
+sqrd_top_1_3,max_delays_ns,0.909
+sqrd_top_1_3,period_ns,0.909
+sqrd_top_1_3,power_mw,342.481
+sqrd_top_1_3,setup_slack_ns,0.055703
+sqrd_top_1_3,synth_cells,13416
+sqrd_top_1_3,timed_endpoints,31994
+sqrd_top_1_3,tone_lane_cycles,64
+sqrd_top_1_3,wire_length_um,306820
 sqrd_top_eco,bench_decompositions_per_us,275
 sqrd_top_eco,bench_lanes,2
 sqrd_top_eco,bench_latency_cycles,141
