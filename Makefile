@@ -251,7 +251,7 @@ synth-engine: $(ENGINE_NETLIST)
 synth-top: $(TOP_NETLIST)
 synth: synth-engine synth-top
 equiv-engine: $(ENGINE_EQUIV)/passed
-pictures: runs/sqrd_engine.png runs/sqrd_top.png runs/sqrd_top_west.png runs/sqrd_engine_1_1.png
+pictures: runs/sqrd_engine.png runs/sqrd_top.png runs/sqrd_top_west.png runs/sqrd_engine_1_1.png runs/sqrd_engine_1_3.png
 
 # CI checks the newest release: function checks of both levels, the
 # partition's flow through placement after the releases whose layouts it
