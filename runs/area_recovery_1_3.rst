@@ -176,9 +176,11 @@ What else was examined
   until the write-back of q3 at cycle 94, against the 64 cycles between two
   tones of a context if only two contexts were kept. The egress records and
   the queue hold R and the output beats until the detector takes them.
-* No two-tone table exists yet: ``model/schedule_search.py exact
-  --contexts 2 --select 1 --forward`` with a column norm latency of 6, 5 and
-  4 cycles finds none (run two_tone_1). Design review row 19 stays open.
+* No two-tone table was found: ``model/schedule_search.py exact
+  --contexts 2 --select 1 --forward`` finds none with a column norm latency
+  of 6 cycles (139,763 nodes) or 5 cycles (1,577,639 nodes), and with 4
+  cycles it had not ended after 10 minutes, when we stopped it (run
+  two_tone_1). Design review row 19 stays open.
 * Widths of the column norm path were not changed. The accuracy targets of
   release 1.1 rest on them, and the area left to recover did not need it.
 

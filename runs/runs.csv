@@ -69,3 +69,22 @@ busy_top_rise,2026-12-24,dea6222,sqrd_top_1_2,top bench sts_busy rise bound: 10 
 signoff_all_1_2d,2026-12-25,dea6222,all levels,make signoff --release: six SIGNOFF PASS; own checks 32 passed 0 open 0 failed; exit 0; 218.7 min,,,,,,,runs/signoff_all_1_2d.rst
 views_1_2_d,2026-12-25,dea6222,both levels,views-1_2 PASS; check-views-1_2 FAIL on 3 shift figures (3.7; 7.2; 4.7 ps); 9 of 12 within 2 ps,,,,,,,runs/signoff_all_1_2d.rst
 ci_local_e,2026-12-25,3613618,CI,.ci/run with empty HOME in three lanes: 13 passed 0 failed in 760 s (12.8 min with packages; register proof of the patch 381 s),,,,,,,runs/ci_lanes.rst
+area_breakdown_1,2026-12-25,3914293,sqrd_engine,routed cell area of 1.0; 1.1 and 1.2 by unit and class: +731.5 um2 from 1.0 to 1.2; hold multiplexers 350.3 um2; hold buffers 2513,,,,,,6300.2,runs/area_breakdown.rst
+base,2026-12-25,3914293,sqrd_engine,global route (1.2 netlist in the 1.0 outline; 56.83%),0.000,0.000,0.015,,,6335.8,runs/area_recovery_1_3.rst
+hold5,2026-12-25,3914293,sqrd_engine,final (1.2 netlist; hold margin 5 ps; 56.23%),0.000,0.000,0.007,,,6238.9,runs/area_recovery_1_3.rst
+rp,2026-12-25,3914293,sqrd_engine,global route (as hold5 with power recovery; no cell changed),0.000,0.000,0.010,,,6238.9,runs/area_recovery_1_3.rst
+synth_area,2026-12-25,3914293,sqrd_engine,synthesis of the 1.2 RTL with goal area: 5397.7 against 5371.9 um2,,,,,,5397.7,runs/area_recovery_1_3.rst
+r13_a,2026-12-25,b5de809,sqrd_engine,final (first 1.3 patch; hold margin 5 ps; 54.12%),0.000,0.000,0.007,,,5897.2,runs/area_recovery_1_3.rst
+cl30,2026-12-25,b5de809+,sqrd_engine,global route (as r13_a; 30 sinks a leaf; 54.27%),0.000,0.000,0.008,,,5921.7,runs/area_recovery_1_3.rst
+hb,2026-12-25,b5de809+,sqrd_engine,global route (as r13_a; xp cells but HAxp5 allowed; 53.04%),0.000,0.000,0.008,,,5722.5,runs/area_recovery_1_3.rst
+hbhm,2026-12-25,b5de809+,sqrd_engine,final (as hb; no hold padding; 52.56%),0.000,0.000,0.003,,,5646.0,runs/area_recovery_1_3.rst
+hbhm0,2026-12-25,b5de809+,sqrd_engine,global route (as hbhm; hold margin 3 ps; 52.58%),0.000,0.000,0.004,,,5648.3,runs/area_recovery_1_3.rst
+sqrd_engine_1_3_a,2026-12-25,35d47fa,sqrd_engine_1_3,sign-off stopped after its RTL check failed to read the RTL (multi-clock memories),,,,,,5646.0,runs/area_recovery_1_3.rst
+r13_c,2026-12-25,7e48a6c,sqrd_engine,final (second patch; 52.94%),0.000,0.000,0.003,,,5706.9,runs/area_recovery_1_3.rst
+sqrd_engine_1_3_b,2026-12-25,7e48a6c,sqrd_engine_1_3,whole sign-off: FAIL on record alone; 29 passed; [frozen] passed,0.030,0.000,0.003,,0,5706.9,runs/area_recovery_1_3.rst
+sqrd_top_1_3_a,2026-12-25,4ef3a19,sqrd_top_1_3,whole sign-off with --record through the r13_c views: FAIL on levels alone (partition record); 29 passed,0.056,0.000,0.008,,0,3471.8,runs/area_recovery_1_3.rst
+r13_d,2026-12-25,5b38b76,sqrd_engine,final (release netlist; 52.83%),0.000,0.000,0.004,,,5689.0,runs/area_recovery_1_3.rst
+hbonly,2026-12-25,5b38b76+,sqrd_engine,final (as r13_d with HB buffers alone freed; 54.07%),0.000,0.000,0.003,,,5889.2,runs/area_recovery_1_3.rst
+sqrd_engine_1_3_rec,2026-12-25,5b38b76,sqrd_engine_1_3,sign-off --record on the figure checks (bench; size; placement; routing; power; slack; exceptions; constrained): 8 passed,0.027,0.000,0.003,,,5689.0,runs/area_recovery_1_3.rst
+two_tone_1,2026-12-25,3914293,model,schedule search for two contexts (exact norms): none at column norm 6 and 5; 4 stopped after 10 min,,,,,,,runs/area_recovery_1_3.rst
+views_1_2_gates,2026-12-25,4ef3a19,both levels,views-1_2 and check-views-1_2 with the SE pins of the clock gates left at X in the shift views: 12 of 12 within 2 ps (worst partition shift setup 1.6 ps); probe make check-views-gate fails before and passes after,,,,,,,runs/views_shift_gates.rst
