@@ -1,16 +1,26 @@
 Releases
 ========
 
-We keep three releases of ``sqrd_top`` buildable from this repository. Release
+We keep four releases of ``sqrd_top`` buildable from this repository. Release
 1.0 is the frozen RTL of the plan of record with its two-tone interleave.
 Release 1.1 is an ECO on the routed 1.0 partition, with the RTL and bench
 changes as patches in eco/ on the frozen sources. Release 1.2 is an ECO on the
-routed 1.1 partition, with its patches in eco/1_2. make builds releases 1.0
-and 1.1 from their unchanged sources and then 1.2 under build/release_1_2, and
-``make signoff`` signs off all three.
+routed 1.1 partition, with its patches in eco/1_2. Release 1.3 lays the
+partition out again in the 1.0 outline from the patch in eco/1_3 on the 1.2
+sources. make builds releases 1.0 and 1.1 from their unchanged sources, then
+1.2 under build/release_1_2 and 1.3 under build/release_1_3, and ``make
+signoff`` signs off all four.
 
 Each figure below names its run, and every run is a row of runs/runs.csv with
 its record in runs/.
+
+Release 1.3
+-----------
+
+Release 1.3 recovers the partition's area to the specification's 53% in the
+outline of release 1.0. Its table of targets is the README's, and its records
+are runs/area_breakdown.rst, runs/area_recovery_1_3.rst,
+runs/views_shift_gates.rst and runs/release_1_3.rst.
 
 Release 1.2
 -----------
