@@ -10,16 +10,16 @@ enter on the west edge in ``est_clk``, results leave on the east edge in
 bands kept for the modem's fabric. Ports, beat formats and behaviour are
 given in the Interface document.
 
-This note describes release 1.2. Its partition is an ECO of release 1.1's,
-and its top keeps the layout of release 1.0 byte for byte, timed again
-through the new partition views. The outline, pins, fabric bands, supply
-mesh, bumps and the top's own scan chains are therefore those of release 1.0.
-The figures come from the sign-off runs of release 1.2 (``sqrd_engine_1_2``
-and ``sqrd_top_1_2`` in the runs table, runs/release_1_2.rst) and from
-``make handoff-figures-1_2`` on the same layouts, unless a figure names
-another run.
+This note describes release 1.3. Its partition is laid out again in the
+outline of release 1.0 with the same pins, and its top keeps the layout of
+release 1.0 byte for byte, timed again through the new partition views. The
+outline, pins, fabric bands, supply mesh, bumps and the top's own scan chains
+are therefore those of release 1.0. The figures come from the sign-off runs
+of release 1.3 in run release_1_3 (``sqrd_engine_1_3`` and ``sqrd_top_1_3``,
+runs/release_1_3.rst) and from ``make handoff-figures-1_3`` on the same
+layouts, unless a figure names another run.
 The figures that are read from the layout or from timing are printed by
-``make handoff-figures-1_2`` (``scripts/handoff_figures.py`` and
+``make handoff-figures-1_3`` (``scripts/handoff_figures.py`` and
 ``scripts/handoff_figures.tcl``), and we rerun it whenever a level is
 rebuilt. Coordinates are in um from the lower left corner of the die.
 
@@ -35,7 +35,7 @@ decompositions per microsecond, against the 183 that the modem needs.
    :header-rows: 1
 
    * - Item
-     - Release 1.2
+     - Release 1.3
    * - latency, beat 0 of a tone in to beat 0 of its result out
      - 141 to 230 cycles back to back (limit 248, 225.4 ns), 139 to 675
        cycles with ``det_ready`` low at random
@@ -46,7 +46,7 @@ decompositions per microsecond, against the 183 that the modem needs.
      - high without a gap while a tone is anywhere in the block, five cycles
        behind the block's state (the interface, section Release 1.2)
    * - power on the workload, TT
-     - 45.2 mW a partition (28.4 mW of it in the four SRAMs), 369.3 mW
+     - 41.7 mW a partition (28.4 mW of it in the four SRAMs), 340.8 mW
        the block
    * - recursion, norm to the next selection of the same tone
      - 6 cycles (bound 16)
@@ -55,6 +55,19 @@ The latency figures are the bench's (runs ``workload``, ``block8`` and
 ``backpressure``), measured from the transfer of beat 0 on ``est_*`` to the
 transfer of beat 0 on ``det_*``. The power is sign-off's on the workload run
 (700 tones back to back) at the typical corner.
+
+Changes since release 1.2
+-------------------------
+
+Release 1.3 changes only the partition's implementation. Registers that load
+under an enable now sit behind clock gates (121 gates a partition against
+28), and the partition is placed and routed again in the same outline with
+the same pins, at 52.8% utilization against 56.6%. Ports, behaviour,
+latency and throughput are those of release 1.2, and the top's layout is
+unchanged. The partition's power on the workload falls from 45.2 to
+41.7 mW, and its timing views are new. The shift-mode SDC views now leave the
+SE pins of the clock gates at X, so that OpenSTA times the registers behind
+them as sign-off does.
 
 Changes since release 1.0
 -------------------------
@@ -261,31 +274,31 @@ current per rail is that power divided by 0.7 V.
      - Level's budget
      - Share of the 3% used
    * - ``sqrd_engine``, each copy (the four SRAMs 28.4 mW)
-     - 45.21
-     - 64.6
-     - 0.247% (1.73 mV)
-     - 0.204% (1.43 mV)
+     - 41.66
+     - 59.5
+     - 0.261% (1.83 mV)
+     - 0.256% (1.79 mV)
      - 1.0%
-     - 8.2% (VDD), 6.8% (VSS)
-   * - ``sqrd_top``, partitions included (the top's own logic 7.6 mW)
-     - 369.27
-     - 527.5
-     - 1.210% (8.47 mV)
-     - 1.215% (8.51 mV)
+     - 8.7% (VDD), 8.5% (VSS)
+   * - ``sqrd_top``, partitions included (the top's own logic 7.5 mW)
+     - 340.84
+     - 486.9
+     - 1.115% (7.80 mV)
+     - 1.120% (7.84 mV)
      - 2.0%
-     - 40.3% (VDD), 40.5% (VSS)
+     - 37.2% (VDD), 37.3% (VSS)
    * - both levels
      -
      -
-     - 1.457%
-     - 1.420%
+     - 1.376%
+     - 1.376%
      - 3.0%
-     - 48.6% (VDD), 47.3% (VSS)
+     - 45.9% (VDD), 45.9% (VSS)
 
-On average each feed point carries 0.38 mA and each bump 3.7 mA. The two
+On average each feed point carries 0.35 mA and each bump 3.38 mA. The two
 levels' drops are added at their worst points, which lie in different
 places, so the sum is an upper bound. Of the requirements' 3% per rail,
-1.54% of VDD and 1.58% of VSS (10.8 and 11.1 mV) are not used by the block.
+1.62% of each rail (11.4 mV) is not used by the block.
 The budgets of the two levels take the whole 3%, so this is margin measured
 on the layout, not a share that the plan gives away. The drop inside the
 chip's grid up to the feed points comes on top of both levels' figures.
@@ -304,7 +317,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The insertion delays were measured by ``scripts/handoff_figures.tcl`` on the
-layouts of release 1.2. It times the hierarchy flat, with the top netlist
+layouts of release 1.3. It times the hierarchy flat, with the top netlist
 and the eight partition netlists and the parasitics of both levels' sign-off
 runs, so the partitions' own trees are counted sink by sink. A sink is
 a flop or an SRAM clock pin. The figures are from the clock pin of the
@@ -324,15 +337,15 @@ the latest.
    * - ``core_clk``
      - SS
      - 56,655
-     - 522.5
-     - 594.8
-     - 72.3
+     - 533.0
+     - 609.9
+     - 76.9
    * - ``core_clk``
      - FF
      - 56,655
-     - 296.0
-     - 342.4
-     - 46.4
+     - 306.2
+     - 351.8
+     - 45.6
    * - ``est_clk``
      - SS
      - 1,608
@@ -358,29 +371,32 @@ The ``core_clk`` sinks by group:
      - 536.6 to 594.8
      - 306.2 to 340.9
    * - the partitions' flops (52,592)
-     - 522.5 to 590.1
-     - 296.0 to 342.4
+     - 533.0 to 609.9
+     - 306.4 to 351.8
    * - SRAM clock pins (32)
-     - 531.3 to 579.8
-     - 302.1 to 336.1
+     - 552.3 to 601.4
+     - 314.1 to 350.7
 
-The earliest sinks lie inside the partitions (``u_engine5``). The latest is
-a scatter stage of column 2 at SS and a register file flop of ``u_engine3``
-at FF. The top's tree starts the
-partitions' clock pins early by the insertion that their timing views give,
-so the partitions' registers are clocked slightly ahead of the top's. The
-views give the partition ports within 2.7 ps of flat timing
-(``make check-flat-1_2``, runs/views_signoff_parasitics.rst).
+The earliest sink at SS lies inside a partition (``u_engine5``) and at FF in
+the top's gather stage of column 2. The latest at both corners lies in
+``u_engine3``, a pending norm register at SS and a reciprocal register
+behind its clock gate at FF. The partitions' flops arrive on average 15 ps
+(SS) and 10 ps (FF) after the top's, where release 1.2 clocked them slightly
+ahead, because the registers behind the new clock gates sit one gate deeper
+in the tree. The
+views give the partition ports within 3.1 ps of flat timing
+(``make check-flat-1_3``, run release_1_3).
 
 Skew
 ~~~~
 
-Sign-off (sqrd_top_1_2, as in release 1.0) reads a clock skew of 32.2 ps over the top's own
+Sign-off (sqrd_top_1_3, as in release 1.0) reads a clock skew of 32.2 ps over the top's own
 registers, and a port skew of 8.5 ps for the registers on port paths
 against their mean arrival. The clock slew at the registers is 30.5 ps.
 Between the top's flops and the partitions' flops the spread is larger
 (table above), and flat timing of the whole hierarchy meets with it: setup
-+10.8 ps at SS and hold +9.1 ps at FF in ``func`` (``make check-flat-1_2``).
++23.9 ps at SS and hold +2.8 ps at FF in ``func`` (``make check-flat-1_3``).
+Both worst paths lie inside a partition.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -466,9 +482,9 @@ clock pins earlier than those registers by the mean insertion below.
      - 141.3
      - 105.7
 
-These are sign-off's mean arrivals over the top's registers (sqrd_top_1_2,
-unchanged since release 1.0).
-The flat session of ``scripts/handoff_figures.tcl`` on the layouts of 1.2
+These are sign-off's mean arrivals over the top's registers (sqrd_top_1_3;
+release 1.2 read 559.9 ps at SS).
+The flat session of ``scripts/handoff_figures.tcl`` on the layouts of 1.3
 gives a mean of 559.9 and 320.5 ps over the top's ``core_clk`` flops and
 205.1 and 105.5 ps for ``est_clk`` at SS and FF, without the derate.
 
@@ -555,12 +571,12 @@ one shift cycle. The SRAMs are not on any chain.
 Chains 0 to 3 run through the matching chain of ``u_engine0`` to
 ``u_engine7``, and chains 4 and 5 hold the top's own flops. The lengths were
 counted by ``scripts/scan_chains.py`` on the final netlists of
-release 1.2, whose partitions hold 6,574 flops each (5,758 in release 1.0).
+release 1.3, whose partitions hold 6,574 flops each (5,758 in release 1.0).
 One pattern takes 13,152 shift cycles, or 131.5 us at 100 MHz. The plan (Top level, section Scan) explains why the chains are not
 balanced and what we recommend.
 
-The shift simulation through all six chains passed on release 1.2
-(``make check-scan-1_2``), and sign-off timed the ``shift`` mode (setup
+The shift simulation through all six chains passed on release 1.3
+(``make check-scan-1_3``), and sign-off timed the ``shift`` mode (setup
 +0.365 ns at SS, hold +0.008 ns at FF). No test patterns have been generated, capture has not been simulated,
 and there is no fault coverage figure.
 
@@ -607,8 +623,8 @@ same three lines and one more, for the flow's own marker file ``.complete``.
 Note that on a kit that no longer ships ``fakeram_256x128`` the script stops
 with an error, and it must be changed then.
 
-The results below show the change in release_1. Release 1.2 gives the same
-for the macros (``make check-macros-1_2``) and the throughput.
+The results below show the change in release_1. Release 1.3 gives the same
+for the macros (``make check-macros-1_3``) and the throughput.
 
 .. list-table::
    :header-rows: 1
@@ -629,18 +645,18 @@ for the macros (``make check-macros-1_2``) and the throughput.
      - bench runs ``workload`` and ``block8`` in sign-off
    * - norm update to the next selection of the same tone
      - at most 16 cycles
-     - 13 (6 in releases 1.1 and 1.2, ``make check-recursion-1_2``)
+     - 13 (6 in releases 1.1 to 1.3, ``make check-recursion-1_3``)
      - ``make check-recursion``
 
 Views
 -----
 
 The block is handed over as two levels, the partition ``sqrd_engine`` and the
-top ``sqrd_top`` with its eight partition instances. ``make views-1_2`` writes
-every view of release 1.2 from the final databases and the two sign-off runs
-into ``build/release_1_2/views/sqrd_engine`` and
-``build/release_1_2/views/sqrd_top`` (``make views`` does the same for
-release 1.0 under ``build/views``). Nothing there is committed, and the
+top ``sqrd_top`` with its eight partition instances. ``make views-1_3`` writes
+every view of release 1.3 from the final databases and the two sign-off runs
+into ``build/release_1_3/views/sqrd_engine`` and
+``build/release_1_3/views/sqrd_top`` (``make views-1_2`` and ``make views`` do
+the same for releases 1.2 and 1.0). Nothing there is committed, and the
 command rebuilds a view whenever a final database or a sign-off run changes.
 Times in the Liberty, SDC and SPEF views follow the ASAP7 libraries (ps and
 fF in Liberty and SDC, ns and pF in SPEF).
@@ -678,11 +694,11 @@ fF in Liberty and SDC, ns and pF in SPEF).
 
 In release 1.0 the partition's Liberty views came from the router's
 extraction, which reads about a tenth more wire capacitance than sign-off's.
-Release 1.2 writes them from sign-off's own parasitics, so the top is timed
-through the views on the same wires as flat timing reads. Every port of the
-eight partitions is then within 2.7 ps of flat timing (``make
-check-flat-1_2``), against 10.2 ps with the router's extraction
-(runs/views_signoff_parasitics.rst).
+Since release 1.2 they are written from sign-off's own parasitics, so the top
+is timed through the views on the same wires as flat timing reads. Every port
+of the eight partitions is then within 3.1 ps of flat timing (``make
+check-flat-1_3``), against 10.2 ps with the router's extraction in release
+1.2 (runs/views_signoff_parasitics.rst).
 
 Both timing models are written from the functional constraints with the
 ``set_driving_cell`` lines left out, because the model would otherwise count
@@ -722,30 +738,28 @@ What the views rest on:
   partition's SDC views carry the derate. The top's do not, because the
   macros lie inside the partition. A flat run of the whole hierarchy must
   set it again, as our flat check does.
-* In shift mode ``scan_en`` is held at 1 by case analysis. OpenSTA then
-  passes no rising edge through the ``ICGx1_ASAP7_75t_R`` clock gates, so a
-  register behind a gate goes untimed in any OpenSTA session run on the
-  shift SDC. This also takes those registers out of the mean clock arrival
-  that the shift budgets were resolved against. Sign-off times those
-  registers, and its shift figures are the ones to use. The functional SDC is
-  not affected.
-``make check-views-1_2`` reads the views back in OpenSTA from
-``build/release_1_2/views`` alone, each level on its own and the hierarchy
+* In shift mode ``scan_en`` is held at 1 by case analysis, and the SE pins
+  of the ``ICGx1_ASAP7_75t_R`` clock gates are left at X
+  (``set_logic_dc``, by a query that also finds the gates inside the
+  partitions in a flat session). With SE at 1, OpenSTA would pass no rising
+  edge through the gates and leave the registers behind them untimed
+  (runs/views_shift_gates.rst). The functional SDC is not affected.
+
+``make check-views-1_3`` reads the views back in OpenSTA from
+``build/release_1_3/views`` alone, each level on its own and the hierarchy
 flat, and compares the worst setup (slow corner) and hold (fast corner) with
-sign-off and with the flat check. In ``func`` mode every figure agrees within
-2 ps. Three ``shift`` figures differ by 3.7 to 7.2 ps, because in ``shift``
-mode OpenSTA disables the rising edge through a clock gate whose enable is
-held at 1, so an OpenSTA session on the shift SDC leaves the registers
-behind the gates untimed (runs/views_signoff_parasitics.rst). Sign-off's
-shift figures are the ones that count.
+sign-off and with the flat check. It is one of the release's own checks. In
+run release_1_3, 11 of the 12 figures agree within 1.4 ps, the shift figures
+included. The flat setup reads +27.0 ps against +23.9 ps from the flat check,
+whose worst path is another lane path inside a partition, timed in the
+router's timer (signoff/pending).
 
 Limits of the sign-off
 ----------------------
 
-Release 1.2's levels passed every check of sign-off in runs sqrd_engine_1_2
-and sqrd_top_1_2 but the record of the partition's first run (written from
-it afterwards) and the top's level check, which reads that record miss
-(runs/release_1_2.rst). The limits below held for every release:
+Release 1.3's levels passed every check of sign-off with the release bars in
+run release_1_3 (runs/release_1_3.rst). The limits below held for every
+release:
 
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device. At the top the partitions were traced
@@ -753,7 +767,7 @@ it afterwards) and the top's level check, which reads that record miss
   their own (LEF pins only).
 * DRC ran on sampled windows of the die, 37 of 182 for the partition and
   343 of 1,711 for the top. Markers in the rules that stock blocks also
-  break (18,983 in the 1.2 partition, 495,516 at the 1.2 top) are not judged.
+  break (18,801 in the 1.3 partition, 494,476 at the 1.3 top) are not judged.
 * The kit has no antenna rules, so antennas were not checked.
 * The SRAM has a typical-only timing view, derated by 10% at every corner.
   Store timing, SRAM power, the block's power and the IR drop are estimates.
@@ -767,14 +781,15 @@ it afterwards) and the top's level check, which reads that record miss
 Refreshing the figures
 ----------------------
 
-``make handoff-figures-1_2`` (``make handoff-figures`` for release 1.0)
+``make handoff-figures-1_3`` (``make handoff-figures-1_2`` and ``make
+handoff-figures`` for releases 1.2 and 1.0)
 prints every figure of this note that comes from the
 layout or from timing: the outline, the pins by edge, the M7 bands, the bumps
 and feed points, the power, current and drop of each level from the
 sign-off reports, the scan chains and the shift time, and, in one timing
 session for each of SS and FF, the insertion delays by group. It reads the
 top's final DEF, ``floorplan.json`` and ``power_sources.toml``, the final
-netlists and parasitics of both levels (for 1.2 those of the sign-off runs),
+netlists and parasitics of both levels (since 1.2 those of the sign-off runs),
 and the two sign-off reports. It fails when any of them
 is missing, cut short or cannot be read, or when a level's parasitics leave
 more than 1% of its nets without annotation.
