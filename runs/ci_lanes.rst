@@ -86,10 +86,52 @@ it ran one ``signoff run --only frozen`` of 10 s, nothing else. Lane A:
 Lane B: 110, 101, 9 and 0 s. Lane C: ``function-top-1_2`` 92 s,
 ``synth-top`` 16 s, ``early-top`` 67 s.
 
+Timing run ci_local_f (release 1.3)
+-----------------------------------
+
+CI now checks release 1.3: lane A builds the layouts that 1.3 reads (the
+1.1 partition and the 1.2 ECO, for [frozen]) and the 1.3 partition through
+placement, then runs ``early-engine-1_3`` beside the register proof of the
+placed partition (``check-equiv-registers-place-1_3``). Lane B synthesizes
+1.2 and 1.3 and runs the 1.3 function checks, bench and recursion probe.
+Lane C is as before, on the 1.3 top.
+
+``.ci/run`` with an empty HOME in a fresh clone of commit a1a6aa6 (release
+1.3's design and flow, commit ade2209, with documents on top), from 06:04:28
+to 06:19:12 UTC: 15 passed, 0 failed in 879 s of steps, 14 minutes 44
+seconds in all. Beside it ran the view read-back at the end of run
+release_1_3 (OpenSTA sessions on one thread each), nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Step
+     - Time
+   * - first
+     - ``ci-sources``
+     - 4 s
+   * - A
+     - ``synth-engine``, ``eco-engine-final``, ``r12-engine-final``,
+       ``r13-engine-place``
+     - 86 s, 305 s, 117 s, 36 s
+   * - A
+     - ``early-engine-1_3`` beside ``check-equiv-registers-place-1_3``
+     - 179 s, 331 s
+   * - B
+     - ``r12-synth-engine``, ``r13-synth-engine``, ``function-engine-1_3``,
+       ``check-engine-bench-1_3``, ``check-recursion-1_3``
+     - 122 s, 105 s, 119 s, 8 s, 1 s
+   * - C
+     - ``function-top-1_3``, ``synth-top``, ``early-top``
+     - 108 s, 20 s, 64 s
+
+Lane A sets the time: 4 + 86 + 305 + 117 + 36 + 331 = 879 s.
+
 Not done
 --------
 
-* CI was timed twice in lanes, on this machine (15 cores); on a machine
-  with fewer cores the lanes share them and the gain is smaller.
+* CI was timed three times in lanes, on this machine (15 cores); on a
+  machine with fewer cores the lanes share them and the gain is smaller.
 * The step list is that of run ci_local_c plus ``ci-sources``; nothing of
   releases 1.0 and 1.1 came back into CI.
