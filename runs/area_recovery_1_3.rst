@@ -75,7 +75,13 @@ Each element is now a register of its own in a generate block
 ``held_exponent``), with the arrays assigned from them, and the reader then
 leaves no memory.
 
-Laid out with the 5 ps margin (run r13_a), the partition reached 52.54%
+The register-by-register proof of the final netlist then found 12 clock
+gates on one side only: those of the R entries (1, 2), (2, 1) and (2, 2) of
+each egress record, which no step writes or reads. Synthesis removed their
+registers as unread but keeps every clock gate, so the gates drove nothing.
+These entries now get neither a register nor a gate (121 gates in all).
+
+Laid out with the 5 ps margin (run r13_a, first patch), the partition reached 52.54%
 placed, 53.73% after the clock tree and 54.12% routed. Two things took the
 difference. Hold repair on the tree added 1,181 buffers, 527 of them in
 front of ``u_ingress.input_beat``, which now takes ``in_data`` (input delay
@@ -159,10 +165,13 @@ and sign-off's electrical checks pass.
      - 54.07%
      - +11, +5
 
-Settings hbhm became release 1.3's. Routed and filled, the partition is at
-52.56% with +18 ps of setup and +3 ps of hold by the router's extraction,
-and at 21.1% SLVT (limit 28%). The placed layout is smaller too, because
-placement repair buffers with HB cells where it buffered with BUFx2.
+Settings hbhm became release 1.3's. With them the netlist of the first
+patch was routed at 52.56% (+18 ps setup, +3 ps hold by the router's
+extraction), and the placed layout was already smaller, because placement
+and timing repair sized cells down to the smaller drives. The two later
+fixes of the patch (above) drew synthesis anew at 5,009.1 and then
+5,048.2 um2, and the release's partition (run r13_d) is routed at 52.83%,
+with +18 ps of setup and +4 ps of hold by the router's extraction.
 
 What else was examined
 ----------------------
@@ -188,7 +197,7 @@ Breakdown after the change
 --------------------------
 
 scripts/area_breakdown.py on the 1.0, 1.2 and 1.3 layouts (run
-area_breakdown_2), um2:
+area_breakdown_3, the release's partition of run r13_d), um2:
 
 .. list-table::
    :header-rows: 1
@@ -200,41 +209,43 @@ area_breakdown_2), um2:
    * - flops and scan swap
      - 2,099.4
      - 2,397.0
-     - 2,397.6
+     - 2,397.2
    * - clock gates
      - 5.5
      - 7.3
-     - 34.9
+     - 31.8
    * - logic, remapped and resized gates, ties
      - 3,074.2
      - 3,407.3
-     - 2,847.1
+     - 2,896.6
    * - repair, port and scan buffers
      - 188.5
      - 215.4
-     - 214.8
+     - 203.7
    * - hold buffers
      - 137.4
      - 199.1
-     - 29.3
+     - 41.5
    * - clock tree
      - 63.6
      - 74.0
-     - 122.2
+     - 118.2
    * - total
      - 5,568.7
      - 6,300.2
-     - 5,646.0
+     - 5,689.0
    * - utilization
      - 52.09%
      - 56.61%
-     - 52.56%
+     - 52.83%
 
-The clock tree grew by 48 um2 over 1.2, because 105 more gated nets each
-get leaves of their own.
+The hold multiplexers went from 2,874 (350.3 um2) to 185 (20.5 um2). The
+clock tree grew by 44 um2 over 1.2, because 93 more gated nets each get
+leaves of their own.
 
 What was not checked here
 -------------------------
 
 The figures above are the router's. Sign-off's timing, power and
-utilization of the 1.3 layout are in the release record.
+utilization of the 1.3 layout are in runs/release_1_3.rst (run
+release_1_3, 52.83%, setup +27.0 ps, hold +2.9 ps).

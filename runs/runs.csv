@@ -90,3 +90,4 @@ two_tone_1,2026-12-25,3914293,model,schedule search for two contexts (exact norm
 views_1_2_gates,2026-12-25,4ef3a19,both levels,views-1_2 and check-views-1_2 with the SE pins of the clock gates left at X in the shift views: 12 of 12 within 2 ps (worst partition shift setup 1.6 ps); probe make check-views-gate fails before and passes after,,,,,,,runs/views_shift_gates.rst
 release_1_3,2026-12-25,ade2209,both levels,make signoff-1_3 --release from a clean checkout: SIGNOFF PASS sqrd_engine_1_3 (30) and sqrd_top_1_3 (31); own checks 14 passed 1 failed (check-views-1_3 flat setup 3.1 ps); exit 2; 133.4 min,0.027,0.000,0.003,0,0,5689.0,runs/release_1_3.rst
 ci_local_f,2026-12-25,a1a6aa6,CI,.ci/run with empty HOME in three lanes on release 1.3: 15 passed 0 failed in 879 s (14 min 44 s with packages; register proof of the placed partition 331 s),,,,,,,runs/ci_lanes.rst
+area_breakdown_3,2026-12-25,5b38b76,sqrd_engine,routed cell area of 1.0; 1.2 and 1.3 (r13_d) by class: 5568.7; 6300.2; 5689.0 um2; hold multiplexers 2874 to 185,,,,,,5689.0,runs/area_recovery_1_3.rst
