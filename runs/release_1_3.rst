@@ -75,9 +75,10 @@ The shift figures now agree, where release 1.2 missed by up to 7.2 ps
 its worst path is ``u_engine2/g_lane[1].u_lane.y_s1[2][1]`` to
 ``low_s2[2][21]`` at +23.92 ps. The read-back in OpenSTA finds
 ``u_engine3/g_lane[0].u_lane.y_s1[0][1]`` to ``low_s2[0][22]`` at +26.99 ps,
-which is also the worst path of the partition's own sign-off (+26.99 ps), so
-OpenSTA reads the first path at least 3.1 ps better than the router's timer
-on the same parasitics. Both are inside the partitions, and no port path is
+which is also the worst path of the partition's own sign-off (+26.99 ps).
+After the run, OpenSTA on the partition's views (netlist, slow SPEF and func
+SDC of the run) read the flat check's path at +27.33 ps, 3.4 ps better than
+the router's timer on the same parasitics. Both are inside the partitions, and no port path is
 involved. The check stands in signoff/pending (commit 7048bdd), which the
 release verdict does not allow, so the run exited 2. We did not rerun it.
 
