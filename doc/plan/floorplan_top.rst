@@ -106,10 +106,13 @@ between them, so that ``core_clk`` enters level with the spine that its tree
 follows. The east edge has the most pins (271), which span 130.1 um, less
 than half of the die height, so the pins do not set the height.
 
-Scan chains 0 to 3 enter at ``u_engine0`` and leave at ``u_engine7``. Chain 4
-(the top's ``est_clk`` flops) stays in the west strip, so ``scan_out[4]``
-leaves there, and chain 5 (the top's ``core_clk`` flops) runs from west to
-east.
+From release 1.4 the 72 scan ports stand on the edge nearest their chain's
+end (Top level, Scan). The ports of the chains of ``u_engine0`` and
+``u_engine4`` and of chain 32 are on the west edge, those of ``u_engine3``
+and ``u_engine7`` on the east edge, those of ``u_engine1`` and ``u_engine2``
+on the south edge and those of ``u_engine5`` and ``u_engine6`` on the north
+edge. Chains 33 to 35 follow their end flops. ``scan_en`` stays on the west
+edge.
 
 M7 reservation
 ~~~~~~~~~~~~~~

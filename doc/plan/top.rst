@@ -328,15 +328,10 @@ loads.
 Scan
 ----
 
-Chains 0 to 3 run through the four chains of every partition, from
-``u_engine0`` to ``u_engine7``. The top's own flops form chain 4 (``est_clk``)
-and chain 5 (``core_clk``), which the flow stitches by location after
-placement. In the RTL ``scan_out[5:4]`` are tied low.
-
-The lengths below were counted by ``scripts/scan_chains.py`` on the final
-netlists of the clean-checkout sign-off of commit 050a4df (run
-make_signoff_1). Chains 0 to 3 hold no flop of the top, and a partition's
-chains 0 and 2 hold 1,439 flops and chains 1 and 3 hold 1,440.
+Release 1.4 gives every partition chain a pair of top ports of its own and
+restitches the top's own flops into chains no longer than a partition chain.
+The top then has 36 chains. None is longer than the longest chain of one
+partition (1,644 flops), and each stays in one clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -344,59 +339,51 @@ chains 0 and 2 hold 1,439 flops and chains 1 and 3 hold 1,440.
    * - Chain
      - Clock
      - Flops
-     - Inverts
      - Contents
-   * - 0
+   * - 4p + c (0 to 31)
      - ``core_clk``
-     - 11,512
-     - no
-     - chain 0 of ``u_engine0`` to ``u_engine7`` (8 x 1,439)
-   * - 1
-     - ``core_clk``
-     - 11,520
-     - no
-     - chain 1 of every partition (8 x 1,440)
-   * - 2
-     - ``core_clk``
-     - 11,512
-     - no
-     - chain 2 of every partition (8 x 1,439)
-   * - 3
-     - ``core_clk``
-     - 11,520
-     - no
-     - chain 3 of every partition (8 x 1,440)
-   * - 4
+     - 1,643 or 1,644
+     - chain c of ``u_engine``\ p (p = 0 to 7, c = 0 to 3)
+   * - 32
      - ``est_clk``
      - 1,608
-     - no
      - FIFO entries (1,584), write pointer, ``est_ready``, synchronizers of
        the read pointer and of the resets
-   * - 5
+   * - 33 to 35
      - ``core_clk``
-     - 4,031
-     - yes
+     - 1,343 to 1,344
      - head, parser, scatter, gather, status, reset pipeline
+
+In the RTL each partition's ``scan_in[c]`` and ``scan_out[c]`` are wired to
+the top's ``scan_in[4p+c]`` and ``scan_out[4p+c]``, and ``scan_out[35:32]``
+are tied low. The top's flops are stitched after placement. Chain 32 takes
+the ``est_clk`` flops and chains 33 to 35 the ``core_clk`` flops, each in
+west-to-east bands that run up one band and down the next. The ``core_clk``
+order is cut into three consecutive parts, and a cut moves by one flop where
+a part would otherwise end on a synchronizer's first stage.
+
+Releases 1.0 to 1.3 ran chains 0 to 3 through all eight partitions (13,144
+to 13,152 flops in release 1.3) and kept the top's flops in chains 4 and 5.
+Release 1.4 makes the change as an ECO on the routed top. Placement and the
+clock tree stay release 1.0's. Only the nets at the ports and at the two cuts
+of the ``core_clk`` chain change, and hold buffers are added where the new
+scan paths need them.
+
+Each scan port is placed on the die edge nearest its chain's end, found by
+query from the partition's scan pin or the chain's first or last flop. The
+ends of the chains of ``u_engine0`` and ``u_engine4`` lie nearest the west
+edge, those of ``u_engine3`` and ``u_engine7`` nearest the east edge (99 um
+away), and those of the middle partitions nearest the south edge
+(``u_engine1``, ``u_engine2``) or the north edge (``u_engine5``,
+``u_engine6``), 132.8 um away across the partition. West and east pins use
+free M4 tracks as the functional pins do. North and south pins stand on M7,
+on free tracks outside the reserved bands and the M7 straps, and their nets
+cross the partitions on M6 and M7 above the partitions' own layers. The
+functional ports keep their pins and their order.
 
 In ``shift`` both clocks run at 10 ns, and a pattern is loaded in as many
 cycles as the longest chain has flops. One pattern therefore takes
-11,520 x 10 ns = 115.2 us to shift, while the next one is unloaded.
-
-The chains can be tested as they are, since every flop is on a chain and
-the shift simulation passes through all six, but they are not balanced.
-Test time is set by the longest chain. The 51,703 flops would need 8,618 a
-chain over six balanced chains, so chains 0 to 3 are 34% longer than that,
-and chains 4 and 5 are idle for most of each load. Rebalancing within six
-chains gains little, because the partitions' chains cannot be split at the
-top and chain 4 must stay in ``est_clk``: the best split leaves about
-10,080 flops in the longest chain (12.5% less). We recommend instead to end
-chains 0 to 3 at the row boundary, so that four chains run from
-``u_engine0`` to ``u_engine3`` and four from ``u_engine4`` to
-``u_engine7``. That gives ten chains of at most 5,760 flops and halves the
-shift time to 57.6 us a pattern, and it also removes the chain wires that
-now run from ``u_engine3`` on the east back to ``u_engine4`` on the west.
-It adds four scan inputs and four scan outputs, which changes the interface,
-so it needs the design review first. We have not made it.
+1,644 x 10 ns = 16.44 us to shift, against 131.52 us in release 1.3.
 
 No chain may end on the first stage of a synchronizer. Every clock gate has
 its SE pin on ``scan_en``, so gated banks shift in ``shift`` mode.
