@@ -10,7 +10,10 @@ now covers it. Cases 1 to 6 are from the first round, 7 to 10 from the second,
 handing off the layouts. Rows 17 to 24 come from the review of the release
 1.1 change, made on the changed plan before its RTL by reading and working
 cases through it, and row 25 from the bench of the partition alone. Rows
-15 and 19 are open, and release 1.2 closes row 25.
+26 to 37 come from the review of the release 1.4 scan plan, made on the
+changed plan before its RTL patch and ECO landed, by reading it against the
+requirements and working cases through it with nothing run. Row 19 is open,
+release 1.2 closes row 25 and release 1.4 closes row 15.
 
 .. list-table::
    :header-rows: 1
@@ -167,11 +170,11 @@ cases through it, and row 25 from the bench of the partition alone. Rows
      - The top's scan chains 0 to 3 run through all eight partitions, 11,520
        flops each, while chains 4 and 5 hold 1,608 and 4,031. A pattern takes
        115.2 us to shift at 100 MHz.
-     - minor, open
-     - Ending chains 0 to 3 at the row boundary gives ten chains of at most
-       5,760 flops and halves the shift time, but adds four scan inputs and
-       four outputs, which changes the interface. Not made.
-     - the plan, Top level, section Scan
+     - minor, closed in 1.4
+     - Release 1.4 gives every partition chain its own top ports and cuts the
+       top's ``core_clk`` flops into three chains, so that no chain is longer
+       than one partition chain (plan, Top level, Scan).
+     - ``make check-chains-1_4``, ``make check-scan-1_4``
    * - 16
      - A running norm is downdated and never recomputed from its working
        column. On ill-conditioned tones it falls below the true norm or to
@@ -262,4 +265,101 @@ cases through it, and row 25 from the bench of the partition alone. Rows
        the waiting register, and the benches check it cycle by cycle (1.1
        fails them).
      - ``make check-engine-bench-1_2``, ``make check-top-bench-1_2``
-
+   * - 26
+     - The scan pins of ``u_engine1`` and ``u_engine5`` lie under the M7 band
+       at 229.376 to 233.472 um, and two M7 straps stand over those of
+       ``u_engine2`` and ``u_engine6``, so a north or south net cannot rise to
+       M7 above its partition pin.
+     - serious
+     - A north or south pin stands on the nearest free M7 track outside the
+       bands and straps, and its net steps sideways on M6 over the partition,
+       where the top's M6 holds only straps.
+     - the router's DRC count and sign-off's routing and DRC checks of
+       ``sqrd_top_1_4``; the pin sides check of the top's final DEF
+   * - 27
+     - A north or south net is one 133 um M7 run with no cell rows under it,
+       and the plan named no driver for it.
+     - serious
+     - The ports keep the driving cell (BUFx4) and load (4 fF) of every top
+       port, and the ECO buffers a new scan net in the spine wherever slew or
+       capacitance needs it.
+     - sign-off's slew, capacitance and fanout checks of ``sqrd_top_1_4``
+   * - 28
+     - Hold from a ``scan_in`` port to a partition's first flop, and at the
+       two cuts of the ``core_clk`` chain, fails at FF by about the clock
+       insertion delay, since in release 1.3 these flops were fed by other
+       flops of the same tree.
+     - serious
+     - The ports are timed against the clocks' mean arrival with a minimum
+       delay of 0, as before. The ECO adds hold buffers in the spine beside
+       each pin group, with every release 1.0 cell locked.
+     - hold at FF in ``shift`` in sign-off of ``sqrd_top_1_4``; the buffer
+       count in runs/top_scan_eco_1_4.rst
+   * - 29
+     - "Nearest edge" is not defined where edges tie, as they nearly do at the
+       ends of chains 33 to 35 in the spine.
+     - minor
+     - The edge is the nearest by straight distance from the chain end, and
+       the plan's chain table gives the resulting edge of every port.
+     - the pin sides check against the plan's table
+   * - 30
+     - The plan gave no timing for the scan ports in ``func``.
+     - minor
+     - They keep the budget of releases 1.0 to 1.3, 200 ps outside against
+       the mean clock arrival, now on all 72 ports.
+     - ``func`` timing in sign-off of ``sqrd_top_1_4``
+   * - 31
+     - The change of ``scan_en`` between ``shift`` and ``func`` is not timed.
+     - minor
+     - ``scan_en`` is static in each mode. In ``func`` it is bounded at 909
+       ps from the port to every SE and clock gate pin, so it settles within
+       a tenth of a shift cycle. The tester must change it at least one shift
+       cycle before a capture edge. The plan and the integration notes say
+       so.
+     - ``func`` timing in sign-off of ``sqrd_top_1_4`` (the bound on
+       ``scan_en``)
+   * - 32
+     - The rule that no chain ends on a synchronizer's first stage was applied
+       only at the two cuts, and moving a cut by one flop may land on another
+       first stage.
+     - serious
+     - Every chain end is checked, and a cut moves towards its chain's start
+       until the part ends on no first stage.
+     - ``make check-chains-1_4``, which fails on such an end
+   * - 33
+     - The chain table gave ranges, no inversion, and the top's flop counts
+       disagreed between sections.
+     - minor
+     - The table gives every chain's exact length and inversion as traced on
+       the final netlists.
+     - ``make check-chains-1_4``
+   * - 34
+     - The ECO's scope left out the nets between partitions of releases 1.0
+       to 1.3 and the cells on them.
+     - minor
+     - The ECO reconnects those nets to the new ports and reuses their cells
+       where they serve. The record lists every cell added or removed, and
+       [frozen] lists any removed cell with its reason.
+     - [frozen] of ``sqrd_top_1_4``; runs/top_scan_eco_1_4.rst
+   * - 35
+     - Eight scan ports change edge, and the interface and integration notes
+       did not follow.
+     - minor
+     - doc/interface.rst and doc/integration.rst give the 72 ports, their
+       chains and edges, and say what changed since release 1.3.
+     - the hand-off LEF of release 1.4 (``make views-1_4``)
+   * - 36
+     - The checks of the floorplan and of the chains still held six chains
+       and two pin sides.
+     - minor
+     - The pin sides check and the chain check follow the plan's table, and
+       each was seen to fail on a wrong input.
+     - ``make check-chains-1_4``, the top's floorplan check in the 1.4 stages
+   * - 37
+     - The top's ``shift`` timing may read a partition view without checks at
+       ``scan_in``, which would hide the hold paths of row 28.
+     - none
+     - No fault. The partition's views are written with ``scan_en`` free,
+       and carry setup and hold checks at every ``scan_in`` pin against
+       ``core_clk`` (read in the 1.3 fast view).
+     - ``shift`` timing in sign-off of ``sqrd_top_1_4``
