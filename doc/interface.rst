@@ -103,11 +103,11 @@ Top ports
      - in
      -
      - scan shift enable, 0 in functional mode
-   * - ``scan_in[5:0]``
+   * - ``scan_in[35:0]``
      - in
      -
      - scan chain inputs
-   * - ``scan_out[5:0]``
+   * - ``scan_out[35:0]``
      - out
      -
      - scan chain outputs
@@ -118,9 +118,11 @@ consecutive cycles give one longer pulse. The parser's pulses come one cycle
 after the beat is taken, and a partition's five cycles after the partition
 flags it.
 
-Scan chains 0 to 3 run through the four chains of every partition, from
-``u_engine0`` to ``u_engine7``. Chain 4 holds the top's ``est_clk`` flops and
-chain 5 its ``core_clk`` flops.
+Scan chain 4p + c is chain c of partition p (``u_engine0`` to
+``u_engine7``, c = 0 to 3). Chain 32 holds the top's ``est_clk`` flops and
+chains 33 to 35 its ``core_clk`` flops. No chain holds more than 1,644 flops.
+Releases 1.0 to 1.3 had six chains (``scan_in[5:0]``, ``scan_out[5:0]``), of
+which chains 0 to 3 ran through all eight partitions.
 
 Estimate beat
 -------------
