@@ -9,6 +9,9 @@ FLOP = re.compile(r"^(SDF|DFF)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+CLOCK_INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
+OUTPUT_PINS = ("Y", "Q", "QN", "GCLK", "CON", "SN")
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"}
 
 
@@ -207,9 +210,11 @@ def read_instance(module, statement):
 # CHAIN TRACING
 
 class Tracer:
-    def __init__(self, modules):
+    def __init__(self, modules, clocks=False):
         self.modules = modules
+        self.clocks = clocks
         self.results = {}
+        self.clock_nets = {}
 
     def connections(self, module):
         loads = {}
@@ -235,6 +240,62 @@ class Tracer:
                         for pin_bit, bit in zip(child.bits(port), pins[port]):
                             drivers[(instance, pin_bit)] = module.find(bit)
         return loads, drivers
+
+    # CLOCK ROOTS
+    # A flop's clock is followed back through buffers, inverters and clock
+    # gates to an input port of its module. A partition's ports are then
+    # followed on in its parent, so that every clock ends on a port of the top.
+    def clock_drivers(self, module):
+        if module.name in self.clock_nets:
+            return self.clock_nets[module.name]
+        inputs = {}
+        for kind, port in module.ports:
+            if kind == "input":
+                for bit in module.bits(port):
+                    inputs[module.find(bit)] = bit
+        drivers = {}
+        for master, instance, pins in module.instances:
+            child = self.modules.get(master)
+            if child is not None:
+                for kind, port in child.ports:
+                    if kind == "output" and port in pins:
+                        for bit in pins[port]:
+                            drivers[module.find(bit)] = (instance, master, None)
+                continue
+            if (BUFFER.match(master) or CLOCK_INVERTER.match(master)) and pins.get("Y") and pins.get("A"):
+                drivers[module.find(pins["Y"][0])] = (instance, master, module.find(pins["A"][0]))
+            elif CLOCK_GATE.match(master) and pins.get("GCLK") and pins.get("CLK"):
+                drivers[module.find(pins["GCLK"][0])] = (instance, master, module.find(pins["CLK"][0]))
+            else:
+                for pin in OUTPUT_PINS:
+                    if pins.get(pin):
+                        drivers[module.find(pins[pin][0])] = (instance, master, None)
+        self.clock_nets[module.name] = (inputs, drivers, {})
+        return self.clock_nets[module.name]
+
+    def clock_root(self, module, net, what):
+        inputs, drivers, roots = self.clock_drivers(module)
+        path = []
+        while net not in roots and net not in inputs:
+            if net in path or len(path) > 1000:
+                raise NetlistError(f"{module.name}: the clock of {what} runs in a loop")
+            if net not in drivers:
+                raise NetlistError(f"{module.name}: the clock of {what} ({net}) has no driver")
+            instance, master, source = drivers[net]
+            if source is None:
+                raise NetlistError(f"{module.name}: the clock of {what} comes from {instance} ({master}), "
+                                   f"which is not a buffer, inverter or clock gate")
+            path.append(net)
+            net = source
+        root = roots.get(net, inputs.get(net))
+        for step in path:
+            roots[step] = root
+        return root
+
+    def flop_clock(self, module, pins, instance):
+        if not pins.get("CLK"):
+            raise NetlistError(f"{module.name}: {instance} has no clock")
+        return self.clock_root(module, module.find(pins["CLK"][0]), instance)
 
     def trace_module(self, module_name, chains):
         if module_name in self.results:
@@ -264,6 +325,11 @@ class Tracer:
         length = 0
         inverted = 0
         steps = []
+        blocks = []
+        own_flops = 0
+        clocks = set()
+        last_flop = None
+        instance_pins = {instance: pins for _, instance, pins in module.instances}
         while True:
             found = []
             pending = [(net, 0)]
@@ -295,13 +361,18 @@ class Tracer:
             inverted ^= parity
             if kind == "end":
                 return {"length": length, "inverted": inverted, "first": steps[0] if steps else None,
-                        "last": steps[-1] if steps else None}
+                        "last": steps[-1] if steps else None, "last_flop": last_flop, "blocks": blocks,
+                        "own_flops": own_flops, "clocks": clocks, "steps": steps}
             if kind == "flop":
                 if target in on_chain:
                     raise NetlistError(f"{module.name}: chain {chain} runs through {target} twice")
                 on_chain.add(target)
                 length += 1
+                own_flops += 1
                 steps.append(target)
+                last_flop = target
+                if self.clocks:
+                    clocks.add(self.flop_clock(module, instance_pins[target], target))
                 if (target, "QN") in drivers:
                     inverted ^= 1
                     net = drivers[(target, "QN")]
@@ -316,10 +387,65 @@ class Tracer:
                 length += block["length"]
                 inverted ^= block["inverted"]
                 steps.append(instance)
+                blocks.append((instance, inner))
+                last_flop = f"{instance}.{block['last_flop']}"
+                for port in block["clocks"]:
+                    signal = re.sub(r"\[\d+\]$", "", port)
+                    bits = self.modules[master].bits(signal)
+                    pins = instance_pins[instance].get(signal, [])
+                    if len(pins) != len(bits):
+                        raise NetlistError(f"{module.name}: {instance}.{signal} clocks chain {inner} but is open")
+                    net = module.find(pins[bits.index(port)])
+                    clocks.add(self.clock_root(module, net, f"{instance}.{port}"))
                 out_pin = f"scan_out[{inner}]"
                 if (instance, out_pin) not in drivers:
                     raise NetlistError(f"{module.name}: {instance}.{out_pin} is open")
                 net = drivers[(instance, out_pin)]
+
+
+def natural_key(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
+# RELEASE RULES
+
+def check_ports(module, chains):
+    faults = []
+    for port in ("scan_in", "scan_out"):
+        width = len(module.bits(port)) if port in module.widths else 0
+        if width != chains:
+            faults.append(f"{module.name}.{port} has {width} bits, {chains} chains expected")
+    return faults
+
+
+def check_plan(module, chains, modules, stride):
+    """Chain stride*p + c runs through chain c of the p-th partition alone, and later chains hold top flops only."""
+    partitions = sorted((instance for master, instance, _ in module.instances if master in modules),
+                        key=natural_key)
+    faults = []
+    for number, chain in enumerate(chains):
+        if number < stride * len(partitions):
+            expected = [(partitions[number // stride], number % stride)]
+            if chain["blocks"] != expected or chain["own_flops"] != 0:
+                faults.append(f"chain {number} runs through {chain['blocks']} and {chain['own_flops']} top flops, "
+                              f"only chain {expected[0][1]} of {expected[0][0]} expected")
+        elif chain["blocks"]:
+            faults.append(f"chain {number} runs through {chain['blocks']}, top flops only expected")
+    return faults
+
+
+def check_chains(chains, max_length, first_stage):
+    faults = []
+    for number, chain in enumerate(chains):
+        if chain["length"] == 0:
+            faults.append(f"chain {number} holds no flops")
+        if max_length is not None and chain["length"] > max_length:
+            faults.append(f"chain {number} holds {chain['length']} flops, more than {max_length}")
+        if len(chain["clocks"]) > 1:
+            faults.append(f"chain {number} crosses clocks {' and '.join(sorted(chain['clocks']))}")
+        if first_stage is not None and chain["last_flop"] and first_stage.search(chain["last_flop"]):
+            faults.append(f"chain {number} ends on the synchronizer stage {chain['last_flop']}")
+    return faults
 
 
 def main():
@@ -329,29 +455,55 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--block-chains", type=int, default=4, help="chains of each partition")
     parser.add_argument("--out", type=Path, help="one line a chain: length and inversion")
+    parser.add_argument("--max-length", type=int, help="fail on a chain of more flops")
+    parser.add_argument("--single-clock", action="store_true",
+                        help="trace each flop's clock to a port of the top and fail on a chain with two clocks")
+    parser.add_argument("--first-stage", type=re.compile, metavar="REGEX",
+                        help="hierarchical names of synchronizer first stages, on which no chain may end")
+    parser.add_argument("--partition-chains", type=int, metavar="N",
+                        help="chain N*p + c must be chain c of the p-th partition alone, later chains top flops only")
     args = parser.parse_args()
 
     try:
         modules = read_netlists(args.netlists)
-        tracer = Tracer(modules)
+        if args.top not in modules:
+            raise NetlistError(f"no netlist holds module {args.top}")
+        tracer = Tracer(modules, clocks=args.single_clock)
         for module_name, module in modules.items():
             if module_name != args.top and any(master == module_name for m in modules.values()
                                                for master, _, _ in m.instances):
                 tracer.trace_module(module_name, args.block_chains)
+        faults = check_ports(modules[args.top], args.chains)
+        if faults:
+            raise NetlistError("; ".join(faults))
         chains = tracer.trace_module(args.top, args.chains)
     except NetlistError as error:
         sys.exit(f"scan_chains: FAIL {error}")
-    except (OSError, UnicodeDecodeError, ValueError, IndexError) as error:
+    except (OSError, UnicodeDecodeError, ValueError, IndexError, KeyError) as error:
         sys.exit(f"scan_chains: FAIL cannot read the netlists ({error})")
 
-    for chain, item in enumerate(chains):
-        print(f"chain {chain}: {item['length']} flops, {'inverting' if item['inverted'] else 'not inverting'}, "
-              f"{item['first']} to {item['last']}")
-    if any(item["length"] == 0 for item in chains):
-        sys.exit("scan_chains: FAIL a chain holds no flops")
+    for number, chain in enumerate(chains):
+        clock = f", {' and '.join(sorted(chain['clocks']))}" if args.single_clock else ""
+        print(f"chain {number}: {chain['length']} flops, {'inverting' if chain['inverted'] else 'not inverting'}, "
+              f"{chain['first']} to {chain['last']}{clock}")
+
+    # A pattern that names no flop would pass every chain unseen.
+    faults = check_chains(chains, args.max_length, args.first_stage)
+    if args.first_stage is not None:
+        stages = sum(1 for module in modules.values() for master, instance, _ in module.instances
+                     if FLOP.match(master) and args.first_stage.search(instance))
+        print(f"synchronizer first stages: {stages}")
+        if stages == 0:
+            faults.append(f"no flop matches the first stage pattern {args.first_stage.pattern}")
+    if args.partition_chains:
+        faults += check_plan(modules[args.top], chains, modules, args.partition_chains)
+    if faults:
+        for fault in faults:
+            print(f"scan_chains: {fault}", file=sys.stderr)
+        sys.exit(f"scan_chains: FAIL {len(faults)} faults")
     if args.out:
         args.out.parent.mkdir(parents=True, exist_ok=True)
-        args.out.write_text("".join(f"{item['length']} {item['inverted']}\n" for item in chains))
+        args.out.write_text("".join(f"{chain['length']} {chain['inverted']}\n" for chain in chains))
 
 
 if __name__ == "__main__":
