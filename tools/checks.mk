@@ -245,3 +245,69 @@ check-slvt-1_3:
 
 R13_CHECKS += check-engine-bench-1_3 check-top-bench-1_3 check-fourstate-1_3 check-fourstate-netlist-1_3 \
               check-recursion-1_3 check-scan-1_3 check-slvt-1_3
+
+# RELEASE 1.4
+# Release 1.4 keeps release 1.3's partition and gives each of its chains a
+# port of its own at the top. Its benches and probes follow the 36 scan ports.
+R14_CHECKS_DIR ?= $(R14_DIR)/checks
+R14_TOP_BUILD  ?= $(R14_DIR)/sqrd_top
+R14_ENGINE_FINAL_NETLIST = $(R13_ENGINE_DIR)/6_final.v
+R14_TOP_FINAL_NETLIST    = $(R14_TOP_BUILD)/6_final.v
+
+check-engine-bench-1_4: r14-src
+	$(MAKE) --no-print-directory check-engine-bench ENGINE_BENCH_RTL="$(R14_RTL)" \
+	  ENGINE_BENCH_FILE=$(R14_SRC)/tb/sqrd_engine_tb.sv ENGINE_BENCH_CASES=$(R14_SRC)/tests/cases \
+	  ENGINE_BENCH_DIR=$(R14_CHECKS_DIR)/engine_bench
+
+check-top-bench-1_4: r14-src
+	$(MAKE) --no-print-directory check-top-bench TOP_BENCH_RTL="$(R14_RTL)" TOP_BENCH_CASES=$(R14_SRC)/tests/cases \
+	  TOP_BENCH_FILE=$(R14_SRC)/tb/sqrd_top_tb.sv TOP_BENCH_DIR=$(R14_CHECKS_DIR)/top_bench
+
+R14_CHECKS_MAKE = $(MAKE) --no-print-directory CHECKS_DIR=$(R14_CHECKS_DIR) CHECKS_RTL="$(R14_RTL)" \
+                  CHECKS_TONES=$(R14_SRC)/tests/cases/tones.hex CHECKS_PROBES=$(R14_SRC)/tests/probe \
+                  FOURSTATE_ENGINE_NETLIST=$(R14_ENGINE_FINAL_NETLIST) FOURSTATE_TOP_NETLIST=$(R14_TOP_FINAL_NETLIST) \
+                  SCAN_ENGINE_NETLIST=$(R14_ENGINE_FINAL_NETLIST) SCAN_TOP_NETLIST=$(R14_TOP_FINAL_NETLIST) \
+                  SLVT_ENGINE_DESIGN=$(R13_ENGINE_DIR)/6_final.def SLVT_TOP_DESIGN=$(R14_TOP_BUILD)/6_final.def
+
+check-fourstate-1_4 check-fourstate-netlist-1_4 check-recursion-1_4: check-%-1_4: r14-src
+	$(R14_CHECKS_MAKE) check-$*
+
+check-slvt-1_4:
+	$(R14_CHECKS_MAKE) check-slvt
+
+# SCAN CHAINS
+# Chain 4p + c is chain c of u_engine<p>, and chains 32 to 35 hold the top's
+# own flops, est_clk's in one and core_clk's in three. Each flop's clock is
+# traced through the clock tree to a port of the top. No chain may be longer
+# than the longest chain of one partition, hold flops of both clocks or end on
+# the first stage of a synchronizer (sqrd_sync's stage[0]).
+R14_SCAN_CHAINS     := 36
+R14_SCAN_MAX_LENGTH := 1644
+R14_SCAN_RULES       = --max-length $(R14_SCAN_MAX_LENGTH) --single-clock --first-stage '_sync\.stage\[0\]' \
+                       --partition-chains 4
+
+check-chains-1_4:
+	python3 scripts/scan_chains.py $(R14_TOP_FINAL_NETLIST) $(R14_ENGINE_FINAL_NETLIST) --top sqrd_top \
+	  --chains $(R14_SCAN_CHAINS) $(R14_SCAN_RULES) --out $(R14_CHECKS_DIR)/chains/chains.txt
+
+# The shift simulation through the partition alone is release 1.3's.
+check-scan-1_4: r14-src
+	$(R14_CHECKS_MAKE) check-scan-engine
+	python3 scripts/scan_chains.py $(R14_TOP_FINAL_NETLIST) $(R14_ENGINE_FINAL_NETLIST) --top sqrd_top \
+	  --chains $(R14_SCAN_CHAINS) --out $(R14_CHECKS_DIR)/scan_top/chains.txt
+	$(CHECKS_SIM) $(R14_CHECKS_DIR)/scan_top scan_shift_top_tb SCAN --netlist \
+	  $(R14_CHECKS_DIR)/cells/asap7_cells.v $(CHECKS_MODELS) $(R14_ENGINE_FINAL_NETLIST) $(R14_TOP_FINAL_NETLIST) \
+	  $(R14_SRC)/tests/probe/scan_shift_top_tb.sv +chains=$(R14_CHECKS_DIR)/scan_top/chains.txt
+
+# PORTS
+# Every pin of the top but the scan_in and scan_out bits keeps release 1.0's
+# shape, layer, place and order.
+check-top-ports-1_4:
+	python3 scripts/check_top_ports.py $(R14_TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.def \
+	  --scan-width $(R14_SCAN_CHAINS)
+
+.PHONY: check-engine-bench-1_4 check-top-bench-1_4 check-fourstate-1_4 check-fourstate-netlist-1_4 \
+        check-recursion-1_4 check-slvt-1_4 check-chains-1_4 check-scan-1_4 check-top-ports-1_4
+
+R14_CHECKS += check-top-bench-1_4 check-engine-bench-1_4 check-fourstate-1_4 check-fourstate-netlist-1_4 \
+              check-recursion-1_4 check-scan-1_4 check-slvt-1_4 check-chains-1_4 check-top-ports-1_4
