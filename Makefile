@@ -189,6 +189,7 @@ check-scan-placed: engine-place
 include flow/eco.mk
 include flow/release_1_2.mk
 include flow/release_1_3.mk
+include flow/release_1_4.mk
 
 # HAND-OFF FIGURES
 # The layout, supply, scan and clock figures of doc/integration.rst.
@@ -207,10 +208,12 @@ handoff-figures: export HANDOFF_TOP_NETLIST    := $(HANDOFF_TOP_NETLIST)
 handoff-figures: export HANDOFF_TOP_SPEF       := $(HANDOFF_TOP_SPEF)
 handoff-figures: export HANDOFF_ENGINE_NETLIST := $(HANDOFF_ENGINE_NETLIST)
 handoff-figures: export HANDOFF_ENGINE_SPEF    := $(HANDOFF_ENGINE_SPEF)
-handoff-figures: export HANDOFF_SDC            := constraints/sqrd_top.func.sdc
+HANDOFF_TOP_SDC ?= constraints/sqrd_top.func.sdc
+HANDOFF_CHAINS  ?= 6
+handoff-figures: export HANDOFF_SDC            := $(HANDOFF_TOP_SDC)
 handoff-figures: $(PLATFORM_DONE)
 	@mkdir -p $(HANDOFF_DIR)
-	python3 scripts/scan_chains.py $(HANDOFF_TOP_NETLIST) $(HANDOFF_ENGINE_NETLIST) --top sqrd_top --chains 6 \
+	python3 scripts/scan_chains.py $(HANDOFF_TOP_NETLIST) $(HANDOFF_ENGINE_NETLIST) --top sqrd_top --chains $(HANDOFF_CHAINS) \
 	  --out $(HANDOFF_DIR)/chains.txt > /dev/null
 	python3 scripts/handoff_figures.py --def $(HANDOFF_TOP_DIR)/6_final.def --floorplan $(TOP_BUILD)/floorplan.json \
 	  --sources $(TOP_BUILD)/power_sources.toml --chains $(HANDOFF_DIR)/chains.txt --shift-ns 10 \
@@ -241,10 +244,20 @@ handoff-figures-1_3:
 	  HANDOFF_ENGINE_NETLIST=build/signoff/sqrd_engine_1_3/layout/final.v \
 	  HANDOFF_ENGINE_SPEF=build/signoff/sqrd_engine_1_3/parasitics/SS.spef
 
+handoff-figures-1_4:
+	$(MAKE) --no-print-directory handoff-figures HANDOFF_DIR=$(R14_DIR)/handoff \
+	  HANDOFF_ENGINE_REPORT=$(R14_ENGINE_SIGNOFF)/report.json \
+	  HANDOFF_TOP_REPORT=$(R14_TOP_SIGNOFF)/report.json HANDOFF_TOP_DIR=$(R14_TOP_BUILD) \
+	  HANDOFF_TOP_NETLIST=$(R14_TOP_SIGNOFF)/layout/final.v \
+	  HANDOFF_TOP_SPEF=$(R14_TOP_SIGNOFF)/parasitics/SS.spef \
+	  HANDOFF_ENGINE_NETLIST=$(R14_ENGINE_SIGNOFF)/layout/final.v \
+	  HANDOFF_ENGINE_SPEF=$(R14_ENGINE_SIGNOFF)/parasitics/SS.spef \
+	  HANDOFF_TOP_SDC=$(R14_TOP_SDC) HANDOFF_CHAINS=36
+
 # TARGETS
-.PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top signoff-1_0 signoff-1_2 signoff-1_3 check-macros-1_2 \
+.PHONY: platform synth synth-engine synth-top equiv-engine function-engine function-top signoff-1_0 signoff-1_1 signoff-1_2 signoff-1_3 check-macros-1_2 \
         early-engine early-top signoff-engine signoff-top ci-sources check-macros check-macros-eco check-macros-placed \
-        check-slvt-placed check-scan-placed handoff-figures handoff-figures-1_2 handoff-figures-1_3 pictures ci signoff clean
+        check-slvt-placed check-scan-placed handoff-figures handoff-figures-1_2 handoff-figures-1_3 handoff-figures-1_4 pictures ci signoff clean
 
 platform: $(PLATFORM_DONE)
 synth-engine: $(ENGINE_NETLIST)
@@ -255,12 +268,13 @@ pictures: runs/sqrd_engine.png runs/sqrd_top.png runs/sqrd_top_west.png runs/sqr
 
 # CI checks the newest release: function checks of both levels, the
 # partition's flow through placement after the releases whose layouts it
-# reads, the early check, the register proof of the placed netlist, the
-# partition bench and the recursion probe. The top is release 1.0's in every
-# release, so its early check stays. scripts/ci_run.sh runs the steps in three
-# lanes side by side, each step after those whose results it reads, and every
-# step even after another failed, so that one run reports them all.
-ci-sources: platform eco-src r12-src r13-src
+# reads, the early checks, the register proof of the placed netlist, both
+# benches and the recursion probe. The top's early check reads its
+# synthesized netlist with the 1.4 scan ports. scripts/ci_run.sh runs the
+# steps in three lanes side by side, each step after those whose results it
+# reads, and every step even after another failed, so that one run reports
+# them all.
+ci-sources: platform eco-src r12-src r13-src r14-src
 
 ci:
 	scripts/ci_run.sh "$(MAKE)"
@@ -292,28 +306,23 @@ own_checks   = for check in $(call own_order,$(1)); do \
                done
 own_verdict  = python3 scripts/check_pending.py $(OWN_RESULTS) $(if $(filter --release,$(SIGNOFF_FLAGS)),--release) $(1)
 
-# Goals are made in the order given. The flat checks read the sign-off runs'
-# netlists and parasitics, so each list of checks follows the runs it reads.
-# Every layout is built first, except the tops of releases 1.1 and 1.2, whose
-# partition views come from the partition's sign-off run.
-SIGNOFF_BUILDS := synth $(LAYOUT_TARGETS) eco-engine-final eco-engine-abstract \
-                  r12-synth-engine r12-engine-final r13-synth-engine r13-engine-final
-ALL_PROOFS      = $(call own_proofs,$(SIGNOFF_CHECKS) $(ECO_CHECKS) $(R12_CHECKS) $(R13_CHECKS))
+# make signoff judges the release that is handed over, release 1.4: the
+# partition of release 1.3 and the top of release 1.4. Every layout that it
+# reads is built first, then its levels are signed off and its own checks
+# run, the register proofs beside the sign-off runs. The flat checks read the
+# sign-off runs' netlists and parasitics, so they follow the runs. Each
+# earlier release keeps its own target.
+R14_BUILDS = synth $(LAYOUT_TARGETS) eco-engine-final r12-synth-engine r12-engine-final \
+             r13-synth-engine r13-engine-final r14-src
 
 signoff:
-	$(MAKE) --no-print-directory $(SIGNOFF_BUILDS)
+	$(MAKE) --no-print-directory $(R14_BUILDS)
 	@mkdir -p build && rm -f $(OWN_RESULTS); status=0; \
-	{ $(call own_checks,$(ALL_PROOFS)); } > $(OWN_PROOFS_LOG) 2>&1 & proofs=$$!; \
-	$(MAKE) --no-print-directory -k signoff-engine signoff-top || status=1; \
-	$(call own_checks,$(call own_rest,$(SIGNOFF_CHECKS))); \
-	$(MAKE) --no-print-directory -k $(ECO_SIGNOFF) || status=1; \
-	$(call own_checks,$(call own_rest,$(ECO_CHECKS))); \
-	$(MAKE) --no-print-directory -k $(R12_SIGNOFF) || status=1; \
-	$(call own_checks,$(call own_rest,$(R12_CHECKS))); \
-	$(MAKE) --no-print-directory -k $(R13_SIGNOFF) || status=1; \
-	$(call own_checks,$(call own_rest,$(R13_CHECKS))); \
+	{ $(call own_checks,$(call own_proofs,$(R14_CHECKS))); } > $(OWN_PROOFS_LOG) 2>&1 & proofs=$$!; \
+	$(MAKE) --no-print-directory -k $(R14_SIGNOFF) || status=1; \
+	$(call own_checks,$(call own_rest,$(R14_CHECKS))); \
 	echo "waiting for the register proofs ($(OWN_PROOFS_LOG))"; wait $$proofs; cat $(OWN_PROOFS_LOG); \
-	$(call own_missing,$(ALL_PROOFS)); \
+	$(call own_missing,$(call own_proofs,$(R14_CHECKS))); \
 	$(call own_verdict,) || status=1; \
 	exit $$status
 
@@ -325,6 +334,10 @@ signoff-1_0:
 	$(call own_checks,$(SIGNOFF_CHECKS)); \
 	$(call own_verdict,--subset) || status=1; \
 	exit $$status
+
+signoff-1_1:
+	$(MAKE) --no-print-directory synth $(LAYOUT_TARGETS) eco-engine-final eco-engine-abstract
+	$(MAKE) --no-print-directory signoff-eco
 
 signoff-1_2:
 	$(MAKE) --no-print-directory synth $(LAYOUT_TARGETS)
@@ -353,4 +366,5 @@ signoff-1_3:
 
 clean:
 	rm -rf build/platform build/synth_engine build/synth_top build/equiv_engine \
-	       build/sqrd_engine build/sqrd_top build/signoff build/eco build/release_1_2 build/release_1_3
+	       build/sqrd_engine build/sqrd_top build/signoff build/eco build/release_1_2 build/release_1_3 \
+	       build/release_1_4

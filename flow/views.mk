@@ -208,7 +208,7 @@ $(PARTITION_VIEW_FILES) &: $(PARTITION_VIEWS_DIR)/inputs.sha256
 partition-views: $(PARTITION_VIEW_FILES)
 
 # RELEASE VIEWS
-# $(call release_views,RELEASE,VIEWS_DIR,PARTITION_VIEWS_DIR,ENGINE_BUILD,ENGINE_SIGNOFF,TOP_BUILD,TOP_SIGNOFF,FLAT_DIR)
+# $(call release_views,RELEASE,VIEWS_DIR,PARTITION_VIEWS_DIR,ENGINE_BUILD,ENGINE_SIGNOFF,TOP_BUILD,TOP_SIGNOFF,FLAT_DIR[,TOP_SDC])
 # writes a release's hand-off views from its builds and each level's own
 # sign-off run (views-RELEASE) and reads them back against those runs and the
 # flat check (check-views-RELEASE). The SPEF views are sign-off's parasitics,
@@ -217,7 +217,8 @@ partition-views: $(PARTITION_VIEW_FILES)
 # Where PARTITION_VIEWS_DIR is not VIEWS_DIR/sqrd_engine, the partition's LEF
 # and Liberty views are copied from it. The last five folders are read in
 # recipes only, so they can be passed as $$(NAME) when their make file is read
-# after this one.
+# after this one. TOP_SDC is the stem of the top's mode SDCs, by default
+# constraints/sqrd_top.
 
 # $(call views_run_to,SCRIPT,LOG) and $(call views_timer_to,SCRIPT,LOG), with LOG a path
 views_run_to   = $(call run_layout,$(VIEWS_THREADS),$(1),$(2)) > /dev/null || { tail -n 40 $(2); exit 1; }
@@ -303,7 +304,7 @@ $(2)/sqrd_top/%: export SLOW_LIB_FILES    := $(call top_cell_libs,SS) $(2)/sqrd_
 $(2)/sqrd_top/%: export FAST_LIB_FILES    := $(call top_cell_libs,FF) $(2)/sqrd_engine/sqrd_engine_fast.lib
 $(2)/sqrd_top/%: export TYPICAL_LIB_FILES := $(call top_cell_libs,TT) $(2)/sqrd_engine/sqrd_engine_typical.lib
 
-$(2)/sqrd_top/sqrd_top.%.sdc: constraints/sqrd_top.%.sdc $(2)/sqrd_top/sqrd_top_slow.spef \
+$(2)/sqrd_top/sqrd_top.%.sdc: $(or $(9),constraints/sqrd_top).%.sdc $(2)/sqrd_top/sqrd_top_slow.spef \
                               $(2)/sqrd_engine/sqrd_engine.lef $(2)/sqrd_engine/sqrd_engine_slow.lib \
                               $(2)/sqrd_engine/sqrd_engine_fast.lib $(VIEWS_FLOW)/sdc.tcl $(VIEWS_FLOW)/gates.tcl \
                               $(VIEWS_FLOW)/sdc_check.tcl
@@ -314,7 +315,7 @@ $(2)/sqrd_top/sqrd_top.%.sdc: constraints/sqrd_top.%.sdc $(2)/sqrd_top/sqrd_top_
 	tclsh $(VIEWS_FLOW)/sdc_check.tcl $$@ || { rm -f $$@; exit 1; }
 
 # One session a corner, each with sign-off's SPEF of its corner.
-$(2)/sqrd_top/sqrd_top_%.lib: constraints/sqrd_top.func.sdc $(2)/logs/sqrd_top.sha256 \
+$(2)/sqrd_top/sqrd_top_%.lib: $(or $(9),constraints/sqrd_top).func.sdc $(2)/logs/sqrd_top.sha256 \
                               $(2)/sqrd_engine/sqrd_engine_%.lib $(VIEWS_FLOW)/liberty.tcl | $(2)/sqrd_top
 	VIEWS_DB=$(6)/6_final.odb \
 	  VIEWS_SPEF=$(7)/parasitics/$$(if $$(filter slow,$$*),SS,$$(if $$(filter fast,$$*),FF,TT)).spef \

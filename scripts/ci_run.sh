@@ -5,10 +5,11 @@
 # reports them all; the script exits non-zero if any step failed.
 #
 #   lane A: synth-engine, eco-engine-final, r12-engine-final, r13-engine-place,
-#           then early-engine-1_3 beside check-equiv-registers-place-1_3
-#   lane B: r12-synth-engine, r13-synth-engine, function-engine-1_3,
-#           check-engine-bench-1_3, check-recursion-1_3
-#   lane C: function-top-1_3, synth-top, early-top
+#           then early-engine-1_4 beside check-equiv-registers-place-1_3
+#   lane B: r12-synth-engine, r13-synth-engine, function-engine-1_4,
+#           check-engine-bench-1_4, check-recursion-1_4
+#   lane C: function-top-1_4, check-top-bench-1_4, synth-top, r14-synth-top,
+#           early-top-1_4
 #
 # The sources and the platform copy, which several lanes read, are made first
 # and alone. r12-engine-final waits for r12-synth-engine and r13-engine-place
@@ -51,16 +52,18 @@ fi
 lane_b() {
   step r12-synth-engine
   step r13-synth-engine
-  step function-engine-1_3
-  step check-engine-bench-1_3
-  step check-recursion-1_3
+  step function-engine-1_4
+  step check-engine-bench-1_4
+  step check-recursion-1_4
 }
 lane_b & lane_b_pid=$!
 
 lane_c() {
-  step function-top-1_3
+  step function-top-1_4
+  step check-top-bench-1_4
   step synth-top
-  step early-top
+  step r14-synth-top
+  step early-top-1_4
 }
 lane_c & lane_c_pid=$!
 
@@ -75,7 +78,7 @@ lane_a() {
     sleep 2
   done
   step r13-engine-place
-  step early-engine-1_3 & early_pid=$!
+  step early-engine-1_4 & early_pid=$!
   step check-equiv-registers-place-1_3
   wait "$early_pid"
 }
@@ -85,8 +88,9 @@ wait "$lane_a_pid" "$lane_b_pid" "$lane_c_pid"
 
 # LOGS AND VERDICT
 steps="ci-sources synth-engine eco-engine-final r12-synth-engine r12-engine-final r13-synth-engine
-       r13-engine-place early-engine-1_3 check-equiv-registers-place-1_3 function-engine-1_3
-       check-engine-bench-1_3 check-recursion-1_3 function-top-1_3 synth-top early-top"
+       r13-engine-place early-engine-1_4 check-equiv-registers-place-1_3 function-engine-1_4
+       check-engine-bench-1_4 check-recursion-1_4 function-top-1_4 check-top-bench-1_4 synth-top
+       r14-synth-top early-top-1_4"
 passed=0
 failed=0
 failures=""
