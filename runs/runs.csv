@@ -91,3 +91,4 @@ views_1_2_gates,2026-12-25,4ef3a19,both levels,views-1_2 and check-views-1_2 wit
 release_1_3,2026-12-25,ade2209,both levels,make signoff-1_3 --release from a clean checkout: SIGNOFF PASS sqrd_engine_1_3 (30) and sqrd_top_1_3 (31); own checks 14 passed 1 failed (check-views-1_3 flat setup 3.1 ps); exit 2; 133.4 min,0.027,0.000,0.003,0,0,5689.0,runs/release_1_3.rst
 ci_local_f,2026-12-25,a1a6aa6,CI,.ci/run with empty HOME in three lanes on release 1.3: 15 passed 0 failed in 879 s (14 min 44 s with packages; register proof of the placed partition 331 s),,,,,,,runs/ci_lanes.rst
 area_breakdown_3,2026-12-25,5b38b76,sqrd_engine,routed cell area of 1.0; 1.2 and 1.3 (r13_d) by class: 5568.7; 6300.2; 5689.0 um2; hold multiplexers 2874 to 185,,,,,,5689.0,runs/area_recovery_1_3.rst
+survivors_1_4_a,2026-12-25,9876e34+,sqrd_engine,mutant proofs of the four 1.3 survivors against the 1.3 synthesized netlist (900 s and 4 threads each): lane_bound equal; store_enable differs at the bank 1 macro pins; held_valid_reset norm_valid upper_step select_column undecided (also upper_step and held_valid_reset at 1800 s in survivors_1_4_h); 1.4 benches pass; sign-off draw 93.3% and 90.0% with the same four survivors (survivors_1_4_f; 224 s),,,,,,,runs/survivors_1_4.rst
