@@ -180,3 +180,39 @@ check-equiv-registers-place-1_3: r13-src
 	  R13_FINAL_WORK=$(R13_DIR)/equiv_registers_place
 
 .PHONY: check-equiv-registers-place-1_3
+
+# MUTANT SURVIVORS OF RELEASE 1.3
+# A survivor that no input sequence shows at the ports is a patch in
+# tests/survivors/release_1_3 on release 1.3's copy. The patched RTL is proved
+# against release 1.3's synthesized netlist from a reset of core_rst_n, with
+# every input free after it and the macros compared at their pins. A later
+# reset may then last a single cycle, as in the partition bench's short
+# resets. check-equiv-registers-1_3 proves that netlist equal to the unpatched
+# RTL register by register, so a pass makes the mutant equal to the design.
+# The lane bound patch is equal by construction and the bank enable patch
+# changes the store's pins, so the job is seen to pass and to fail. An
+# undecided proof fails. R13_MUTANTS_UNSET=chosen_after_reset lets registers
+# without a reset power up as the checker chooses, which claims less.
+R13_MUTANTS_EQUAL  ?= lane_bound upper_step held_valid_reset norm_valid select_column
+R13_MUTANTS_DIFFER ?= store_enable
+R13_MUTANTS_WORK   ?= build/survivors_1_4/mutants
+R13_MUTANTS_WALL   ?= 1800
+R13_MUTANTS_UNSET  ?= fixed
+
+check-mutants-1_3:
+	test -f $(R13_SRC)/.complete || { echo "no release 1.3 copy at $(R13_SRC)"; exit 1; }
+	test -f $(R13_NETLIST) || { echo "no synthesized netlist at $(R13_NETLIST)"; exit 1; }
+	@failed=""; \
+	for name in $(R13_MUTANTS_EQUAL) $(R13_MUTANTS_DIFFER); do \
+	  expect=equal; \
+	  case " $(R13_MUTANTS_DIFFER) " in *" $$name "*) expect=differs;; esac; \
+	  python3 tools/mutant_equivalence.py --name $$name --patch tests/survivors/release_1_3/$$name.patch \
+	    --source $(R13_SRC) --design designs/sqrd_engine_1_3.json --netlist $(R13_NETLIST) \
+	    --stages $(R13_SYNTH)/stages --libs "$(EQUIV_LIBS)" --work $(R13_MUTANTS_WORK)/$$name \
+	    --expect $$expect --threads $(EQUIV_REGISTERS_THREADS) --wall $(R13_MUTANTS_WALL) \
+	    --unset-registers $(R13_MUTANTS_UNSET) || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "MUTANT FAIL:$$failed" >&2; exit 1; fi; \
+	echo "MUTANT PASS: $(words $(R13_MUTANTS_EQUAL)) equal, $(words $(R13_MUTANTS_DIFFER)) found to differ"
+
+.PHONY: check-mutants-1_3
