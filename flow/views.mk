@@ -108,6 +108,9 @@ $(TOP_VIEWS)/sqrd_top_%.lib: constraints/sqrd_top.func.sdc $(TOP_VIEWS)/sqrd_top
 # the partition's Liberty views, and the hierarchy flat with the partitions'
 # netlist and SPEF.
 READBACK_DIR      := $(VIEWS_DIR)/readback
+# The read-back sessions of a release run READBACK_JOBS at a time. A flat
+# session takes about 7 GB.
+READBACK_JOBS ?= 4
 READBACK_SESSIONS := $(foreach level,engine top flat,$(foreach mode,$(VIEWS_MODES),$(level)_$(mode)_slow $(level)_$(mode)_fast))
 VIEWS_ENGINE_REPORT ?= build/signoff/sqrd_engine/report.json
 VIEWS_TOP_REPORT    ?= build/signoff/sqrd_top/report.json
@@ -335,7 +338,8 @@ $(2)/readback/flat_%.result: $$(views_$(1)_top_files) $$(views_$(1)_engine_files
                              | $(2)/readback
 	$$(call views_readback,flat,flat_$$*,$$(call engine_libs,$$(call readback_corner,$$*)),$(2))
 
-check-views-$(1): $(addprefix $(2)/readback/,$(addsuffix .result,$(READBACK_SESSIONS))) $(VIEWS_FLOW)/compare.tcl
+check-views-$(1): $(VIEWS_FLOW)/compare.tcl
+	$$(MAKE) --no-print-directory -j $(READBACK_JOBS) $(addprefix $(2)/readback/,$(addsuffix .result,$(READBACK_SESSIONS)))
 	for sdc in $$(filter %.sdc,$$(views_$(1)_engine_files) $$(views_$(1)_top_files)); do \
 	  tclsh $(VIEWS_FLOW)/sdc_check.tcl $$$$sdc || exit 1; \
 	done

@@ -37,6 +37,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", type=Path, required=True)
     parser.add_argument("--tolerance", type=float, default=10.0)
+    parser.add_argument("--flat-prefix", default="", help="prefix of the flat sessions' port files")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -45,7 +46,7 @@ def main():
     failures = []
     compared = {(group, side): 0 for group in GROUPS for side in ("setup", "hold")}
     for mode, corner, side in CHECKS:
-        flat = read_ports(args.reports / f"{mode}_{corner}_{side}_ports.txt")
+        flat = read_ports(args.reports / f"{args.flat_prefix}{mode}_{corner}_{side}_ports.txt")
         view = read_ports(args.reports / f"view_{mode}_{corner}_{side}_ports.txt")
         if set(flat) != set(view):
             odd = sorted(set(flat) ^ set(view))[:5]

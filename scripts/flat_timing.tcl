@@ -2,10 +2,15 @@ set mode    $::env(FLAT_MODE)
 set corner  $::env(FLAT_CORNER)
 set level   $::env(FLAT_LEVEL)
 set reports $::env(FLAT_REPORTS)
+set timer   $::env(FLAT_TIMER)
 file mkdir $reports
 
 if {$level ni {flat view}} {
   puts "flat: unknown level $level, expected flat or view"
+  exit 1
+}
+if {$timer ni {sta router}} {
+  puts "flat: unknown timer $timer, expected sta or router"
   exit 1
 }
 
@@ -45,13 +50,20 @@ if {$level eq "view"} {
   lappend libs ${engine_view}_[dict get {ss slow ff fast} $corner].lib
 }
 
-set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+# The router links through LEF, OpenSTA from Liberty alone.
+set lefs {}
+if {$timer eq "router"} {
+  lappend lefs $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  lappend lefs $platform/lef/fakeram_256x64.lef
+  if {$level eq "view"} {
+    lappend lefs $engine_view.lef
+  }
 }
-lappend lefs $platform/lef/fakeram_256x64.lef
+
 if {$level eq "view"} {
-  lappend lefs $engine_view.lef
   set designs [list $top_netlist $top_spef]
 } else {
   set designs [list $top_netlist $top_spef $engine_netlist $engine_spef]
@@ -59,7 +71,7 @@ if {$level eq "view"} {
 
 set missing {}
 foreach path [concat $libs $lefs $designs [list $sdc]] {
-  if {![file readable $path]} {
+  if {![file readable $path] || [file size $path] == 0} {
     lappend missing $path
   }
 }
@@ -71,6 +83,9 @@ if {[llength $missing]} {
 }
 
 # LIBRARIES
+if {$timer eq "sta"} {
+  suppress_msg 1212
+}
 foreach lef $lefs {
   read_lef $lef
 }
@@ -81,15 +96,16 @@ foreach lib $libs {
 # NETLISTS
 # Both levels are read as netlists, so each partition is linked as a module
 # with its own cells rather than as the abstract that the top was built with.
-# The hierarchy is kept for read_spef -path. Linking makes each copy a module
-# of its own (sqrd_engine_u_engine1 and so on). The view session links the
-# top alone, with each partition as its Liberty view, as sign-off times it.
+# The hierarchy is kept for read_spef -path: OpenSTA keeps it, the router
+# with -hier. The view session links the top alone, with each partition as
+# its Liberty view, as sign-off times it.
 if {$level eq "flat"} {
   read_verilog $engine_netlist
-  read_verilog $top_netlist
+}
+read_verilog $top_netlist
+if {$timer eq "router" && $level eq "flat"} {
   link_design -hier sqrd_top
 } else {
-  read_verilog $top_netlist
   link_design sqrd_top
 }
 
@@ -169,10 +185,17 @@ if {$level eq "flat"} {
     puts "flat: $sdc does not source the port budget procedures once"
     exit 1
   }
-  set sdc $reports/${mode}_${corner}_top_reference.sdc
+  set sdc $reports/${timer}_${level}_${mode}_${corner}_top_reference.sdc
   set out [open $sdc w]
   puts $out $text
   close $out
+}
+# OpenSTA passes no rising edge through a clock gate whose SE pin is held at
+# 1, so in shift its registers would go untimed. Their SE pins are left free,
+# as in the views' shift SDC. The router times them unaided.
+if {$timer eq "sta" && $mode eq "shift"} {
+  source [file join [file dirname [info script]] .. flow views gates.tcl]
+  puts "flat: [llength [open_clock_gates]] clock gate SE pins left free in shift"
 }
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -183,25 +206,45 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # SUMMARY
-with_output_to_variable text { report_worst_slack -$delay -digits 4 }
-if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> worst]} {
-  puts "flat: no worst slack in: $text"
-  exit 1
+if {$timer eq "router"} {
+  with_output_to_variable text { report_worst_slack -$delay -digits 4 }
+  regexp {(-?[0-9.]+)\s*$} [string trim $text] -> worst
+  with_output_to_variable text { report_tns -$delay -digits 4 }
+  regexp {(-?[0-9.]+)\s*$} [string trim $text] -> total
+} else {
+  set worst [worst_slack -$delay]
+  set total [total_negative_slack -$delay]
 }
-with_output_to_variable text { report_tns -$delay -digits 4 }
-if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> total]} {
-  puts "flat: no total negative slack in: $text"
-  exit 1
+foreach name {worst total} {
+  if {![info exists $name]} {
+    set $name none
+  }
+}
+foreach {name value} [list "worst slack" $worst "total negative slack" $total] {
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    puts "flat: no $name, got '$value'"
+    exit 1
+  }
 }
 
 # Library time is in ps. The summary line is in ns.
 set worst_ns [expr {$worst / 1000.0}]
 set total_ns [expr {$total / 1000.0}]
 
-if {$level eq "flat"} {
+# OpenSTA's flat session is the reference of the view read-back. The
+# router's sessions compare the views, which the router wrote, port by port
+# with flat timing in the same timer.
+if {$level eq "view"} {
+  set label view
+} elseif {$timer eq "router"} {
+  set label router
+} else {
+  set label flat
+}
+if {$label eq "flat"} {
   set prefix $reports/${mode}_${corner}_$side
 } else {
-  set prefix $reports/view_${mode}_${corner}_$side
+  set prefix $reports/${label}_${mode}_${corner}_$side
 }
 file delete -force $prefix.summary
 
@@ -291,8 +334,12 @@ foreach instance $instances {
       set leaves [list $pin]
     } else {
       set leaves {}
-      foreach leaf [get_pins -quiet -of_objects [get_nets -quiet [string map {\[ \\\[ \] \\\]} $instance/$port]]] {
-        if {[string match $instance/* [get_full_name $leaf]]
+      set net_name $instance/$port
+      if {$timer eq "router"} {
+        set net_name [string map {\[ \\\[ \] \\\]} $net_name]
+      }
+      foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $net_name]] {
+        if {[string match $instance/* [get_full_name $leaf]] && ![get_property $leaf is_hierarchical]
             && [get_property $leaf direction] eq ($direction eq "input" ? "input" : "output")} {
           lappend leaves $leaf
         }
@@ -318,7 +365,7 @@ foreach instance $instances {
 close $ports
 
 # RESULT
-set line [format "%s %s %s %s %.4f %.4f %d" $level $mode $corner $side $worst_ns $total_ns $failing_count]
+set line [format "%s %s %s %s %.4f %.4f %d" $label $mode $corner $side $worst_ns $total_ns $failing_count]
 set summary [open $prefix.summary a]
 puts $summary $line
 close $summary
