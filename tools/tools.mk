@@ -16,6 +16,11 @@ endef
 # $(call run_layout,THREADS,SCRIPT,LOG)
 run_layout = $(ROUTER_TOOL) -exit -no_init -no_splash -threads $(1) -log $(3) $(2)
 
+# TIMING
+# The standalone OpenSTA on one thread.
+# $(call run_timer,SCRIPT,LOG)
+run_timer = sta -no_init -no_splash -threads 1 -exit $(1) > $(2) 2>&1
+
 # SIMULATION
 # $(call run_simulation,FILE_LIST,TOP,SEED,LOG)
 run_simulation = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
