@@ -92,3 +92,14 @@ release_1_3,2026-12-25,ade2209,both levels,make signoff-1_3 --release from a cle
 ci_local_f,2026-12-25,a1a6aa6,CI,.ci/run with empty HOME in three lanes on release 1.3: 15 passed 0 failed in 879 s (14 min 44 s with packages; register proof of the placed partition 331 s),,,,,,,runs/ci_lanes.rst
 area_breakdown_3,2026-12-25,5b38b76,sqrd_engine,routed cell area of 1.0; 1.2 and 1.3 (r13_d) by class: 5568.7; 6300.2; 5689.0 um2; hold multiplexers 2874 to 185,,,,,,5689.0,runs/area_recovery_1_3.rst
 survivors_1_4_a,2026-12-25,9876e34+,sqrd_engine,mutant proofs of the four 1.3 survivors against the 1.3 synthesized netlist (900 s and 4 threads each): lane_bound equal; store_enable differs at the bank 1 macro pins; held_valid_reset norm_valid upper_step select_column undecided (also upper_step and held_valid_reset at 1800 s in survivors_1_4_h); 1.4 benches pass; sign-off draw 93.3% and 90.0% with the same four survivors (survivors_1_4_f; 224 s),,,,,,,runs/survivors_1_4.rst
+top_scan_1_4,2026-12-25,285276f+,sqrd_top,ECO stages 5_1 to 6_shift on the routed 1.0 top: 36 chains; 40 cells added and 8 removed; router func setup +43.7 ps and hold +12.8 ps at FF,0.044,0.000,0.013,0,0,,runs/top_scan_eco_1_4.rst
+top_1_4_a,2026-12-25,285276f+,sqrd_top,sign-off of top_scan_1_4 stopped after ir: electrical failed (port_buffers: 12 north and south scan inputs meet a partition pin with no buffer); every other check reached passed,,,,,,,runs/top_scan_eco_1_4.rst
+r14b,2026-12-25,285276f+,sqrd_top,stages 5_3 to 6_shift again with a buffer at every new scan input (20) at a hold margin of 40 ps: scan_in[35] hold -0.50 ps at FF in the router's extraction against +42.3 ps estimated,0.044,0.000,-0.001,0,0,,runs/top_scan_eco_1_4.rst
+r14c,2026-12-25,722a24e,sqrd_top,as r14b at a hold margin of 60 ps: 61 cells added; 133 nets routed again; router func setup +43.8 ps and hold +11.1 ps at FF,0.044,0.000,0.011,0,0,,runs/top_scan_eco_1_4.rst
+top_1_4_b,2026-12-25,722a24e+,sqrd_top,signoff run sqrd_top_1_4 on r14c: 29 passed; levels failed (the partition run it read was --only slack); power counted the partitions as zero,0.057,0.000,0.009,0,0,170400,runs/release_1_4.rst
+engine_1_4_a,2026-12-25,9876e34+,sqrd_engine,make signoff-engine-1_4 --record: SIGNOFF PASS sqrd_engine_1_4 (29 passed); mutants 93.3% and 90% with the four 1.3 survivors; 21.9 min,0.027,0.000,0.003,0,0,16848,runs/release_1_4.rst
+top_1_4_c,2026-12-25,f6e9ba8+,sqrd_top,signoff run sqrd_top_1_4 --record after engine_1_4_a: SIGNOFF PASS (30 passed); 340.8 mW; 32.8 min,0.057,0.000,0.009,0,0,170400,runs/release_1_4.rst
+flat_1_3_a,2026-12-25,9876e34+,both levels,check-flat-1_3 with every session in OpenSTA: failed on 232 port differences over 10 ps (views written in the router's timer); flat func setup +27.0 ps; 27 min,0.027,0.000,0.003,,,,runs/flat_opensta.rst
+flat_1_3_b,2026-12-25,9876e34+,both levels,check-flat-1_3 in both timers: router port comparison 0 differences; stopped on an extra OpenSTA port comparison; flat shift hold +6.5 ps (gated registers untimed in OpenSTA),0.027,0.000,0.003,,,,runs/flat_opensta.rst
+flat_1_3_c,2026-12-25,6dc0b8b,both levels,check-flat-1_3 as committed: PASS; OpenSTA flat func setup +27.0 ps and hold +2.8 ps; ports within 3.27 ps; 17 min,0.027,0.000,0.003,,,,runs/flat_opensta.rst
+check_views_1_3_d,2026-12-25,6dc0b8b,both levels,check-views-1_3 on flat_1_3_c: PASS; every figure within 2.0 ps (largest 1.4 ps),0.027,0.000,0.003,,,,runs/flat_opensta.rst

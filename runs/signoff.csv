@@ -50,6 +50,23 @@ sqrd_engine_1_3,setup_slack_ns,0.026992
 sqrd_engine_1_3,synth_cells,33856
 sqrd_engine_1_3,timed_endpoints,34139
 sqrd_engine_1_3,wire_length_um,236087
+sqrd_engine_1_4,bench_decompositions_per_us,275
+sqrd_engine_1_4,bench_lanes,2
+sqrd_engine_1_4,bench_latency_cycles,141
+sqrd_engine_1_4,bench_tone_cycles,32
+sqrd_engine_1_4,bench_tone_cycles_block8,32
+sqrd_engine_1_4,cell_area_um2,5689.01
+sqrd_engine_1_4,core_area_um2,16185.9
+sqrd_engine_1_4,die_area_um2,16848.4
+sqrd_engine_1_4,excepted_endpoints,0
+sqrd_engine_1_4,exceptions,1
+sqrd_engine_1_4,hold_slack_ns,0.002851
+sqrd_engine_1_4,period_ns,0.909
+sqrd_engine_1_4,power_mw,41.6629
+sqrd_engine_1_4,setup_slack_ns,0.026992
+sqrd_engine_1_4,synth_cells,33856
+sqrd_engine_1_4,timed_endpoints,34139
+sqrd_engine_1_4,wire_length_um,236087
 sqrd_engine_eco,bench_decompositions_per_us,275
 sqrd_engine_eco,bench_lanes,2
 sqrd_engine_eco,bench_latency_cycles,141
@@ -124,6 +141,25 @@ sqrd_top_1_3,synth_cells,13416
 sqrd_top_1_3,timed_endpoints,31994
 sqrd_top_1_3,tone_lane_cycles,64
 sqrd_top_1_3,wire_length_um,306820
+sqrd_top_1_4,bench_decompositions_per_us,275
+sqrd_top_1_4,bench_lanes,2
+sqrd_top_1_4,bench_latency_cycles,141
+sqrd_top_1_4,bench_tone_cycles,32
+sqrd_top_1_4,bench_tone_cycles_block8,32
+sqrd_top_1_4,cell_area_um2,3475.48
+sqrd_top_1_4,core_area_um2,168496
+sqrd_top_1_4,die_area_um2,170400
+sqrd_top_1_4,excepted_endpoints,12196
+sqrd_top_1_4,exceptions,27
+sqrd_top_1_4,hold_slack_ns,0.008509
+sqrd_top_1_4,max_delays_ns,0.909
+sqrd_top_1_4,period_ns,0.909
+sqrd_top_1_4,power_mw,340.84
+sqrd_top_1_4,setup_slack_ns,0.056591
+sqrd_top_1_4,synth_cells,13418
+sqrd_top_1_4,timed_endpoints,32054
+sqrd_top_1_4,tone_lane_cycles,64
+sqrd_top_1_4,wire_length_um,314780
 sqrd_top_eco,bench_decompositions_per_us,275
 sqrd_top_eco,bench_lanes,2
 sqrd_top_eco,bench_latency_cycles,141
