@@ -128,6 +128,48 @@ release_1_3 (OpenSTA sessions on one thread each), nothing else.
 
 Lane A sets the time: 4 + 86 + 305 + 117 + 36 + 331 = 879 s.
 
+Timing run ci_local_g (release 1.4)
+-----------------------------------
+
+CI now checks release 1.4. Lane A is as in ci_local_f, with
+``early-engine-1_4`` on the placed 1.3 partition. Lane B runs the 1.4
+function checks of the partition, its bench and the recursion probe. Lane C
+runs the top's 1.4 function checks and bench, synthesis, the 1.4
+synthesized netlist with the 36 scan ports (``r14-synth-top``) and
+``early-top-1_4`` on it.
+
+``.ci/run`` with an empty HOME in a fresh clone of commit 007a3e2, from
+10:42 to 10:53 UTC: 17 passed, 0 failed in 644 s of steps, 10 minutes
+48 seconds in all. Beside it ran the partition sign-off of run release_1_4
+(8 threads), so the times below are slower than on an idle machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Step
+     - Time
+   * - first
+     - ``ci-sources``
+     - 1 s
+   * - A
+     - ``synth-engine``, ``eco-engine-final``, ``r12-engine-final``,
+       ``r13-engine-place``
+     - 44 s, 242 s, 84 s, 43 s
+   * - A
+     - ``early-engine-1_4`` beside ``check-equiv-registers-place-1_3``
+     - 87 s, 230 s
+   * - B
+     - ``r12-synth-engine``, ``r13-synth-engine``, ``function-engine-1_4``,
+       ``check-engine-bench-1_4``, ``check-recursion-1_4``
+     - 79 s, 76 s, 87 s, 9 s, 0 s
+   * - C
+     - ``function-top-1_4``, ``check-top-bench-1_4``, ``synth-top``,
+       ``r14-synth-top``, ``early-top-1_4``
+     - 72 s, 4 s, 9 s, 3 s, 51 s
+
+Lane A sets the time: 1 + 44 + 242 + 84 + 43 + 230 = 644 s.
+
 Not done
 --------
 

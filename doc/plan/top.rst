@@ -339,20 +339,77 @@ partition (1,644 flops), and each stays in one clock domain.
    * - Chain
      - Clock
      - Flops
+     - Inverts
+     - ``scan_in``, ``scan_out`` edge
      - Contents
-   * - 4p + c (0 to 31)
+   * - 4p + 0, 4p + 2 (p = 0 to 7)
      - ``core_clk``
-     - 1,643 or 1,644
-     - chain c of ``u_engine``\ p (p = 0 to 7, c = 0 to 3)
+     - 1,643
+     - yes
+     - as the partition's row below
+     - chains 0 and 2 of ``u_engine``\ p
+   * - 4p + 1, 4p + 3 (p = 0 to 7)
+     - ``core_clk``
+     - 1,644
+     - no
+     - as the partition's row below
+     - chains 1 and 3 of ``u_engine``\ p
+   * - 0 to 3, 16 to 19
+     - 
+     - 
+     - 
+     - west, west
+     - ``u_engine0``, ``u_engine4``
+   * - 4 to 11
+     - 
+     - 
+     - 
+     - south, south
+     - ``u_engine1``, ``u_engine2``
+   * - 20 to 27
+     - 
+     - 
+     - 
+     - north, north
+     - ``u_engine5``, ``u_engine6``
+   * - 12 to 15, 28 to 31
+     - 
+     - 
+     - 
+     - east, east
+     - ``u_engine3``, ``u_engine7``
    * - 32
      - ``est_clk``
      - 1,608
+     - no
+     - west, west
      - FIFO entries (1,584), write pointer, ``est_ready``, synchronizers of
        the read pointer and of the resets
-   * - 33 to 35
+   * - 33
      - ``core_clk``
-     - 1,343 to 1,344
-     - head, parser, scatter, gather, status, reset pipeline
+     - 1,343
+     - yes
+     - west, south
+     - by location, from ``u_est_fifo.u_head.q[19]`` to
+       ``u_scatter.g_column[1].u_stage.u_main.q[133]``
+   * - 34
+     - ``core_clk``
+     - 1,344
+     - no
+     - south, south
+     - by location, from ``u_scatter.g_column[1].u_stage.u_skid.q[64]`` to
+       ``u_gather.g_column[1].u_stage.u_main.q[114]``
+   * - 35
+     - ``core_clk``
+     - 1,344
+     - no
+     - north, east
+     - by location, from ``u_gather.g_column[1].u_stage.u_main.q[119]`` to
+       ``u_gather.g_column[3].u_stage.out_valid``
+
+Lengths and inversion are those that ``make check-chains-1_4`` traced on the
+final netlists of release 1.4, and the edges those that the ECO's query
+found (runs/top_scan_eco_1_4.rst).
 
 In the RTL each partition's ``scan_in[c]`` and ``scan_out[c]`` are wired to
 the top's ``scan_in[4p+c]`` and ``scan_out[4p+c]``, and ``scan_out[35:32]``
