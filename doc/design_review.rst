@@ -174,7 +174,8 @@ release 1.2 closes row 25 and release 1.4 closes row 15.
      - Release 1.4 gives every partition chain its own top ports and cuts the
        top's ``core_clk`` flops into three chains, so that no chain is longer
        than one partition chain (plan, Top level, Scan).
-     - ``make check-chains-1_4``, ``make check-scan-1_4``
+     - ``make check-chains-1_4``, ``make check-scan-1_4``; in run
+       release_1_4 36 chains, the longest 1,644 flops, each in one clock
    * - 16
      - A running norm is downdated and never recomputed from its working
        column. On ill-conditioned tones it falls below the true norm or to

@@ -1,26 +1,153 @@
 Releases
 ========
 
-We keep four releases of ``sqrd_top`` buildable from this repository. Release
+We keep five releases of ``sqrd_top`` buildable from this repository. Release
 1.0 is the frozen RTL of the plan of record with its two-tone interleave.
 Release 1.1 is an ECO on the routed 1.0 partition, with the RTL and bench
 changes as patches in eco/ on the frozen sources. Release 1.2 is an ECO on the
 routed 1.1 partition, with its patches in eco/1_2. Release 1.3 lays the
 partition out again in the 1.0 outline from the patch in eco/1_3 on the 1.2
-sources. make builds releases 1.0 and 1.1 from their unchanged sources, then
-1.2 under build/release_1_2 and 1.3 under build/release_1_3, and ``make
-signoff`` signs off all four.
+sources. Release 1.4 keeps the 1.3 partition and gives the top new scan
+chains by ECO on its routed 1.0 layout, from the patches in eco/1_4. make
+builds releases 1.0 and 1.1 from their unchanged sources, then 1.2 under
+build/release_1_2, 1.3 under build/release_1_3 and 1.4 under
+build/release_1_4. ``make signoff`` signs off release 1.4, the one that is
+handed over, and ``make signoff-1_0`` to ``make signoff-1_3`` each earlier
+release (``make signoff-1_1`` is ``make signoff-eco``).
 
 Each figure below names its run, and every run is a row of runs/runs.csv with
 its record in runs/.
+
+Release 1.4
+-----------
+
+Release 1.4 hands over the partition of release 1.3 byte for byte and
+changes only the top's scan chains: every partition chain has ports of its
+own, and the top's flops form chains of at most 1,644 flops, so that one
+pattern shifts in 16.44 us in place of 131.52 us (design review, row 15).
+Its table of targets is the README's, and its records are
+runs/top_scan_eco_1_4.rst, runs/flat_opensta.rst, runs/survivors_1_4.rst and
+runs/release_1_4.rst.
 
 Release 1.3
 -----------
 
 Release 1.3 recovers the partition's area to the specification's 53% in the
-outline of release 1.0. Its table of targets is the README's, and its records
-are runs/area_breakdown.rst, runs/area_recovery_1_3.rst,
-runs/views_shift_gates.rst and runs/release_1_3.rst.
+outline of release 1.0. Registers that load under an enable sit behind clock
+gates (eco/1_3/rtl.patch), and the partition is placed and routed again with
+hold repaired to 5 ps and the cells of smaller drive allowed to layout
+repair (runs/area_recovery_1_3.rst). Its ports, behaviour and the top's
+layout are those of release 1.2. Both levels give SIGNOFF PASS with the
+release bars at commit ade2209, whose clean checkout ran ``make signoff-1_3
+SIGNOFF_FLAGS=--release`` (run release_1_3, runs/release_1_3.rst). One of its
+own checks missed there, so the run's release verdict failed (exit 2). The
+figures come from that run unless a row names another. Its records are
+runs/area_breakdown.rst, runs/area_recovery_1_3.rst,
+runs/views_shift_gates.rst and runs/release_1_3.rst. Release 1.4 hands over
+this partition unchanged.
+
+.. list-table:: Release 1.3
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - core clock setup at SS, hold at FF
+     - 0.909 ns, 0 ns
+     - partition +0.027 ns, +0.003 ns (1.2: +0.020, +0.014); top +0.056 ns,
+       +0.008 ns (as 1.2)
+     - sqrd_engine_1_3, sqrd_top_1_3
+   * - flat timing, views against flat
+     - 0 ns, within 10 ps
+     - setup +23.9 ps, hold +2.8 ps; every port of the eight partitions within
+       3.1 ps of the views
+     - ``make check-flat-1_3``
+   * - hand-off views read back
+     - within 2 ps of sign-off and flat
+     - 11 of 12 figures within 1.4 ps; flat setup 3.1 ps off, open
+       (signoff/pending)
+     - ``make check-views-1_3``
+   * - partition utilization
+     - 53%
+     - 52.83% in the 1.0 outline (1.2: 56.61%)
+     - sqrd_engine_1_3, ``make check-utilization-1_3``
+   * - partition pins and outline ([frozen] against 1.2)
+     - ports, pins, pin order, outline kept
+     - 0 changes; placement and clock tree are new
+     - sqrd_engine_1_3
+   * - top layout
+     - 1.0's
+     - DEF and netlist byte for byte 1.0's
+     - ``make check-top-frozen-1_3``; [frozen] on the netlist
+   * - function at the ports
+     - release 1.2's benches, unchanged
+     - 12 partition runs, 3 top runs and sign-off's benches (13 and 14
+       items) pass
+     - ``make check-engine-bench-1_3``, ``check-top-bench-1_3``
+   * - decompositions per microsecond, cycles a tone x lanes
+     - at least 183, at most 64
+     - 275, 32 x 2 = 64
+     - sqrd_engine_1_3 (bench)
+   * - recursion
+     - at most 16 cycles
+     - 6
+     - ``make check-recursion-1_3``
+   * - latency, back to back
+     - at most 248 cycles
+     - 141 cycles, as 1.2 (sign-off's bench figure; 1.2 measured 141 to 230
+       over the workload and block8 runs)
+     - sqrd_engine_1_3
+   * - static IR drop
+     - partition 1.0%, top 2.0%
+     - partition 0.26%, top 1.12%
+     - sqrd_engine_1_3, sqrd_top_1_3
+   * - power on the workload (TT)
+     - none
+     - 41.7 mW a partition (1.2: 45.2), 341 mW the block (1.2: 369)
+     - sqrd_engine_1_3, sqrd_top_1_3
+   * - cells, partition
+     - 54,000 at most
+     - 33,856 synthesized, 37,341 placed, 6,574 flops, 121 clock gates
+     - sqrd_engine_1_3
+   * - registers proved equal to the RTL
+     - every one
+     - final netlist 6,574 of 6,574; synthesized netlist 6,574 of 6,574
+       through the final netlist
+     - ``make check-equiv-registers-final-1_3``, ``check-equiv-registers-1_3``
+   * - mutants caught (all, control), coverage
+     - 85%, 70%; 90%, 90%
+     - partition 93.3%, 90%; top 93.3%, 100%; 100%, 100%
+     - sqrd_engine_1_3, sqrd_top_1_3
+   * - SLVT share
+     - at most 28%
+     - partition 17.1%, top 0.64%
+     - ``make check-slvt-1_3``
+
+What was open or weak in release 1.3, as its README stated it at the time:
+
+* ``make check-views-1_3`` reads the flat setup back at +27.0 ps against
+  +23.9 ps from ``make check-flat-1_3``. The two worst paths are different
+  lane paths inside the partitions, and the router's timer, which the flat
+  check uses, reads its path at +23.9 ps where OpenSTA reads +27.3 ps on the
+  same parasitics (signoff/pending).
+* The partition's hold margin at FF is +2.9 ps in sign-off (13.8 ps in
+  1.2), because hold is now repaired to 5 ps without padding.
+* Three of the partition's mutant survivors have no better test, because
+  the benches of this release are locked (runs/release_1_3.rst).
+* Releases 1.1 to 1.3 interleave three tones where the requirements plan
+  two, because no two-tone table exists for exact norms. The recursion bound
+  holds, but the change awaits acceptance (design review, row 19).
+* The whole ``make signoff`` of all four releases has not been run since
+  release 1.3 was added.
+* The synthesized netlists are proved equal to the RTL only through their
+  final netlists (runs/equiv_registers_1_2.rst).
+* The SRAM has a typical-only timing view, so the figures that rest on it
+  are estimates. The kit has no LVS deck, sign-off's DRC samples windows,
+  and the scan chains are not balanced.
+
+The view read-back miss was fixed at its cause in release 1.4: the flat
+check now times in OpenSTA as the read-back does (runs/flat_opensta.rst).
 
 Release 1.2
 -----------
