@@ -110,7 +110,7 @@ All 17 passed:
 * ``check-flat-1_4``: OpenSTA flat func setup +27.0 ps and hold +2.8 ps,
   shift setup +365.2 ps and hold +2.8 ps; every port of the eight
   partitions within 10 ps of the views in the router's timer (0
-  differences).
+  differences, worst 3.76 ps).
 * ``check-partition-1_4``: the partition's final DEF, netlist, LEF and
   three Liberty views equal the sums of run release_1_3.
 * ``check-utilization-1_3`` 52.83%, ``check-macros-1_4`` (no
