@@ -10,18 +10,24 @@ enter on the west edge in ``est_clk``, results leave on the east edge in
 bands kept for the modem's fabric. Ports, beat formats and behaviour are
 given in the Interface document.
 
-This note describes release 1.3. Its partition is laid out again in the
-outline of release 1.0 with the same pins, and its top keeps the layout of
-release 1.0 byte for byte, timed again through the new partition views. The
-outline, pins, fabric bands, supply mesh, bumps and the top's own scan chains
-are therefore those of release 1.0. The figures come from the sign-off runs
-of release 1.3 in run release_1_3 (``sqrd_engine_1_3`` and ``sqrd_top_1_3``,
-runs/release_1_3.rst) and from ``make handoff-figures-1_3`` on the same
-layouts, unless a figure names another run.
+This note describes release 1.4. It hands over the partition of release 1.3
+byte for byte (final DEF, netlist, LEF and Liberty views, ``make
+check-partition-1_4``) and changes only the top's scan chains. The change
+was made by ECO stages on the routed release 1.0 top, whose placement and
+clock tree are kept, so the outline, the functional pins, the fabric bands,
+the supply mesh and the bumps are those of release 1.0.
+
+The figures come from run release_1_4, which signed off both levels of
+release 1.4 with the release bars (``sqrd_engine_1_4`` and ``sqrd_top_1_4``)
+and ran the release's own checks. Its partition sign-off judged the layout
+of release 1.3 again, so the partition's figures are those of that layout.
+A figure that rests on another run names it. Coordinates are in um from the
+lower left corner of the die.
+
 The figures that are read from the layout or from timing are printed by
-``make handoff-figures-1_3`` (``scripts/handoff_figures.py`` and
-``scripts/handoff_figures.tcl``), and we rerun it whenever a level is
-rebuilt. Coordinates are in um from the lower left corner of the die.
+``make handoff-figures-1_4`` (``scripts/handoff_figures.py`` and
+``scripts/handoff_figures.tcl``), here on the build of run release_1_4, and
+we rerun it whenever a level is rebuilt.
 
 Operation
 ---------
@@ -35,10 +41,11 @@ decompositions per microsecond, against the 183 that the modem needs.
    :header-rows: 1
 
    * - Item
-     - Release 1.3
+     - Release 1.4
    * - latency, beat 0 of a tone in to beat 0 of its result out
-     - 141 to 230 cycles back to back (limit 248, 225.4 ns), 139 to 675
-       cycles with ``det_ready`` low at random
+     - 133 to 230 cycles back to back (limit 248, 225.4 ns; workload run
+       141 to 220, block8 run 133 to 230), 138 to 675 cycles with
+       ``det_ready`` low at random (sign-off's bench, run release_1_4)
    * - ``sts_norm_clamp``
      - always 0, because every norm is taken from its working column (the
        pin stays for the interface)
@@ -55,6 +62,25 @@ The latency figures are the bench's (runs ``workload``, ``block8`` and
 ``backpressure``), measured from the transfer of beat 0 on ``est_*`` to the
 transfer of beat 0 on ``det_*``. The power is sign-off's on the workload run
 (700 tones back to back) at the typical corner.
+
+Changes since release 1.3
+-------------------------
+
+Release 1.4 changes only the top's scan ports and chains. Each chain of each
+partition now has a pair of top ports of its own, and the top's own flops
+form four chains of at most 1,608 flops, so the block has 36 chains in place
+of six and the longest holds 1,644 flops in place of 13,152. The 72 scan ports
+stand on the edge nearest their chain ends, including the north and south
+edges, which carried no pins before.
+
+The ECO added 61 cells to the routed top (2 chain end buffers, 20 buffers at
+new scan inputs, 22 slew and load buffers and 17 hold buffers) and removed
+8 repeaters of the old chain links from ``u_engine3`` to ``u_engine4``. No
+other cell moved or changed size, and the clock tree is release 1.0's.
+Nothing changes in the functional mode. The functional ports keep their
+pins, layer and order (``make check-top-ports-1_4``), and the behaviour,
+latency and throughput are those of release 1.3. The partition is release
+1.3's, unchanged.
 
 Changes since release 1.2
 -------------------------
@@ -104,19 +130,48 @@ Outline
      - signals on M1 to M7 (M7 outside the fabric bands), supply mesh on M8
        and M9
 
-The outline is a rectangle and every pin is on the west or east edge. The
-north and south edges carry no pins.
+The outline is a rectangle. The functional pins are all on the west and
+east edges, and the north and south edges carry scan pins only.
 
 Pins
 ----
 
-All 541 signal pins are on M4, 0.084 um long into the die and 0.024 um
-wide, with their centres on the M4 tracks (y = 0.012 + 0.048 n) at a pitch
-of 0.48 um (ten tracks). West pins span x = 0 to 0.084, east pins
-x = 589.740 to 589.824. The tables give pin centres from south to north,
-and a bus runs with rising bit number northward.
+The block has 601 signal pins, 529 functional and 72 scan pins.
 
-West edge, 270 pins from y = 79.884 to 209.004:
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Scan pins among them
+   * - west
+     - M4
+     - 282
+     - 19
+   * - east
+     - M4
+     - 283
+     - 17
+   * - south
+     - M7
+     - 19
+     - 19
+   * - north
+     - M7
+     - 17
+     - 17
+
+West and east pins are 0.084 um long into the die and 0.024 um wide, with
+their centres on the M4 tracks (y = 0.012 + 0.048 n) at a pitch of 0.48 um
+(ten tracks) without a gap along each edge. West pins span x = 0 to 0.084,
+east pins x = 589.740 to 589.824. The tables give pin centres from south to
+north, and a bus runs with rising bit number northward. The functional pins
+stand where they stood in release 1.0. The scan pins take the old scan
+places (seven on the west edge, five on the east edge) and the places next
+to the ends of the data pin rows.
+
+West edge, 282 pins from y = 78.444 to 213.324:
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +180,10 @@ West edge, 270 pins from y = 79.884 to 209.004:
      - Count
      - First y
      - Last y
+   * - ``scan_in[33]``, ``scan_in[32]``, ``scan_out[3]`` (in this order)
+     - 3
+     - 78.444
+     - 79.404
    * - ``est_data[0]`` to ``est_data[127]``
      - 128
      - 79.884
@@ -134,20 +193,26 @@ West edge, 270 pins from y = 79.884 to 209.004:
      - 7
      - 141.324
      - 144.204
-   * - ``scan_in[0]`` to ``scan_in[5]``
-     - 6
+   * - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``,
+       ``scan_in[2]``, ``scan_out[2]``, ``scan_in[3]`` (in this order)
+     - 7
      - 144.684
-     - 147.084
-   * - ``scan_out[4]``
-     - 1
-     - 147.564
      - 147.564
    * - ``est_data[128]`` to ``est_data[255]``
      - 128
      - 148.044
      - 209.004
+   * - ``scan_in[16]``, ``scan_out[16]`` and so on to ``scan_in[19]``,
+       ``scan_out[19]`` (in pairs)
+     - 8
+     - 209.484
+     - 212.844
+   * - ``scan_out[32]``
+     - 1
+     - 213.324
+     - 213.324
 
-East edge, 271 pins from y = 79.644 to 209.244:
+East edge, 283 pins from y = 77.724 to 213.084:
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +221,11 @@ East edge, 271 pins from y = 79.644 to 209.244:
      - Count
      - First y
      - Last y
+   * - ``scan_out[35]``, ``scan_out[15]``, ``scan_in[15]``,
+       ``scan_out[14]`` (in this order)
+     - 4
+     - 77.724
+     - 79.164
    * - ``det_data[0]`` to ``det_data[127]``
      - 128
      - 79.644
@@ -170,18 +240,86 @@ East edge, 271 pins from y = 79.644 to 209.244:
      - 8
      - 142.044
      - 145.404
-   * - ``scan_out[0]`` to ``scan_out[3]``
-     - 4
+   * - ``scan_in[12]``, ``scan_out[12]``, ``scan_in[13]``,
+       ``scan_out[13]``, ``scan_in[14]`` (in this order)
+     - 5
      - 145.884
-     - 147.324
-   * - ``scan_out[5]``
-     - 1
-     - 147.804
      - 147.804
    * - ``det_data[128]`` to ``det_data[255]``
      - 128
      - 148.284
      - 209.244
+   * - ``scan_in[28]``, ``scan_out[28]`` and so on to ``scan_in[31]``,
+       ``scan_out[31]`` (in pairs)
+     - 8
+     - 209.724
+     - 213.084
+
+North and south pins are on M7, 0.084 um long into the die and 0.032 um
+wide, with their centres on the vertical M7 tracks (x = 0.016 + 0.064 n).
+South pins span y = 0 to 0.084, north pins y = 288.816 to 288.900. They
+stand on free tracks outside the fabric bands and the M7 supply straps,
+clear of their wide-metal spacing and at least two tracks (0.128 um) apart,
+so the spacing along these edges is not regular. Each pin stands at the x of
+the chain end that it serves, or on the nearest free track, and its net
+runs to the chain end on M6 and M7 over the partition between them. The
+tables give pin centres from west to east.
+
+South edge, 19 pins from x = 165.776 to 381.008:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins (in this order)
+     - Count
+     - x
+   * - ``scan_in[34]``, ``scan_out[33]``
+     - 2
+     - 165.776, 167.312
+   * - ``scan_in[7]``, ``scan_in[6]``, ``scan_in[4]``, ``scan_in[5]``,
+       ``scan_out[4]``
+     - 5
+     - 227.984, 228.752, 228.880, 229.072, 229.264
+   * - ``scan_out[5]`` to ``scan_out[7]``
+     - 3
+     - 233.552, 233.680, 233.808
+   * - ``scan_in[8]`` to ``scan_in[11]``
+     - 4
+     - 358.480, 358.672, 358.864, 359.056
+   * - ``scan_out[8]`` to ``scan_out[11]``
+     - 4
+     - 360.656, 360.848, 361.040, 361.872
+   * - ``scan_out[34]``
+     - 1
+     - 381.008
+
+North edge, 17 pins from x = 227.984 to 381.008:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins (in this order)
+     - Count
+     - x
+   * - ``scan_in[23]``, ``scan_in[22]``, ``scan_in[20]``, ``scan_in[21]``,
+       ``scan_out[20]``
+     - 5
+     - 227.984, 228.752, 228.880, 229.072, 229.264
+   * - ``scan_out[21]`` to ``scan_out[23]``
+     - 3
+     - 233.552, 233.680, 233.808
+   * - ``scan_in[24]`` to ``scan_in[27]``
+     - 4
+     - 358.480, 358.672, 358.864, 359.056
+   * - ``scan_out[24]`` to ``scan_out[27]``
+     - 4
+     - 360.656, 360.848, 361.040, 361.872
+   * - ``scan_in[35]``
+     - 1
+     - 381.008
+
+A north or south pin is reached on M7 at the die edge, along the pin's own
+track, which lies outside every fabric band.
 
 Both clocks enter level with the spine between the rows of partitions, which
 their trees follow.
@@ -214,9 +352,11 @@ height.
 A band runs from 16 nm left of its first track's centre to 16 nm right of
 its last, so the fabric must keep its wires on the band's own tracks at the
 kit's 32 nm width. The block may route on the tracks next to a band at the
-normal spacing. No wire or via of the block lies in a band, supply included,
-which ``scripts/check_top_floorplan.py`` checks on the floorplan, placed,
-routed and final DEF. M8 and M9 carry only the block's supply mesh.
+normal spacing. No wire, via or pin of the block lies in a band, supply
+included. ``scripts/check_top_floorplan.py`` checks the wires and vias on
+the floorplan, placed, routed and final DEF of release 1.0 and on the final
+DEF of release 1.4, where ``scripts/check_scan_pins.py`` also checks every
+scan pin against the bands. M8 and M9 carry only the block's supply mesh.
 
 Supply
 ------
@@ -228,16 +368,16 @@ x = 4.608 + 6.144 k (k = 0 to 95).
 
 The mesh was designed and signed off for a checkerboard of bumps with
 16 um pads, 24 columns by 12 rows at a pitch of 24.576 um in both
-directions. Bump
-(i, j) is centred at x = 12.288 + 24.576 i, y = 9.282 + 24.576 j, and it is
-VDD where i + j is even and VSS where it is odd. Each bump feeds the M9
-straps of its net under its pad at five points a strap, at its centre and
-3 and 6 um above and below it. Points closer than 3.072 um to the core edge
-are left out, because the straps end at their last via to M8. Sign-off's
-drop analysis takes ideal supplies at exactly these points, which the
-floorplan writes to ``build/sqrd_top/power_sources.toml`` and make copies to
-``signoff/sqrd_top.power.toml``. The chip must feed the M9 straps at these
-points or more densely, since the drop figures below hold only for them.
+directions. Bump (i, j) is centred at x = 12.288 + 24.576 i,
+y = 9.282 + 24.576 j, and it is VDD where i + j is even and VSS where it is
+odd. Each bump feeds the M9 straps of its net under its pad at five points a
+strap, at its centre and 3 and 6 um above and below it. Points closer than
+3.072 um to the core edge are left out, because the straps end at their last
+via to M8. Sign-off's drop analysis takes ideal supplies at exactly these
+points, which the floorplan writes to ``build/sqrd_top/power_sources.toml``
+and make copies to ``signoff/sqrd_top.power.toml``. The chip must feed the M9
+straps at these points or more densely, since the drop figures below hold
+only for them.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +401,8 @@ Current and drop
 The power is sign-off's figure on the bench's workload run
 (``test=workload``, 700 tones back to back, mode ``func``) at the typical
 corner, where each partition counts with the power of its own run. The
-current per rail is that power divided by 0.7 V.
+current per rail is that power divided by 0.7 V. Both rows are from run
+release_1_4 (``sqrd_engine_1_4`` and ``sqrd_top_1_4``).
 
 .. list-table::
    :header-rows: 1
@@ -298,12 +439,11 @@ current per rail is that power divided by 0.7 V.
 On average each feed point carries 0.35 mA and each bump 3.38 mA. The two
 levels' drops are added at their worst points, which lie in different
 places, so the sum is an upper bound. Of the requirements' 3% per rail,
-1.62% of each rail (11.4 mV) is not used by the block.
-The budgets of the two levels take the whole 3%, so this is margin measured
-on the layout, not a share that the plan gives away. The drop inside the
-chip's grid up to the feed points comes on top of both levels' figures.
-The SRAM power rests on a typical-only view and 4 mW a macro, so the power
-and the drop are estimates.
+1.62% of each rail (11.4 mV) is not used by the block. The budgets of the
+two levels take the whole 3%, so this is margin measured on the layout, not
+a share that the plan gives away. The drop inside the chip's grid up to the
+feed points comes on top of both levels' figures. The SRAM power rests on a
+typical-only view and 4 mW a macro, so the power and the drop are estimates.
 
 Clocks
 ------
@@ -312,18 +452,19 @@ Clocks
 each other. In the ``shift`` mode both run at 10 ns. Each has one tree from
 its pin: ``core_clk`` along the spine to the top's flops and the eight
 partitions' clock pins, ``est_clk`` in the west strip to the crossing FIFO.
+The trees are release 1.0's, and the scan ECO changed no clock net.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The insertion delays were measured by ``scripts/handoff_figures.tcl`` on the
-layouts of release 1.3. It times the hierarchy flat, with the top netlist
-and the eight partition netlists and the parasitics of both levels' sign-off
-runs, so the partitions' own trees are counted sink by sink. A sink is
-a flop or an SRAM clock pin. The figures are from the clock pin of the
-block, with a ``BUFx4_ASAP7_75t_R`` driving it, and without the 5% OCV
-derate that timing adds. Least is the earliest arrival over the sinks, most
-the latest.
+layouts of release 1.4 (``make handoff-figures-1_4``, run release_1_4). It
+times the hierarchy flat, with the top netlist and the eight partition
+netlists and the parasitics of both levels' sign-off runs, so the
+partitions' own trees are counted sink by sink. A sink is a flop or an SRAM
+clock pin. The figures are from the clock pin of the block, with a
+``BUFx4_ASAP7_75t_R`` driving it, and without the 5% OCV derate that timing
+adds. Least is the earliest arrival over the sinks, most the latest.
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +478,9 @@ the latest.
    * - ``core_clk``
      - SS
      - 56,655
-     - 533.0
-     - 609.9
-     - 76.9
+     - 532.7
+     - 610.0
+     - 77.3
    * - ``core_clk``
      - FF
      - 56,655
@@ -349,13 +490,13 @@ the latest.
    * - ``est_clk``
      - SS
      - 1,608
-     - 190.6
-     - 217.2
-     - 26.6
+     - 190.9
+     - 217.3
+     - 26.4
    * - ``est_clk``
      - FF
      - 1,608
-     - 96.8
+     - 96.9
      - 113.0
      - 16.1
 
@@ -368,43 +509,52 @@ The ``core_clk`` sinks by group:
      - SS (ps)
      - FF (ps)
    * - the top's flops (4,031)
-     - 536.6 to 594.8
-     - 306.2 to 340.9
+     - 536.6 to 594.6
+     - 306.4 to 340.7
    * - the partitions' flops (52,592)
-     - 533.0 to 609.9
-     - 306.4 to 351.8
+     - 532.7 to 610.0
+     - 306.2 to 351.8
    * - SRAM clock pins (32)
-     - 552.3 to 601.4
-     - 314.1 to 350.7
+     - 552.0 to 601.5
+     - 313.9 to 350.7
 
-The earliest sink at SS lies inside a partition (``u_engine5``) and at FF in
-the top's gather stage of column 2. The latest at both corners lies in
-``u_engine3``, a pending norm register at SS and a reciprocal register
-behind its clock gate at FF. The partitions' flops arrive on average 15 ps
-(SS) and 10 ps (FF) after the top's, where release 1.2 clocked them slightly
-ahead, because the registers behind the new clock gates sit one gate deeper
-in the tree. The
-views give the partition ports within 3.1 ps of flat timing
-(``make check-flat-1_3``, run release_1_3).
+The earliest sink at both corners lies in the input stage of ``u_engine5``.
+The latest at both corners lies in ``u_engine3``, a pending norm register at
+SS and a reciprocal register behind its clock gate at FF. The partitions'
+flops arrive on average 15 ps (SS) and 10 ps (FF) after the top's, where
+release 1.2 clocked them slightly ahead, because the registers behind the
+new clock gates sit one gate deeper in the tree. The partition's views
+follow flat timing at its ports closely (section Views).
 
 Skew
 ~~~~
 
-Sign-off (sqrd_top_1_3, as in release 1.0) reads a clock skew of 32.2 ps over the top's own
-registers, and a port skew of 8.5 ps for the registers on port paths
-against their mean arrival. The clock slew at the registers is 30.5 ps.
+In ``func`` sign-off (``sqrd_top_1_4``, run release_1_4) reads setup
++56.6 ps at SS and hold +8.5 ps at FF at the top (release 1.3: +55.7 ps and
++8.5 ps). It reads a clock skew of 32.3 ps over the top's own registers
+(32.2 ps in 1.3), and a port skew of 9.7 ps for the registers on port paths
+against their mean arrival (8.5 ps in 1.3). The worst of these is
+``u_gather.g_column[1].u_stage.u_main.q[119]``, the first flop of chain 35,
+which now stands on a port path. The clock slew at the registers is
+30.5 ps.
+
 Between the top's flops and the partitions' flops the spread is larger
-(table above), and flat timing of the whole hierarchy meets with it: setup
-+23.9 ps at SS and hold +2.8 ps at FF in ``func`` (``make check-flat-1_3``).
-Both worst paths lie inside a partition.
+(table above), and flat timing of the whole hierarchy meets with it (``make
+check-flat-1_4``, run release_1_4). OpenSTA, which gives the flat
+reference, reads setup +27.0 ps at SS and hold +2.8 ps at FF in ``func``,
+and +365.2 ps and +2.8 ps in ``shift``. Both worst ``func`` paths lie inside
+a partition. The router's timer reads +23.9 ps for the same flat ``func``
+setup, mainly because it adds a term where one net drives two inputs of a
+gate (run record Flat timing in OpenSTA).
 
 Port budgets
 ~~~~~~~~~~~~
 
 The budgets below are the delays outside the block, from
-``constraints/sqrd_top.func.sdc`` and ``constraints/sqrd_top.shift.sdc``.
-Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
-4 fF.
+``constraints/sqrd_top_1_4.func.sdc`` and
+``constraints/sqrd_top_1_4.shift.sdc``. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 4 fF, the scan ports
+included.
 
 .. list-table::
    :header-rows: 1
@@ -439,12 +589,12 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
      - ``core_clk``
      - 450
      - 0
-   * - ``scan_in``, ``scan_out`` of chains 0 to 3 and 5
+   * - ``scan_in``, ``scan_out`` of chains 0 to 31 and 33 to 35
      - in, out
      - ``core_clk``
      - 200 in ``func``, 2,000 in ``shift``
      - 0
-   * - ``scan_in[4]``, ``scan_out[4]``
+   * - ``scan_in[32]``, ``scan_out[32]``
      - in, out
      - ``est_clk``
      - 200 in ``func``, 2,000 in ``shift``
@@ -478,15 +628,16 @@ clock pins earlier than those registers by the mean insertion below.
      - 408.1
      - 320.7
    * - ``est_clk``
-     - 205.6
-     - 141.3
-     - 105.7
+     - 205.8
+     - 141.4
+     - 105.8
 
-These are sign-off's mean arrivals over the top's registers (sqrd_top_1_3;
-release 1.2 read 559.9 ps at SS).
-The flat session of ``scripts/handoff_figures.tcl`` on the layouts of 1.3
-gives a mean of 559.9 and 320.5 ps over the top's ``core_clk`` flops and
-205.1 and 105.5 ps for ``est_clk`` at SS and FF, without the derate.
+These are sign-off's mean arrivals over the top's registers (``sqrd_top_1_4``,
+run release_1_4). Release 1.3 read the same for ``core_clk`` and 205.6, 141.3
+and 105.7 ps for ``est_clk``. The flat session of
+``scripts/handoff_figures.tcl`` on the same layouts gives a mean of 559.9
+and 320.5 ps over the top's ``core_clk`` flops and 205.3 and 105.6 ps for
+``est_clk`` at SS and FF, without the derate.
 
 Resets
 ------
@@ -520,65 +671,197 @@ section Resets. In short:
 Test
 ----
 
-The block has full scan with six chains, none of which crosses between the
-clocks. ``scan_en`` set to 1 shifts every chain, and every clock gate
-(``ICGx1_ASAP7_75t_R``, 27 at the top and 28 in each partition, 251 in all)
-has its SE pin on ``scan_en``, so gated registers shift as well. In shift
-both clocks run at 10 ns (100 MHz), and both must be pulsed, since chain 4
-is in ``est_clk``. ``scan_en`` is timed as a static input, bounded at
-909 ps from the pin to every flop and clock gate, so it settles well within
-one shift cycle. The SRAMs are not on any chain.
+The block has full scan with 36 chains, none of which crosses between the
+clocks. Chain 4p + c is chain c of ``u_engine<p>`` (p = 0 to 7, c = 0 to 3)
+on ``scan_in[4p+c]`` and ``scan_out[4p+c]``. Chain 32 holds the top's
+``est_clk`` flops, and chains 33 to 35 hold its ``core_clk`` flops in three
+consecutive parts. ``scan_en`` set to 1 shifts every chain, and every clock
+gate (``ICGx1_ASAP7_75t_R``, 27 at the top and 121 in each partition, 995 in
+all) has its SE pin on ``scan_en``, so gated registers shift as well. In
+shift both clocks run at 10 ns (100 MHz), and both must be pulsed, since
+chain 32 is in ``est_clk``. The SRAMs are not on any chain.
+
+``scan_en`` is timed as a static input, bounded at 909 ps from the pin to
+every flop and clock gate in ``func``. The tester must change it at least
+one shift cycle before a capture edge, because the change itself is not
+timed between the modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Partition chain or contents
+     - Clock
+     - Flops
+     - Inverts
+     - In, out
+   * - 0, 2
+     - ``u_engine0`` chains 0, 2
+     - ``core_clk``
+     - 1,643
+     - yes
+     - west, west
+   * - 1, 3
+     - ``u_engine0`` chains 1, 3
+     - ``core_clk``
+     - 1,644
+     - no
+     - west, west
+   * - 4, 6
+     - ``u_engine1`` chains 0, 2
+     - ``core_clk``
+     - 1,643
+     - yes
+     - south, south
+   * - 5, 7
+     - ``u_engine1`` chains 1, 3
+     - ``core_clk``
+     - 1,644
+     - no
+     - south, south
+   * - 8, 10
+     - ``u_engine2`` chains 0, 2
+     - ``core_clk``
+     - 1,643
+     - yes
+     - south, south
+   * - 9, 11
+     - ``u_engine2`` chains 1, 3
+     - ``core_clk``
+     - 1,644
+     - no
+     - south, south
+   * - 12, 14
+     - ``u_engine3`` chains 0, 2
+     - ``core_clk``
+     - 1,643
+     - yes
+     - east, east
+   * - 13, 15
+     - ``u_engine3`` chains 1, 3
+     - ``core_clk``
+     - 1,644
+     - no
+     - east, east
+   * - 16, 18
+     - ``u_engine4`` chains 0, 2
+     - ``core_clk``
+     - 1,643
+     - yes
+     - west, west
+   * - 17, 19
+     - ``u_engine4`` chains 1, 3
+     - ``core_clk``
+     - 1,644
+     - no
+     - west, west
+   * - 20, 22
+     - ``u_engine5`` chains 0, 2
+     - ``core_clk``
+     - 1,643
+     - yes
+     - north, north
+   * - 21, 23
+     - ``u_engine5`` chains 1, 3
+     - ``core_clk``
+     - 1,644
+     - no
+     - north, north
+   * - 24, 26
+     - ``u_engine6`` chains 0, 2
+     - ``core_clk``
+     - 1,643
+     - yes
+     - north, north
+   * - 25, 27
+     - ``u_engine6`` chains 1, 3
+     - ``core_clk``
+     - 1,644
+     - no
+     - north, north
+   * - 28, 30
+     - ``u_engine7`` chains 0, 2
+     - ``core_clk``
+     - 1,643
+     - yes
+     - east, east
+   * - 29, 31
+     - ``u_engine7`` chains 1, 3
+     - ``core_clk``
+     - 1,644
+     - no
+     - east, east
+   * - 32
+     - the top's ``est_clk`` flops (chain 4 of release 1.3)
+     - ``est_clk``
+     - 1,608
+     - no
+     - west, west
+   * - 33
+     - first part of the top's ``core_clk`` flops
+     - ``core_clk``
+     - 1,343
+     - yes
+     - west, south
+   * - 34
+     - second part
+     - ``core_clk``
+     - 1,344
+     - no
+     - south, south
+   * - 35
+     - third part
+     - ``core_clk``
+     - 1,344
+     - no
+     - north, east
+
+An inverting chain delivers at ``scan_out`` the complement of the bit that
+was shifted in. The top's chains start and end at these flops:
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
-     - Clock
-     - Flops
-     - Inverts
-     - In, out
-   * - 0
-     - ``core_clk``
-     - 13,144
-     - no
-     - west, east
-   * - 1
-     - ``core_clk``
-     - 13,152
-     - no
-     - west, east
-   * - 2
-     - ``core_clk``
-     - 13,144
-     - no
-     - west, east
-   * - 3
-     - ``core_clk``
-     - 13,152
-     - no
-     - west, east
-   * - 4
-     - ``est_clk``
-     - 1,608
-     - no
-     - west, west
-   * - 5
-     - ``core_clk``
-     - 4,031
-     - yes
-     - west, east
+     - First flop
+     - Last flop
+   * - 32
+     - ``u_est_fifo.g_entry[7].u_entry.q[33]``
+     - ``u_est_fifo.g_entry[6].u_entry.q[1]``
+   * - 33
+     - ``u_est_fifo.u_head.q[19]``
+     - ``u_scatter.g_column[1].u_stage.u_main.q[133]``
+   * - 34
+     - ``u_scatter.g_column[1].u_stage.u_skid.q[64]``
+     - ``u_gather.g_column[1].u_stage.u_main.q[114]``
+   * - 35
+     - ``u_gather.g_column[1].u_stage.u_main.q[119]``
+     - ``u_gather.g_column[3].u_stage.out_valid``
 
-Chains 0 to 3 run through the matching chain of ``u_engine0`` to
-``u_engine7``, and chains 4 and 5 hold the top's own flops. The lengths were
-counted by ``scripts/scan_chains.py`` on the final netlists of
-release 1.3, whose partitions hold 6,574 flops each (5,758 in release 1.0).
-One pattern takes 13,152 shift cycles, or 131.5 us at 100 MHz. The plan (Top level, section Scan) explains why the chains are not
-balanced and what we recommend.
+The lengths, inversions and end flops were traced by
+``scripts/scan_chains.py`` on the final netlists of release 1.4 (``make
+check-chains-1_4``, run release_1_4), which also found each chain in one clock and no chain
+ending on the first stage of a synchronizer. The partitions hold 6,574 flops
+each and the top 5,639, 58,231 in all. One pattern takes as many shift
+cycles as the longest chain has flops, 1,644 cycles or 16.44 us at 100 MHz,
+against 13,152 cycles and 131.52 us in release 1.3. Fully balanced chains
+would take 1,618 cycles. The plan (Top level, section Scan) gives the
+reasons for the chain layout.
 
-The shift simulation through all six chains passed on release 1.3
-(``make check-scan-1_3``), and sign-off timed the ``shift`` mode (setup
-+0.365 ns at SS, hold +0.008 ns at FF). No test patterns have been generated, capture has not been simulated,
-and there is no fault coverage figure.
+The shift simulation passed on the final netlists of release 1.4 and the
+partition of release 1.3 (``make check-scan-1_4``, run release_1_4). It
+runs the netlists
+without cell delays, with both clocks at 10 ns, ``scan_en`` at 1 and both
+resets released, and drives a pseudo-random stream into every ``scan_in``
+for 3,304 cycles. Every ``scan_out`` must turn known exactly after its
+chain's length and then match its input of that many cycles before,
+complemented where the chain inverts.
+
+Sign-off timed the ``shift`` mode (run release_1_4) at setup +365.2 ps at SS
+and hold +8.5 ps at FF. Both worst paths start at functional ports, and the
+worst path to a scan output has 7.5 ns of setup slack at SS. No test
+patterns have been generated, capture has not been simulated, and there is
+no fault coverage figure.
 
 The memory change
 -----------------
@@ -623,8 +906,12 @@ same three lines and one more, for the flow's own marker file ``.complete``.
 Note that on a kit that no longer ships ``fakeram_256x128`` the script stops
 with an error, and it must be changed then.
 
-The results below show the change in release_1. Release 1.3 gives the same
-for the macros (``make check-macros-1_3``) and the throughput.
+The results below show the change in run release_1 (release 1.0). For
+release 1.4 the script of ``make check-macros-1_4`` finds no
+``fakeram_256x128`` in the synthesized and final netlists of both levels and
+four ``fakeram_256x64`` in each partition netlist. Sign-off's bench reads 32
+cycles a tone on two lanes and 275 decompositions per us, as in release 1.3
+(run release_1_4).
 
 .. list-table::
    :header-rows: 1
@@ -652,14 +939,16 @@ Views
 -----
 
 The block is handed over as two levels, the partition ``sqrd_engine`` and the
-top ``sqrd_top`` with its eight partition instances. ``make views-1_3`` writes
-every view of release 1.3 from the final databases and the two sign-off runs
-into ``build/release_1_3/views/sqrd_engine`` and
-``build/release_1_3/views/sqrd_top`` (``make views-1_2`` and ``make views`` do
-the same for releases 1.2 and 1.0). Nothing there is committed, and the
-command rebuilds a view whenever a final database or a sign-off run changes.
-Times in the Liberty, SDC and SPEF views follow the ASAP7 libraries (ps and
-fF in Liberty and SDC, ns and pF in SPEF).
+top ``sqrd_top`` with its eight partition instances. ``make views-1_4`` writes
+every view of release 1.4 from the final databases and the two sign-off runs
+into ``build/release_1_4/views/sqrd_engine`` and
+``build/release_1_4/views/sqrd_top`` (``make views-1_3``, ``make views-1_2``
+and ``make views`` do the same for the earlier releases). The partition's
+LEF and Liberty views of release 1.4 are release 1.3's byte for byte
+(``make check-partition-1_4``). Nothing there is committed, and the command
+rebuilds a view whenever a final database or a sign-off run changes. Times in
+the Liberty, SDC and SPEF views follow the ASAP7 libraries (ps and fF in
+Liberty and SDC, ns and pF in SPEF).
 
 .. list-table::
    :header-rows: 1
@@ -692,13 +981,20 @@ fF in Liberty and SDC, ns and pF in SPEF).
      - ``write_sdc`` after the committed SDC of the mode is read with the
        clock tree marked as built
 
+The top's views of release 1.4 are written from its 1.4 final database,
+which holds the 72 scan pins on all four edges. Run release_1_4 wrote and
+read back the views of both levels.
+
 In release 1.0 the partition's Liberty views came from the router's
 extraction, which reads about a tenth more wire capacitance than sign-off's.
 Since release 1.2 they are written from sign-off's own parasitics, so the top
 is timed through the views on the same wires as flat timing reads. Every port
-of the eight partitions is then within 3.1 ps of flat timing (``make
-check-flat-1_3``), against 10.2 ps with the router's extraction in release
-1.2 (runs/views_signoff_parasitics.rst).
+of the eight partitions is then within 3.8 ps of flat timing (``make
+check-flat-1_4``, run release_1_4), against 10.2 ps with the router's
+extraction in release 1.2 (run record Partition views on sign-off's
+parasitics). The largest difference is at ``scan_out[0]`` of ``u_engine1``
+in ``func`` setup. The ports are compared in the router's timer, which wrote
+the views (run record Flat timing in OpenSTA).
 
 Both timing models are written from the functional constraints with the
 ``set_driving_cell`` lines left out, because the model would otherwise count
@@ -742,32 +1038,120 @@ What the views rest on:
   of the ``ICGx1_ASAP7_75t_R`` clock gates are left at X
   (``set_logic_dc``, by a query that also finds the gates inside the
   partitions in a flat session). With SE at 1, OpenSTA would pass no rising
-  edge through the gates and leave the registers behind them untimed
-  (runs/views_shift_gates.rst). The functional SDC is not affected.
+  edge through the gates and leave the registers behind them untimed (run
+  record Clock gates in the shift-mode views). The functional SDC is not
+  affected.
 
-``make check-views-1_3`` reads the views back in OpenSTA from
-``build/release_1_3/views`` alone, each level on its own and the hierarchy
+``make check-views-1_4`` reads the views back in OpenSTA from
+``build/release_1_4/views`` alone, each level on its own and the hierarchy
 flat, and compares the worst setup (slow corner) and hold (fast corner) with
 sign-off and with the flat check. It is one of the release's own checks. In
-run release_1_3, 11 of the 12 figures agree within 1.4 ps, the shift figures
-included. The flat setup reads +27.0 ps against +23.9 ps from the flat check,
-whose worst path is another lane path inside a partition, timed in the
-router's timer (signoff/pending).
+run release_1_4 every figure agreed within 2 ps, and the largest difference
+was 1.4 ps (partition ``shift`` setup). The reference of a level is its
+sign-off, and that of the flat hierarchy is the OpenSTA flat session of the
+flat check.
+
+.. list-table:: View read-back, run release_1_4 (slack in ps)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Check
+     - Reference
+     - Read back
+     - Difference
+   * - ``sqrd_engine``
+     - ``func``
+     - setup
+     - +27.0
+     - +27.0
+     - 0.0
+   * - ``sqrd_engine``
+     - ``func``
+     - hold
+     - +2.9
+     - +2.9
+     - 0.0
+   * - ``sqrd_engine``
+     - ``shift``
+     - setup
+     - +7,754.4
+     - +7,753.0
+     - -1.4
+   * - ``sqrd_engine``
+     - ``shift``
+     - hold
+     - +2.9
+     - +2.9
+     - 0.0
+   * - ``sqrd_top``
+     - ``func``
+     - setup
+     - +56.6
+     - +57.1
+     - +0.5
+   * - ``sqrd_top``
+     - ``func``
+     - hold
+     - +8.5
+     - +8.0
+     - -0.5
+   * - ``sqrd_top``
+     - ``shift``
+     - setup
+     - +365.2
+     - +365.2
+     - 0.0
+   * - ``sqrd_top``
+     - ``shift``
+     - hold
+     - +8.5
+     - +8.0
+     - -0.5
+   * - flat
+     - ``func``
+     - setup
+     - +27.0
+     - +27.0
+     - 0.0
+   * - flat
+     - ``func``
+     - hold
+     - +2.8
+     - +2.8
+     - 0.0
+   * - flat
+     - ``shift``
+     - setup
+     - +365.2
+     - +365.2
+     - 0.0
+   * - flat
+     - ``shift``
+     - hold
+     - +2.8
+     - +2.8
+     - 0.0
+
+Setup is read at the slow corner and hold at the fast corner.
 
 Limits of the sign-off
 ----------------------
 
-Release 1.3's levels passed every check of sign-off with the release bars in
-run release_1_3 (runs/release_1_3.rst). The limits below held for every
-release:
+Both levels of release 1.4 passed every check of sign-off with the release
+bars in run release_1_4 (run record Release 1.4: top scan chains). The
+top's ``levels`` check read the partition's report of the same run.
+
+The limits below held for every release:
 
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device. At the top the partitions were traced
   to their pins and not checked inside, and the SRAMs have no layout of
   their own (LEF pins only).
 * DRC ran on sampled windows of the die, 37 of 182 for the partition and
-  343 of 1,711 for the top. Markers in the rules that stock blocks also
-  break (18,801 in the 1.3 partition, 494,476 at the 1.3 top) are not judged.
+  343 of 1,711 for the top (run release_1_4). Markers in the rules that
+  stock blocks also break (18,801 in the partition, 494,538 at the top) are
+  not judged.
 * The kit has no antenna rules, so antennas were not checked.
 * The SRAM has a typical-only timing view, derated by 10% at every corner.
   Store timing, SRAM power, the block's power and the IR drop are estimates.
@@ -777,19 +1161,24 @@ release:
   out.
 * Equivalence was checked with ``scan_en`` at 0 and the scan outputs left
   out. The scan path is covered by the shift simulation only.
+* Sign-off's RTL check of the partition proved the next states of 5,389 of
+  its 6,574 registers and left the rest (products, squares and norm sums)
+  to 64 random runs of 20,000 cycles, which found no difference (run
+  release_1_4). Our register-by-register proof of the same netlists
+  decided all 6,574 (``make check-equiv-registers-final-1_3``).
 
 Refreshing the figures
 ----------------------
 
-``make handoff-figures-1_3`` (``make handoff-figures-1_2`` and ``make
-handoff-figures`` for releases 1.2 and 1.0)
-prints every figure of this note that comes from the
-layout or from timing: the outline, the pins by edge, the M7 bands, the bumps
-and feed points, the power, current and drop of each level from the
-sign-off reports, the scan chains and the shift time, and, in one timing
-session for each of SS and FF, the insertion delays by group. It reads the
-top's final DEF, ``floorplan.json`` and ``power_sources.toml``, the final
-netlists and parasitics of both levels (since 1.2 those of the sign-off runs),
-and the two sign-off reports. It fails when any of them
-is missing, cut short or cannot be read, or when a level's parasitics leave
-more than 1% of its nets without annotation.
+``make handoff-figures-1_4`` (``make handoff-figures-1_3``, ``make
+handoff-figures-1_2`` and ``make handoff-figures`` for the earlier releases)
+prints every figure of this note that comes from the layout or from timing:
+the outline, the pins by edge, the M7 bands, the bumps and feed points, the
+power, current and drop of each level from the sign-off reports, the scan
+chains and the shift time, and, in one timing session for each of SS and FF,
+the insertion delays by group. It reads the top's final DEF,
+``floorplan.json`` and ``power_sources.toml``, the final netlists and
+parasitics of both levels (since 1.2 those of the sign-off runs), and the two
+sign-off reports. It fails when any of them is missing, cut short or cannot
+be read, or when a level's parasitics leave more than 1% of its nets without
+annotation.
