@@ -159,5 +159,10 @@ What stays open
   OpenSTA reads the partition's ports up to 49 ps more pessimistically than
   flat timing in OpenSTA, and up to 15.5 ps more optimistically on
   ``out_data`` ports with over 380 ps of slack (run flat_1_3_a).
-* ``check-flat`` of releases 1.0 to 1.2 was not run again with these
-  changes.
+* ``check-flat`` of releases 1.1 and 1.2 was not run again with these
+  changes. Release 1.0's passed with them in run flat_1_0_a (``make
+  check-flat`` in the working tree at commit 3cd1745, 20 min, on the
+  router's netlists and SPEF that release 1.0 was signed off with): OpenSTA
+  flat func setup +6.8 ps and hold +9.4 ps, shift +346.0 ps and +9.4 ps;
+  the router flat +6.8, +8.8, +345.8 and +8.8 ps; ports 0 differences over
+  10 ps.
