@@ -453,6 +453,7 @@ each other. In the ``shift`` mode both run at 10 ns. Each has one tree from
 its pin: ``core_clk`` along the spine to the top's flops and the eight
 partitions' clock pins, ``est_clk`` in the west strip to the crossing FIFO.
 The trees are release 1.0's, and the scan ECO changed no clock net.
+Outside a reset, either clock may stop between edges, and no beat is lost.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

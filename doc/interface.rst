@@ -30,7 +30,9 @@ Top ports
    * - ``est_clk``
      - in
      -
-     - estimator clock, 900 MHz (1.111 ns), asynchronous to ``core_clk``
+     - estimator clock, 900 MHz (1.111 ns), asynchronous to ``core_clk``.
+       The flush and the reset figures are sized for that rate, and other
+       rates are not supported in functional mode.
    * - ``core_rst_n``
      - in
      - none
@@ -79,7 +81,8 @@ Top ports
    * - ``sts_resync``
      - out
      - ``core_clk``
-     - level: the parser discards estimates until the next block start
+     - level: the parser discards estimates until the next block start;
+       falls two cycles after the parser takes the beat 0 that ends resync
    * - ``sts_norm_clamp``
      - out
      - ``core_clk``
@@ -116,7 +119,9 @@ The status pulses are one ``core_clk`` cycle long for each event. Two
 partitions that flag in the same cycle give one pulse, and events in
 consecutive cycles give one longer pulse. The parser's pulses come one cycle
 after the beat is taken, and a partition's five cycles after the partition
-flags it.
+flags it. ``sts_rsqrt_sat`` and ``sts_norm_tie`` may pulse in the first 8
+cycles after ``core_rst_n`` falls, for the dropped tones or, at power-up,
+from the random state.
 
 Scan chain 4p + c is chain c of partition p (``u_engine0`` to
 ``u_engine7``, c = 0 to 3). Chain 32 holds the top's ``est_clk`` flops and
@@ -180,8 +185,8 @@ A configuration beat sets the output scaling and the block length.
 
 A configuration beat with an illegal field is dropped whole and pulses
 ``sts_bad_packet``. A legal one is held as pending, and takes effect at the
-first block that starts after it. After a core reset the configuration is
-``scale`` 2 and ``tones`` 512.
+first block that starts after it. A later legal one replaces it. After a core
+reset the configuration is ``scale`` 2 and ``tones`` 512.
 
 Blocks and framing
 ------------------
@@ -277,12 +282,18 @@ given in the plan.
 Latency and throughput
 ----------------------
 
-Each partition starts a tone every 32 ``core_clk`` cycles on its static
-two-tone schedule, so the eight partitions together finish one tone every 4
-cycles. At 1.1 GHz that is 275 M decompositions per second. The estimate
-stream can offer a tone every two ``est_clk`` cycles (450 M tones per
-second), so a stream of back-to-back tones fills the FIFO and ``est_ready``
-falls while the partitions set the rate.
+Each partition starts a tone every 32 ``core_clk`` cycles and works on three
+tones at once, one in each of three contexts, so the eight partitions
+together finish one tone every 4 cycles. At 1.1 GHz that is 275 M
+decompositions per second. A tone spends 95 cycles in its partition. The
+estimate stream can offer a tone every two ``est_clk`` cycles (450 M tones
+per second), so a stream of back-to-back tones fills the FIFO and
+``est_ready`` falls while the partitions set the rate.
+
+The figures of this section come from the testbench on the RTL of release
+1.4, whose arithmetic is the model's ``norms="exact"`` (run
+bench_latency_1_4). They are those of releases 1.1 to 1.3, which have the
+same schedule. Release 1.0's are given in the release notes.
 
 The testbench measures the rate over output tones 64 to 576 of a
 back-to-back stream with ``det_ready`` held high.
@@ -325,52 +336,50 @@ whole ``core_clk`` cycles of 0.909 ns. Every tone of each run is counted.
      - high
      - transfer (same as first valid)
      - 701
-     - 117 (106.4 ns)
-     - 194 (176.6 ns)
-     - 197 (178.9 ns)
+     - 141 (128.2 ns)
+     - 217 (197.5 ns)
+     - 220 (199.8 ns)
    * - ``block8``
      - high
      - transfer (same as first valid)
      - 640
-     - 110 (100.2 ns)
-     - 198 (179.6 ns)
-     - 207 (188.0 ns)
+     - 133 (121.1 ns)
+     - 221 (200.6 ns)
+     - 230 (208.9 ns)
    * - ``backpressure``
      - low in 48% of cycles
      - transfer
      - 701
-     - 114 (103.5 ns)
-     - 329 (299.1 ns)
-     - 628 (571.1 ns)
+     - 139 (126.2 ns)
+     - 368 (334.7 ns)
+     - 675 (613.5 ns)
    * - ``backpressure``
      - low in 48% of cycles
      - first valid
      - 701
-     - 114 (103.5 ns)
-     - 327 (296.8 ns)
-     - 628 (571.1 ns)
+     - 138 (125.3 ns)
+     - 368 (334.3 ns)
+     - 675 (613.5 ns)
 
 The least figures belong to the first tones of each run, which pass through
 an otherwise empty block. Such a tone waits for the next 32-cycle slot of its
 partition, so its latency varies by up to 31 cycles with the phase at which
-it arrives (117 cycles for the first tone of ``workload``, 110 for that of
-``block8``). Later tones of a back-to-back stream also wait behind the tones
-held ahead of them in the FIFO, the scatter and the partitions, and settle
-at 190 to 207 cycles.
+it arrives. Later tones of a back-to-back stream also wait behind the tones
+held ahead of them in the FIFO, the scatter and the partitions.
 
 In the ``backpressure`` run the detector drives ``det_ready`` low in each
 cycle with a probability of 30%, and in addition starts a stall of 20 to 300
 cycles with a probability of 0.3% per cycle. The stream is that of
 ``workload``. With the bench's fixed seed this gives 7 long stalls and
-``det_ready`` low in 2,196 of 4,560 cycles. A stall backs up the partitions,
+``det_ready`` low in 2,240 of 4,627 cycles. A stall backs up the partitions,
 the scatter and the FIFO, so the latency measured to the first valid cycle
 grows nearly as much as the latency to the transfer. The figures of this run
 depend on the stall pattern and are not a bound.
 
 With back-to-back tones and ``det_ready`` held high, beat 0 of every tone
-must be valid on ``det_data`` at most 224 ``core_clk`` cycles (203.6 ns) after
-its beat 0 was transferred on the estimate stream. A tone that misses its
-partition's slot comes out 32 cycles late, so this limit catches it.
+must be valid on ``det_data`` at most 248 ``core_clk`` cycles (225.4 ns) after
+its beat 0 was transferred on the estimate stream. The slowest tone of the
+runs above takes 230 cycles, 18 below the limit.
 
 Accuracy
 --------
@@ -616,10 +625,11 @@ clock. It may start and end at any time relative to either clock.
 ``est_ready`` falls at most 4 ``est_clk`` cycles after either reset pin
 falls, stays low while either reset is asserted inside the block and while the
 FIFO flush is crossing between the clocks, and rises at most 16 ``est_clk``
-cycles after the later of the two resets ends. ``det_valid`` falls at most 4
-``core_clk`` cycles after ``core_rst_n`` falls and stays low while the core
-reset is asserted inside the block. No port takes a beat while the logic
-behind it is in reset.
+cycles after the later of the two resets ends. Beats taken after a reset pin
+falls and before ``est_ready`` falls count as beats in the FIFO.
+``det_valid`` falls at most 4 ``core_clk`` cycles after ``core_rst_n`` falls
+and stays low while the core reset is asserted inside the block. No port
+takes a beat while the logic behind it is in reset.
 
 An estimator reset drops the beats that are in the FIFO when the flush
 reaches the core side. Beats that the core side has already read are parsed as
@@ -718,7 +728,7 @@ because each side of a partition port has only half of the cycle.
 Release 1.1
 -----------
 
-Release 1.1 changes the partition's norms and nothing else at the ports. Q, R
+Release 1.1 changes the partition's norms, its schedule and the latency. Q, R
 and the flags match the reference model with ``norms="exact"`` bit for bit
 (``decompose(h, norms="exact")``; the vectors are written by
 ``python3 model/gen_vectors.py --norms exact``). Every norm is the squared
@@ -738,50 +748,15 @@ downdated. The other arithmetic is that of release 1.0.
        estimate or after the updates of earlier steps; q is then zero and
        r_ii and the pivot's row of R are zero
    * - ``norm_tie``
-     - two remaining columns have equal squared norms of their working
-       entries
-   * - schedule
-     - three tones in flight on each partition, a tone every 32 cycles
-   * - latency limit
-     - beat 0 of every tone is valid at most 248 ``core_clk`` cycles
-       (225.4 ns) after its beat 0 was transferred, with back-to-back tones
-       and ``det_ready`` held high
+     - at least two remaining columns share the smallest squared norm of
+       their working entries
 
-A tone now spends 95 cycles in the partition instead of 72, so every latency
-is 23 to 24 cycles longer. The throughput is unchanged. The figures below come
-from the testbench on the release 1.1 RTL.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Measured to
-     - Tones
-     - Least
-     - Median
-     - Most
-   * - ``workload``
-     - transfer
-     - 701
-     - 141 (128.2 ns)
-     - 217 (197.5 ns)
-     - 220 (199.8 ns)
-   * - ``block8``
-     - transfer
-     - 640
-     - 133 (121.1 ns)
-     - 221 (200.6 ns)
-     - 230 (208.9 ns)
-   * - ``backpressure``
-     - transfer
-     - 701
-     - 139 (126.2 ns)
-     - 368 (334.7 ns)
-     - 675 (613.5 ns)
-
-The limit of 248 cycles keeps release 1.0's margin above the slowest tone,
-and a tone that misses its partition's slot (32 cycles late) still exceeds
-it.
+Each partition now works on three tones at once instead of two, and a tone
+spends 95 cycles in it instead of 72. With ``det_ready`` held high every
+latency figure is 23 to 24 cycles longer than in release 1.0, and the
+throughput is unchanged. The schedule,
+the latency figures and the limit are given in section Latency and
+throughput.
 
 The accuracy is measured as for release 1.0, with
 ``python3 model/accuracy.py --scale 2 --norms exact --against reference``.

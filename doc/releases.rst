@@ -95,9 +95,9 @@ this partition unchanged.
      - ``make check-recursion-1_3``
    * - latency, back to back
      - at most 248 cycles
-     - 141 cycles, as 1.2 (sign-off's bench figure; 1.2 measured 141 to 230
-       over the workload and block8 runs)
-     - sqrd_engine_1_3
+     - 230 cycles, the slowest tone (``block8`` run; ``workload`` run 220),
+       as 1.2
+     - sqrd_engine_1_3 (bench)
    * - static IR drop
      - partition 1.0%, top 2.0%
      - partition 0.26%, top 1.12%
@@ -259,7 +259,7 @@ runs/signoff_all_1_2c.rst, runs/signoff_all_1_2d.rst).
      - ``make check-recursion-1_2``
    * - latency, back to back
      - at most 248 cycles
-     - 141 to 230 cycles (as 1.1)
+     - 133 to 230 cycles (as 1.1)
      - bench workload and block8
    * - partition utilization
      - 53%
@@ -395,7 +395,7 @@ their layouts and signed them off with the same figures (runs/release_1_1.rst).
      - ``model/accuracy.py --norms exact --against reference``
    * - latency, back to back
      - at most 248 cycles
-     - 141 to 230 cycles
+     - 133 to 230 cycles
      - bench workload and block8, commit c481e75
    * - partition outline and pins
      - frozen at 1.0's (16,848 um2)
@@ -562,6 +562,71 @@ of release 1.0, and ``make check-flat`` times its hierarchy flat.
      - none
      - see the interface, section Accuracy
      - ``model/accuracy.py``, commit f6e0163
+
+Latency of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 runs a static two-tone schedule, a tone every 32 cycles on each
+partition, with 72 cycles of a tone in the partition. Its bench measures
+latency as the interface defines it (section Latency and throughput), and its
+rate is that of later releases, 275.0 decompositions per us at 32 cycles per
+tone per partition in the ``workload`` and ``block8`` runs. The figures come
+from the bench on the 1.0 RTL at commit c5510f9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``det_ready``
+     - Measured to
+     - Tones
+     - Least
+     - Median
+     - Most
+   * - ``workload``
+     - high
+     - transfer (same as first valid)
+     - 701
+     - 117 (106.4 ns)
+     - 194 (176.6 ns)
+     - 197 (178.9 ns)
+   * - ``block8``
+     - high
+     - transfer (same as first valid)
+     - 640
+     - 110 (100.2 ns)
+     - 198 (179.6 ns)
+     - 207 (188.0 ns)
+   * - ``backpressure``
+     - low in 48% of cycles
+     - transfer
+     - 701
+     - 114 (103.5 ns)
+     - 329 (299.1 ns)
+     - 628 (571.1 ns)
+   * - ``backpressure``
+     - low in 48% of cycles
+     - first valid
+     - 701
+     - 114 (103.5 ns)
+     - 327 (296.8 ns)
+     - 628 (571.1 ns)
+
+The least figures belong to the first tones of each run, which pass through
+an otherwise empty block. Such a tone waits for the next 32-cycle slot of its
+partition, so its latency varies by up to 31 cycles with the phase at which
+it arrives (117 cycles for the first tone of ``workload``, 110 for that of
+``block8``). Later tones of a back-to-back stream also wait behind the tones
+held ahead of them in the FIFO, the scatter and the partitions, and settle
+at 190 to 207 cycles.
+
+In the ``backpressure`` run, whose stalls the interface describes, the
+bench's fixed seed gave 7 long stalls and ``det_ready`` low in 2,196 of
+4,560 cycles.
+
+Release 1.0's limit was 224 ``core_clk`` cycles (203.6 ns) from beat 0 in to
+beat 0 valid on ``det_data``, with back-to-back tones and ``det_ready`` held
+high, and its bench (tb/sqrd_top_tb.sv) still applies it.
 
 What was open or weak in release 1.0:
 

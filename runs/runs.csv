@@ -108,3 +108,4 @@ release_1_4,2026-12-25,007a3e2,both levels,make signoff --release from a clean c
 flat_1_4_a,2026-12-25,6dc0b8b+,both levels,check-flat-1_4 on engine_1_4_a and top_1_4_b: PASS; OpenSTA flat func setup +27.0 ps and hold +2.8 ps; 0 port differences over 10 ps; 17 min,0.027,0.000,0.003,,,,runs/release_1_4.rst
 check_views_1_4_a,2026-12-25,6dc0b8b+,both levels,check-views-1_4 on flat_1_4_a: PASS; every figure within 2.0 ps (largest 1.4 ps),0.027,0.000,0.003,,,,runs/release_1_4.rst
 flat_1_0_a,2026-12-25,3cd1745,both levels,make check-flat (release 1.0; the router's netlists and SPEF) with the flat reference in OpenSTA: PASS; OpenSTA flat func setup +6.8 ps and hold +9.4 ps; router +6.8 and +8.8 ps; 0 port differences over 10 ps,0.007,0.000,0.009,,,,runs/flat_opensta.rst
+bench_latency_1_4,2026-12-25,89f357d,sqrd_top (RTL bench),make check-top-bench-1_4 with the workload block8 and backpressure runs: PASS; back to back 133 to 230 cycles (block8 most 230; workload 141 to 220); backpressure 138 to 675,,,,,,,runs/bench_latency_1_4.rst

@@ -268,11 +268,10 @@ What each reset drops:
    * - Held in
      - Estimator reset alone
      - Core reset alone
-   * - FIFO, head register
-     - dropped
-     - dropped
-   * - beats taken by the port until ``est_ready`` falls
-     - dropped
+   * - FIFO, head register, and beats taken by the port until ``est_ready``
+       falls
+     - parsed if the core side read them before ``parser_resync`` rose,
+       dropped otherwise
      - dropped
    * - parser, beat 0 held
      - dropped
@@ -290,9 +289,12 @@ What each reset drops:
      - kept
      - cleared
 
-Beats that the core side read in the cycles before an estimator reset
-reached it are parsed as usual. They are the beats that the read side had
-seen before ``parser_resync`` rose.
+A beat that the port takes at the first ``est_clk`` edge after
+``est_rst_n`` falls, with no beat ahead of it in the FIFO, is parsed. Its
+write pointer crosses into ``core_clk`` through two flops from that edge.
+The estimator reset leaves its ``est_clk`` synchronizer one edge later and
+also crosses through two flops, so the read side reads the beat before
+``parser_resync`` rises.
 
 Timing of the resets:
 

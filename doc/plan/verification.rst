@@ -168,8 +168,9 @@ The workload, block8 and backpressure runs also print the latency of every
 tone as plain lines (``LATENCY run=... to=transfer`` and ``to=valid``, least,
 median and most, in cycles and ns), which sign-off does not record. In the
 workload and block8 runs a tone fails when its beat 0 is valid on ``det_*``
-more than 224 cycles after its beat 0 was taken, which catches a tone that
-misses its partition's 32-cycle slot.
+more than 248 cycles after its beat 0 was taken, the limit of the interface
+(section Latency and throughput). Release 1.0's bench, in tb/, keeps that
+release's limit of 224 cycles.
 
 Survivors that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
