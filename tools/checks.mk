@@ -280,10 +280,12 @@ check-slvt-1_4:
 # own flops, est_clk's in one and core_clk's in three. Each flop's clock is
 # traced through the clock tree to a port of the top. No chain may be longer
 # than the longest chain of one partition, hold flops of both clocks or end on
-# the first stage of a synchronizer (sqrd_sync's stage[0]).
+# the first stage of a synchronizer. Every sqrd_sync instance names its flops
+# stage[0] and stage[1], and no other module has a register named stage, so
+# the pattern finds the first stage of each of them.
 R14_SCAN_CHAINS     := 36
 R14_SCAN_MAX_LENGTH := 1644
-R14_SCAN_RULES       = --max-length $(R14_SCAN_MAX_LENGTH) --single-clock --first-stage '_sync\.stage\[0\]' \
+R14_SCAN_RULES       = --max-length $(R14_SCAN_MAX_LENGTH) --single-clock --first-stage '(^|\.)stage\[0\]' \
                        --partition-chains 4
 
 check-chains-1_4:
