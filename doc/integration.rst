@@ -841,8 +841,9 @@ was shifted in. The top's chains start and end at these flops:
 
 The lengths, inversions and end flops were traced by
 ``scripts/scan_chains.py`` on the final netlists of release 1.4 (``make
-check-chains-1_4``, run release_1_4), which also found each chain in one clock and no chain
-ending on the first stage of a synchronizer. The partitions hold 6,574 flops
+check-chains-1_4``, run release_1_4_b), which also found each chain in one
+clock and no chain ending on the first stage of any of the top's 14
+synchronizer flops of that kind. The partitions hold 6,574 flops
 each and the top 5,639, 58,231 in all. One pattern takes as many shift
 cycles as the longest chain has flops, 1,644 cycles or 16.44 us at 100 MHz,
 against 13,152 cycles and 131.52 us in release 1.3. Fully balanced chains

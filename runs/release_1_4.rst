@@ -99,7 +99,14 @@ All 17 passed:
   (12 runs), four-state on RTL and on the final netlists, recursion
   6 cycles, SLVT 17.07% and 0.63%.
 * ``check-chains-1_4``: 36 chains on the final netlists, each in one
-  clock, none ending on a synchronizer's first stage (11 such stages).
+  clock, none ending on a synchronizer's first stage. The check of this
+  run found only 11 of the 14 first stages (those of the instances named
+  ``*_sync``) and never looked at ``u_reset.u_est_rst_to_core``,
+  ``u_reset.u_flush_to_est`` and ``u_reset.u_core_rst_to_est``. With the
+  pattern corrected it finds all 14 on the release 1.4 final netlists
+  rebuilt from committed files, whose chains trace as above, and no chain
+  ends on one (runs chains_1_4_b and release_1_4_b,
+  runs/release_1_4_b.rst).
   Chains 4p + 0 and 4p + 2 hold 1,643 flops and invert, chains 4p + 1 and
   4p + 3 hold 1,644 and do not; chain 32 holds 1,608 (``est_clk``), chains
   33 to 35 hold 1,343, 1,344 and 1,344 (``core_clk``, 33 inverting).

@@ -109,3 +109,6 @@ flat_1_4_a,2026-12-25,6dc0b8b+,both levels,check-flat-1_4 on engine_1_4_a and to
 check_views_1_4_a,2026-12-25,6dc0b8b+,both levels,check-views-1_4 on flat_1_4_a: PASS; every figure within 2.0 ps (largest 1.4 ps),0.027,0.000,0.003,,,,runs/release_1_4.rst
 flat_1_0_a,2026-12-25,3cd1745,both levels,make check-flat (release 1.0; the router's netlists and SPEF) with the flat reference in OpenSTA: PASS; OpenSTA flat func setup +6.8 ps and hold +9.4 ps; router +6.8 and +8.8 ps; 0 port differences over 10 ps,0.007,0.000,0.009,,,,runs/flat_opensta.rst
 bench_latency_1_4,2026-12-25,89f357d,sqrd_top (RTL bench),make check-top-bench-1_4 with the workload block8 and backpressure runs: PASS; back to back 133 to 230 cycles (block8 most 230; workload 141 to 220); backpressure 138 to 675,,,,,,,runs/bench_latency_1_4.rst
+chains_1_4_b,2026-12-25,6e1e715,sqrd_top,make check-chains-1_4 with the corrected first-stage pattern on the release 1.4 final netlists rebuilt from committed files: PASS; 36 chains as in release_1_4; 14 synchronizer first stages (11 before); no chain ends on one,,,,,,,runs/release_1_4_b.rst
+chains_1_4_bad,2026-12-25,6e1e715,sqrd_top,bad input for check-chains-1_4: chain 32 rewired in a copy of the final netlist to end on u_reset.u_flush_to_est.stage[0]: FAIL with the corrected pattern (chain 32 ends on the synchronizer stage); the old pattern passed it,,,,,,,runs/release_1_4_b.rst
+release_1_4_b,2026-12-25,6e1e715,both levels,make signoff --release from a clean checkout: SIGNOFF PASS sqrd_engine_1_4 (30) and sqrd_top_1_4 (31); own checks 17 passed 0 failed (check-chains-1_4 with 14 synchronizer first stages); signoff/pending empty; exit 0; 75.4 min; figures as release_1_4,0.027,0.000,0.003,0,0,5689.0,runs/release_1_4_b.rst
