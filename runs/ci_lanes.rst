@@ -170,6 +170,10 @@ synthesized netlist with the 36 scan ports (``r14-synth-top``) and
 
 Lane A sets the time: 1 + 44 + 242 + 84 + 43 + 230 = 644 s.
 
+Run ci_local_h: ``.ci/run`` with an empty HOME in a fresh clone of commit
+43183c5 on an otherwise idle machine, 17 passed, 0 failed in 419 s of steps,
+7 minutes 2 seconds in all.
+
 Not done
 --------
 

@@ -112,3 +112,4 @@ bench_latency_1_4,2026-12-25,89f357d,sqrd_top (RTL bench),make check-top-bench-1
 chains_1_4_b,2026-12-25,6e1e715,sqrd_top,make check-chains-1_4 with the corrected first-stage pattern on the release 1.4 final netlists rebuilt from committed files: PASS; 36 chains as in release_1_4; 14 synchronizer first stages (11 before); no chain ends on one,,,,,,,runs/release_1_4_b.rst
 chains_1_4_bad,2026-12-25,6e1e715,sqrd_top,bad input for check-chains-1_4: chain 32 rewired in a copy of the final netlist to end on u_reset.u_flush_to_est.stage[0]: FAIL with the corrected pattern (chain 32 ends on the synchronizer stage); the old pattern passed it,,,,,,,runs/release_1_4_b.rst
 release_1_4_b,2026-12-25,6e1e715,both levels,make signoff --release from a clean checkout: SIGNOFF PASS sqrd_engine_1_4 (30) and sqrd_top_1_4 (31); own checks 17 passed 0 failed (check-chains-1_4 with 14 synchronizer first stages); signoff/pending empty; exit 0; 75.4 min; figures as release_1_4,0.027,0.000,0.003,0,0,5689.0,runs/release_1_4_b.rst
+ci_local_h,2026-12-25,43183c5,CI,.ci/run with empty HOME in three lanes on release 1.4: 17 passed 0 failed in 419 s (7 min 2 s; machine otherwise idle),,,,,,,runs/ci_lanes.rst
